@@ -13,26 +13,26 @@ page, and the testbench checks the RTL against that model.
 Ports
 -----
 
-=============== ===== ===== ========== ==== ===============================================
-Port            Dir   Width Clock      Edge Function
-=============== ===== ===== ========== ==== ===============================================
-``adc_clk``     in    1                west ADC sample clock, 20.46 MHz
-``adc_rst_n``   in    1                west ADC-domain reset, active low, asynchronous assert
-``smp_data``    in    16    adc_clk    west E5a I [3:0], E5a Q [7:4], E5b I [11:8], E5b Q [15:12]
-``smp_valid``   in    1     adc_clk    west ``smp_data`` holds a sample
-``core_clk``    in    1                north core clock, 107.5 MHz
-``core_rst_n``  in    1                north core reset, active low, asynchronous assert
-``cmd_data``    in    32    core_clk   north command word
-``cmd_valid``   in    1     core_clk   north command word present
-``cmd_ready``   out   1     core_clk   north command word accepted when valid and ready
-``res_data``    out   32    core_clk   north result word
-``res_valid``   out   1     core_clk   north result word present
-``res_ready``   in    1     core_clk   north result word taken when valid and ready
-``scan_en``     in    1                south scan shift enable, 0 in functional mode
-``test_mode``   in    1                south test mode, 0 in functional mode
-``scan_in``     in    8     core_clk   south scan chain inputs
-``scan_out``    out   8     core_clk   south scan chain outputs
-=============== ===== ===== ========== ==== ===============================================
+============== === ===== ======== ===== =====================================================
+Port           Dir Width Clock    Edge  Function
+============== === ===== ======== ===== =====================================================
+``adc_clk``    in  1              west  ADC sample clock, 20.46 MHz
+``adc_rst_n``  in  1              west  ADC-domain reset, active low, asynchronous assert
+``smp_data``   in  16    adc_clk  west  E5a I [3:0], E5a Q [7:4], E5b I [11:8], E5b Q [15:12]
+``smp_valid``  in  1     adc_clk  west  ``smp_data`` holds a sample
+``core_clk``   in  1              north core clock, 107.5 MHz
+``core_rst_n`` in  1              north core reset, active low, asynchronous assert
+``cmd_data``   in  32    core_clk north command word
+``cmd_valid``  in  1     core_clk north command word present
+``cmd_ready``  out 1     core_clk north command word accepted when valid and ready
+``res_data``   out 32    core_clk north result word
+``res_valid``  out 1     core_clk north result word present
+``res_ready``  in  1     core_clk north result word taken when valid and ready
+``scan_en``    in  1              south scan shift enable, 0 in functional mode
+``test_mode``  in  1              south test mode, 0 in functional mode
+``scan_in``    in  8     core_clk south scan chain inputs
+``scan_out``   out 8     core_clk south scan chain outputs
+============== === ===== ======== ===== =====================================================
 
 The four sample fields are 4-bit two's complement (-8 to 7). A sample is taken on
 a rising edge of ``adc_clk`` when ``smp_valid`` is 1. Both links transfer a word
@@ -98,35 +98,35 @@ Command packets
 Every packet starts with a header word, and only ``WRITE`` has data words after
 it.
 
-=========== ====== ================================= ===================================
-Opcode      [31:24] [23:16]                          [15:8]
-=========== ====== ================================= ===================================
-``WRITE``   0x01   first register address            word count N (data words that follow)
-``READ``    0x02   register address                  ignored
-``START``   0x03   ignored                           ignored
-``ABORT``   0x04   ignored                           ignored
-``STATUS``  0x05   ignored                           ignored
-=========== ====== ================================= ===================================
+========== ======= ====================== =====================================
+Opcode     [31:24] [23:16]                [15:8]
+========== ======= ====================== =====================================
+``WRITE``  0x01    first register address word count N (data words that follow)
+``READ``   0x02    register address       ignored
+``START``  0x03    ignored                ignored
+``ABORT``  0x04    ignored                ignored
+``STATUS`` 0x05    ignored                ignored
+========== ======= ====================== =====================================
 
 Bits [7:0] of a header are ignored. The N data words of a ``WRITE`` go to the
 addresses A, A + 1, ..., A + N - 1. Each word is checked on its own, so that one
 bad word does not stop the rest. The outcomes are:
 
-============================================= ==========================================
-Case                                          Outcome
-============================================= ==========================================
-Unknown opcode                                header dropped, ``ERROR`` code 1
-``WRITE`` with N = 0                          ``ERROR`` code 2, no data words are taken
-``WRITE`` word to an unmapped or read-only address  word dropped, ``ERROR`` code 3
-``WRITE`` word with a value out of range      word dropped, register unchanged, ``ERROR`` code 4
-``READ`` of an unmapped address               ``ERROR`` code 3
-``START`` while a run is active               ignored, ``ERROR`` code 5
-``START`` when idle                           working registers loaded, search begins
-``ABORT`` during a run                        run stopped, ``EVENT`` code 2, engine idle
-``ABORT`` when idle                           no effect, no packet
-``STATUS``                                    ``STATUS`` packet
-``READ`` of a mapped address                  ``READ`` packet with the register's value
-============================================= ==========================================
+================================================== ==================================================
+Case                                               Outcome
+================================================== ==================================================
+Unknown opcode                                     header dropped, ``ERROR`` code 1
+``WRITE`` with N = 0                               ``ERROR`` code 2, no data words are taken
+``WRITE`` word to an unmapped or read-only address word dropped, ``ERROR`` code 3
+``WRITE`` word with a value out of range           word dropped, register unchanged, ``ERROR`` code 4
+``READ`` of an unmapped address                    ``ERROR`` code 3
+``START`` while a run is active                    ignored, ``ERROR`` code 5
+``START`` when idle                                working registers loaded, search begins
+``ABORT`` during a run                             run stopped, ``EVENT`` code 2, engine idle
+``ABORT`` when idle                                no effect, no packet
+``STATUS``                                         ``STATUS`` packet
+``READ`` of a mapped address                       ``READ`` packet with the register's value
+================================================== ==================================================
 
 Registers may be written at any time. At ``START`` they are copied into working
 registers, so a write during a run takes effect at the next start. ``READ``
@@ -145,33 +145,33 @@ Configuration registers
 Unlisted bits read as 0 and are ignored on write. A value outside the range is
 rejected as above.
 
-======= ================= ====== =========== ===============================================
-Address Name              Bits   Reset       Range and meaning
-======= ================= ====== =========== ===============================================
-0x00    ``carrier_a``     32     0           E5a carrier NCO word, phase step per sample (2^32 = one cycle)
-0x01    ``carrier_b``     32     0           E5b carrier NCO word
-0x02    ``code_rate``     32     0x80000000  code NCO word, chips per sample x 2^32; 0x7EB851EC to 0x8147AE14
-0x03    ``epoch_len``     14     10230       primary code length in chips; 128 to 16383
-0x04    ``search_offset`` 15     0           code delay of hypothesis 0, in samples (half chips); 0 to 32767
-0x05    ``dwell``         7      1           epochs summed per search dwell; 1 to 64
-0x06    ``windows``       5      20          100 ms collection windows per run; 1 to 20
-0x07    ``det_threshold`` 32     0x00100000  least dwell sum of a candidate
-0x08    ``pm_threshold``  16     0x0100      least best path metric, signed 16-bit
-0x09    ``hist_shift``    4      4           right shift from dump values to history bytes; 0 to 12
-0x0A    ``bm_shift``      4      6           right shift from products to branch terms; 0 to 15
-0x0B    ``debug``         15     0           bit 0 dwell reports, bit 1 trace, [14:8] trace hypothesis
-0x10    ``seed_ai1``      14     0x3FFF      E5a-I code, register 1 start value
-0x11    ``seed_ai2``      14     0x3FFF      E5a-I code, register 2 start value
-0x12    ``seed_aq1``      14     0x3FFF      E5a-Q code, register 1
-0x13    ``seed_aq2``      14     0x3FFF      E5a-Q code, register 2
-0x14    ``seed_bi1``      14     0x3FFF      E5b-I code, register 1
-0x15    ``seed_bi2``      14     0x3FFF      E5b-I code, register 2
-0x16    ``seed_bq1``      14     0x3FFF      E5b-Q code, register 1
-0x17    ``seed_bq2``      14     0x3FFF      E5b-Q code, register 2
-0x20-23 ``pilot_a``       4x32   0           E5a-Q secondary code, chip i in word i/32, bit i mod 32; bits of chips 100 to 127 ignored
-0x24-27 ``pilot_b``       4x32   0           E5b-Q secondary code, same layout
-0x30    ``hypotheses``    8      H           read only: number of hypotheses (5 x N_LANES)
-======= ================= ====== =========== ===============================================
+======= ================= ==== ========== =========================================================================================
+Address Name              Bits Reset      Range and meaning
+======= ================= ==== ========== =========================================================================================
+0x00    ``carrier_a``     32   0          E5a carrier NCO word, phase step per sample (2^32 = one cycle)
+0x01    ``carrier_b``     32   0          E5b carrier NCO word
+0x02    ``code_rate``     32   0x80000000 code NCO word, chips per sample x 2^32; 0x7EB851EC to 0x8147AE14
+0x03    ``epoch_len``     14   10230      primary code length in chips; 128 to 16383
+0x04    ``search_offset`` 15   0          code delay of hypothesis 0, in samples (half chips); 0 to 32767
+0x05    ``dwell``         7    1          epochs summed per search dwell; 1 to 64
+0x06    ``windows``       5    20         100 ms collection windows per run; 1 to 20
+0x07    ``det_threshold`` 32   0x00100000 least dwell sum of a candidate
+0x08    ``pm_threshold``  16   0x0100     least best path metric, signed 16-bit
+0x09    ``hist_shift``    4    4          right shift from dump values to history bytes; 0 to 12
+0x0A    ``bm_shift``      4    6          right shift from products to branch terms; 0 to 15
+0x0B    ``debug``         15   0          bit 0 dwell reports, bit 1 trace, [14:8] trace hypothesis
+0x10    ``seed_ai1``      14   0x3FFF     E5a-I code, register 1 start value
+0x11    ``seed_ai2``      14   0x3FFF     E5a-I code, register 2 start value
+0x12    ``seed_aq1``      14   0x3FFF     E5a-Q code, register 1
+0x13    ``seed_aq2``      14   0x3FFF     E5a-Q code, register 2
+0x14    ``seed_bi1``      14   0x3FFF     E5b-I code, register 1
+0x15    ``seed_bi2``      14   0x3FFF     E5b-I code, register 2
+0x16    ``seed_bq1``      14   0x3FFF     E5b-Q code, register 1
+0x17    ``seed_bq2``      14   0x3FFF     E5b-Q code, register 2
+0x20-23 ``pilot_a``       4x32 0          E5a-Q secondary code, chip i in word i/32, bit i mod 32; bits of chips 100 to 127 ignored
+0x24-27 ``pilot_b``       4x32 0          E5b-Q secondary code, same layout
+0x30    ``hypotheses``    8    H          read only: number of hypotheses (5 x N_LANES)
+======= ================= ==== ========== =========================================================================================
 
 A start value of zero is legal but gives a constant register output.
 
@@ -181,17 +181,17 @@ Result packets
 Every packet starts with a header: type in [31:24], the number of words that
 follow in [23:16], and two type-specific bytes in [15:8] and [7:0].
 
-======== ==== ====== ================================ ===========================================
-Type     Code Words  Header [15:8], [7:0]             Words that follow
-======== ==== ====== ================================ ===========================================
-STATUS   0xA0 7      0, 0                             see below
-READ     0xA1 1      0, register address              register value
-ERROR    0xA2 0      error code, opcode or address    none
-EVENT    0xA3 0      event code, 0                    none
-RESULT   0xA4 4      window index, candidate index    see below
-DWELL    0xA5 1      dwell index mod 256, hypothesis  dwell sum
-TRACE    0xA6 5      dump number mod 256, hypothesis  the eight dump values, 20 bits each
-======== ==== ====== ================================ ===========================================
+====== ==== ===== =============================== ===================================
+Type   Code Words Header [15:8], [7:0]            Words that follow
+====== ==== ===== =============================== ===================================
+STATUS 0xA0 7     0, 0                            see below
+READ   0xA1 1     0, register address             register value
+ERROR  0xA2 0     error code, opcode or address   none
+EVENT  0xA3 0     event code, 0                   none
+RESULT 0xA4 4     window index, candidate index   see below
+DWELL  0xA5 1     dwell index mod 256, hypothesis dwell sum
+TRACE  0xA6 5     dump number mod 256, hypothesis the eight dump values, 20 bits each
+====== ==== ===== =============================== ===================================
 
 The ``ERROR`` byte [7:0] is the opcode for codes 1, 2 and 5 and the register
 address for codes 3 and 4. ``EVENT`` codes are 0 (run done), 1 (run restarted
@@ -199,9 +199,9 @@ after a sample gap) and 2 (run aborted).
 
 The ``STATUS`` words are:
 
-==== ============================================================================
+==== =========================================================================================================
 Word Content
-==== ============================================================================
+==== =========================================================================================================
 1    [1:0] state (0 idle, 1 search, 2 collection), [12:8] collection window, [23:16] valid candidates
 2    ``samples``: samples read since core reset, modulo 2^32
 3    ``gaps``: sample gaps since core reset
@@ -209,7 +209,7 @@ Word Content
 5    ``cmd_errors``: command errors since core reset
 6    dwells completed in the current or last run
 7    ``pm_cycles``: the most core cycles the path-metric engine took for one window in the current or last run
-==== ============================================================================
+==== =========================================================================================================
 
 Words 6 and 7 are cleared at ``START``. ``pm_cycles`` counts from the cycle after
 a window's last history write to the cycle in which the engine has written
@@ -217,14 +217,14 @@ back its last state pair of that window.
 
 The ``RESULT`` words are:
 
-==== ============================================================================
+==== ================================================================================================
 Word Content
-==== ============================================================================
+==== ================================================================================================
 1    [6:0] hypothesis k, [22:16] epoch phase p, [24] E5a data sign, [25] E5b data sign (1 = negative)
 2    E5a best path metric, sign-extended from 16 bits
 3    E5b best path metric, sign-extended
 4    dwell sum of the hypothesis in the dwell that selected it
-==== ============================================================================
+==== ================================================================================================
 
 The ``TRACE`` words hold the eight 20-bit dump values v0 to v7 packed from bit 0
 of word 1 upwards (value i in bits 20i to 20i + 19 of the 160-bit string).
@@ -285,14 +285,14 @@ value is ``{R[12:0], f}`` with f the parity of ``R & T``. The tap masks T follow
 the feedback polynomials of the Galileo Open Service Signal-In-Space Interface
 Control Document, section 3.4.1 (octal, with the constant term dropped):
 
-========= ===================== =====================
-Code      Register 1            Register 2
-========= ===================== =====================
-E5a-I     40503 (T = 0x20A1)    50661 (T = 0x28D8)
-E5a-Q     40503 (T = 0x20A1)    50661 (T = 0x28D8)
-E5b-I     64021 (T = 0x3408)    51445 (T = 0x2992)
-E5b-Q     64021 (T = 0x3408)    43143 (T = 0x2331)
-========= ===================== =====================
+===== ================== ==================
+Code  Register 1         Register 2
+===== ================== ==================
+E5a-I 40503 (T = 0x20A1) 50661 (T = 0x28D8)
+E5a-Q 40503 (T = 0x20A1) 50661 (T = 0x28D8)
+E5b-I 64021 (T = 0x3408) 51445 (T = 0x2992)
+E5b-Q 64021 (T = 0x3408) 43143 (T = 0x2331)
+===== ================== ==================
 
 A chip is +1 when the XOR is 0 and -1 when it is 1. The code NCO holds a chip
 index c, a 32-bit fraction and the eight registers. The generator idles for
@@ -391,3 +391,4 @@ collected dump, which the skipped epoch guarantees. The engine needs fewer than
 window's last dump has been written. With the smallest epoch (128 chips, about
 1,300 cycles) a window lasts over 130,000 cycles, so the engine always finishes
 before the next window ends.
+

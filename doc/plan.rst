@@ -1,0 +1,146 @@
+Plan of the E5 acquisition engine
+=================================
+
+The engine takes 4-bit I/Q samples of both E5 sidebands at 20.46 Msps, wipes
+off the carrier, correlates against the four primary codes at 5 x N_LANES
+half-chip code delays, and sums the power of each delay over a dwell. The
+eight strongest delays become candidates. For each of them we store 100 ms of
+millisecond correlations at a time and run a path-metric search over the 100
+phases of the pilot secondary code and the two data signs, which finds the
+100 ms epoch and the symbol boundary. A candidate is reported when E5a and
+E5b agree on the epoch. The level is ``e5acq``, one flat block on sky130hd
+with 13 SRAMs, and the core clock is 107.5 MHz (9.30 ns).
+
+The ports, packets, registers and the exact arithmetic are in
+``doc/interface.rst``, and the module tree with the signals between units in
+``doc/units.rst``. This page gives the sizes and margins behind them, the
+clocking, the floorplan and the power plan.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   smp_* --> smp_capture --> smp_fifo ==> mixer (x2) --+--> corr_bank (N_LANES x corr_lane)
+             (adc_clk)       (Gray)       code_nco ----+        |  dump chain, 40-bit words
+                                          code_gen (x4)         v
+   cmd_* --> cmd_dec --> seq_ctrl                            detector --(256x32)
+                                                                |  full dumps
+                                                                v
+                                                             history --(8 x 512x32)
+                                                                |  history words
+                                                                v
+                                                             pm_engine, 25 x pm_acs --(4 x 512x32)
+                                                                |  best per window
+                                                                v
+   res_* <-- res_tx <--------------------------------------- xcheck
+
+Sizes and margins
+-----------------
+
+Sample rate
+    The ADC delivers 20.46 Msps, which is one sample every 5.254 core cycles.
+    The bank serves five hypotheses a lane in five cycles, so it reads at most
+    one sample every five cycles and keeps up with 5% to spare. The FIFO
+    therefore stays nearly empty, and its 16 entries only matter while the
+    core is held off.
+
+Accumulators
+    A rotated component is at most 15 in magnitude, and the longest epoch is
+    16,383 chips or 32,766 samples (32,900 with the code NCO 1% slow), so a sum
+    reaches at most 493,500. That fits 20 bits signed (524,287).
+
+Dump chain
+    A hypothesis dumps once an epoch, and neighbouring hypotheses dump one
+    sample apart, so at most one dump arrives per five cycles at the peak. Four
+    words a dump give a load of 80%. A lane's last dump can wait for gaps left
+    by the next lane, so two dumps can be partly delivered at the detector at
+    once, never three.
+
+Detector
+    The power of a dump is at most 8 x 2048^2 = 2^25, and a dwell of 64 epochs
+    at most 2^31, which fits 32 bits. Each dump costs a read and a write on the
+    SRAM's port 0, 40% of the cycles at the peak. The scan of the finished half
+    uses the remaining cycles and needs about 110 x 5/3 = 183 cycles, against
+    at least 400 samples (over 2,000 cycles) before the first collected dump,
+    because collection skips one epoch.
+
+History
+    A window is 100 ms of two words (E5a, E5b) per candidate. Two windows of
+    two sidebands at 128 addresses each fill the 512 words of a candidate's
+    SRAM, so the engine reads window w while window w + 1 is written.
+
+Path-metric engine
+    1,600 state pairs (8 candidates, 2 sidebands, 100 phases) spread over four
+    SRAMs give 400 words each (448 addresses with 7 words per group of 25).
+    A window is 64 groups of 25 phases, each 101 cycles (100 milliseconds and
+    the one before) plus about 8 cycles of metric reads and write-backs, about
+    7,000 cycles against the 10,000 allowed. Each branch term is limited to
+    -5..5, so a metric moves by at most 15 a millisecond and stays within
+    30,000 over 20 windows, which fits 16 bits without a clamp.
+
+Clocking and resets
+-------------------
+
+=========== ========= =========== ====================== =====================================
+Clock       Port      Period      Uncertainty setup/hold Drives
+=========== ========= =========== ====================== =====================================
+core_clk    core_clk  9.30 ns     0.28 / 0.05 ns         everything but the sample capture
+adc_clk     adc_clk   48.9 ns     1.5 / 0.05 ns          sample capture, FIFO write side
+scan clock  both      40 ns       0.28 / 0.05 ns         every scan flop, shift mode only
+=========== ========= =========== ====================== =====================================
+
+The two functional clocks are asynchronous. The only crossings are the FIFO's
+Gray pointers (data words are read only behind the synchronized write
+pointer) and the two reset levels, each through a two-stage synchronizer.
+Every crossing path is bounded by ``set_max_delay -ignore_clock_latency 9.30``
+with its hold check removed, so that the bits of a Gray pointer cannot skew by
+more than one core period. There are no clock groups and no multicycle paths.
+
+In shift mode the tester drives one 25 MHz clock into both clock ports, and a
+lockup latch sits wherever a chain passes from one clock tree to the other.
+``test_mode`` bypasses the reset synchronizers, so both resets come straight
+from the ports.
+
+Timing budget
+^^^^^^^^^^^^^
+
+At the slow corner (ss, 1.60 V, 100 C) with 5% OCV on cells and nets, a
+9.30 ns period less 0.28 ns uncertainty and about 0.6 ns of flop overhead leaves
+about 8 ns of logic per stage after derating. A full adder or a mux4 takes
+about 1.2 ns there, so a stage holds one 20-bit addition with a small select
+and no more. The command and result links get 4.2 ns of input delay and 3.7 ns
+of output delay, counted from the mean clock arrival, so each link has one
+register right behind its pins. The sample input has 22 ns of its 48.9 ns
+period outside. The frozen design keeps at least 0.3 ns of setup slack at ss
+for the kit update's heavier wires.
+
+Power and IR drop
+-----------------
+
+Each SRAM counts 6 mW, 78 mW for the thirteen. Static drop is held to 3% of
+the supply on each rail at the typical corner. The grid is fed at the ends of
+the met5 straps on the west and east die edges, never inside the keep-out, and
+the straps cut by the keep-out are tied to those above by met4 stripes in the
+gaps of the south row.
+
+Scan and clock gating
+---------------------
+
+Full scan with eight chains balanced within 10%, stitched by location after
+global placement, with lockup latches at every change of clock tree and no
+chain ending on a synchronizer's first stage. Every register group with an
+enable sits behind a ``clk_gate`` (sky130_fd_sc_hd__sdlclkp) whose test enable
+is ``scan_en``. Each slot of a lane has its own gate, so the accumulators need
+no write-enable mux.
+
+Kit update
+----------
+
+The late kit update bans a2111o, a2111oi, o2111a, o2111ai, mux4 and clkbuf_16
+in every drive strength and raises met1 to met3 capacitance by 10%. It is
+taken by an ECO on the frozen database, which may change at most 10% of the
+standard-cell instances. A banned instance costs about three changes, so the
+frozen netlist keeps banned cells under 0.5% of its instances: wide selects
+are one-hot AND-OR in the RTL, and a type that synthesis still uses above the
+cap is made dont-use in the frozen synthesis.
