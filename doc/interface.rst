@@ -128,6 +128,11 @@ Unknown opcode                                     header dropped, ``ERROR`` cod
 ``READ`` of a mapped address                       ``READ`` packet with the register's value
 ================================================== ==================================================
 
+The address of a ``WRITE`` word counts on in 9 bits, so a word past address
+0xFF is unmapped. Bits that a register does not hold are cleared before its
+range check (``epoch_len`` 20,000 is taken as 3,616), and the unused chips 100
+to 127 of the pilot codes are stored and read back.
+
 Registers may be written at any time. At ``START`` they are copied into working
 registers, so a write during a run takes effect at the next start. ``READ``
 returns the configuration register, not the working copy. Every error is
@@ -199,17 +204,17 @@ after a sample gap) and 2 (run aborted).
 
 The ``STATUS`` words are:
 
-==== =========================================================================================================
+==== =======================================================================================================================
 Word Content
-==== =========================================================================================================
-1    [1:0] state (0 idle, 1 search, 2 collection), [12:8] collection window, [23:16] valid candidates
+==== =======================================================================================================================
+1    [1:0] state (0 idle, 1 search, 2 collection), [12:8] windows finished, [23:16] valid candidates (bit c for candidate c)
 2    ``samples``: samples read since core reset, modulo 2^32
 3    ``gaps``: sample gaps since core reset
 4    ``dropped``: packets dropped since core reset because the result FIFO was full
 5    ``cmd_errors``: command errors since core reset
 6    dwells completed in the current or last run
 7    ``pm_cycles``: the most core cycles the path-metric engine took for one window in the current or last run
-==== =========================================================================================================
+==== =======================================================================================================================
 
 Words 6 and 7 are cleared at ``START``. ``pm_cycles`` counts from the cycle after
 a window's last history write to the cycle in which the engine has written
@@ -336,9 +341,10 @@ carry the sums of hypotheses 0 to H - 1 in order (if ``debug`` bit 0 is set),
 and the candidates are chosen: the hypotheses whose sum is at least
 ``det_threshold``, largest first, ties to the lower hypothesis, at most eight.
 They are candidates 0, 1, ... in that order. If there is none, the search goes
-on with the next dwell, which was already summing meanwhile. If ``debug`` bit 1
-is set, every counted dump of the chosen hypothesis is sent as a ``TRACE``
-packet, in search and in collection.
+on with the next dwell, which was already summing meanwhile. Dwell sums and
+``DWELL`` packets stop once collection begins. If ``debug`` bit 1 is set, every
+counted dump of the chosen hypothesis is sent as a ``TRACE`` packet, in search
+and in collection, up to the dump of the last collected millisecond.
 
 Collection
 ^^^^^^^^^^
@@ -391,4 +397,3 @@ collected dump, which the skipped epoch guarantees. The engine needs fewer than
 window's last dump has been written. With the smallest epoch (128 chips, about
 1,300 cycles) a window lasts over 130,000 cycles, so the engine always finishes
 before the next window ends.
-
