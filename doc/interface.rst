@@ -204,17 +204,17 @@ after a sample gap) and 2 (run aborted).
 
 The ``STATUS`` words are:
 
-==== =======================================================================================================================
+==== =========================================================================================================
 Word Content
-==== =======================================================================================================================
-1    [1:0] state (0 idle, 1 search, 2 collection), [12:8] windows finished, [23:16] valid candidates (bit c for candidate c)
+==== =========================================================================================================
+1    [1:0] state (0 idle, 1 search, 2 collection), [12:8] windows finished, [19:16] number of candidates
 2    ``samples``: samples read since core reset, modulo 2^32
 3    ``gaps``: sample gaps since core reset
 4    ``dropped``: packets dropped since core reset because the result FIFO was full
 5    ``cmd_errors``: command errors since core reset
 6    dwells completed in the current or last run
 7    ``pm_cycles``: the most core cycles the path-metric engine took for one window in the current or last run
-==== =======================================================================================================================
+==== =========================================================================================================
 
 Words 6 and 7 are cleared at ``START``. ``pm_cycles`` counts from the cycle after
 a window's last history write to the cycle in which the engine has written

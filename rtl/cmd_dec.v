@@ -85,6 +85,14 @@ module cmd_dec #(
         end
     endfunction
 
+    // Bits [7:2] of debug are not held
+    function [31:0] register_mask;
+        input integer index;
+        begin
+            register_mask = (index == 11) ? 32'h0000_7F03 : 32'hFFFF_FFFF;
+        end
+    endfunction
+
     function integer register_width;
         input integer index;
         begin
@@ -245,6 +253,7 @@ module cmd_dec #(
         for (i = 0; i < REGISTERS; i = i + 1) begin : config_reg
             localparam integer WIDTH = register_width(i);
             localparam [31:0] RESET = register_reset(i);
+            localparam [31:0] MASK = register_mask(i);
             reg [WIDTH-1:0] value;
 
             if (WIDTH >= 8) begin : gated
@@ -261,14 +270,14 @@ module cmd_dec #(
                     if (!rst_n)
                         value <= RESET[WIDTH-1:0];
                     else
-                        value <= head_word[WIDTH-1:0];
+                        value <= head_word[WIDTH-1:0] & MASK[WIDTH-1:0];
                 end
             end else begin : plain
                 always @(posedge clk or negedge rst_n) begin
                     if (!rst_n)
                         value <= RESET[WIDTH-1:0];
                     else if (write_enable[i])
-                        value <= head_word[WIDTH-1:0];
+                        value <= head_word[WIDTH-1:0] & MASK[WIDTH-1:0];
                 end
             end
 
@@ -377,7 +386,10 @@ module cmd_dec #(
                 reply_header <= {PKT_READ, 8'd1, 8'd0, target[7:0]};
             else
                 reply_header <= {PKT_STATUS, 8'd7, 16'd0};
-            if (status_ok)
+            // A STATUS right behind a START sees the search that START begins
+            if (status_ok & start_request)
+                reply_value <= {30'd0, 2'd1};
+            else if (status_ok)
                 reply_value <= {8'd0, 4'd0, run_candidates, 3'd0, run_window, 6'd0, run_state};
             else
                 reply_value <= read_value;

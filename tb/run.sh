@@ -1,0 +1,35 @@
+#!/bin/bash
+# Build the testbench once and run every test, or the tests named on the command line
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=build/bench
+period=9.30
+tests=(workload core_reset adc_reset overflow commands backpressure metrics fullscale max_epoch stale)
+[ $# -gt 0 ] && tests=("$@")
+
+mkdir -p $build
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+    --top-module e5acq_tb -f tb/e5acq_tb.f -Mdir $build/obj > $build/build.log 2>&1; then
+  grep -m 20 '%Error' $build/build.log
+  echo "build failed, see $build/build.log"
+  exit 1
+fi
+
+failed=0
+total_start=$(date +%s.%N)
+for test in "${tests[@]}"; do
+  start=$(date +%s.%N)
+  $build/obj/Ve5acq_tb +verilator+quiet +test=$test +period_ns=$period > $build/$test.log 2>&1
+  code=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- ' $build/$test.log | tail -n 1)
+  if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $build/$test.log; then
+    printf '%-14s pass %6.1f s\n' $test $seconds
+  else
+    printf '%-14s FAIL %6.1f s  (%s)\n' $test $seconds $build/$test.log
+    failed=$((failed + 1))
+  fi
+done
+printf 'total %.1f s, %d failed\n' $(echo "$(date +%s.%N) - $total_start" | bc) $failed
+[ $failed -eq 0 ]
