@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-DEFAULT_HYPOTHESES = 100
+DEFAULT_HYPOTHESES = 75
 MAX_HYPOTHESES = 110
 
 # Packet types

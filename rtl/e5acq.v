@@ -1,6 +1,6 @@
 // Galileo E5 acquisition and bit-sync engine, top level
 module e5acq #(
-    parameter N_LANES = 20
+    parameter N_LANES = 15
 ) (
     input  wire        adc_clk,
     input  wire        adc_rst_n,
