@@ -43,9 +43,13 @@ set_input_delay {*}$core -min 0.0 [get_ports {cmd_data[*] cmd_valid res_ready}]
 set_output_delay {*}$core -max 3.7 [get_ports {res_data[*] res_valid cmd_ready}]
 set_output_delay {*}$core -min 0.0 [get_ports {res_data[*] res_valid cmd_ready}]
 
-# Scan outputs
-# scan_out carries the last flop of each chain, which the tester reads only in shift mode.
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan ports, south edge
+# The chains only shift in shift mode, but in functional mode scan_out still follows the last flop
+# of its chain. Both scan ports take the link budgets so that nothing at the pins is left untimed.
+set_input_delay {*}$core -max 4.2 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 3.7 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # Reset inputs
 # Both resets assert asynchronously and are released through reset_sync, so the port is bounded

@@ -1,0 +1,356 @@
+Layout
+======
+
+The engine is one flat block of 2,941 x 2,262 um, wide side north, with the
+thirteen SRAMs in four horizontal rows and a 300 x 300 um keep-out in the
+south-east corner for the chip's synthesizer PLL. Between the rows run two
+strips of standard cells, about 270 um tall, which hold most of the
+correlator lanes. The west end holds the front end and the detector with its
+SRAM, the north-west corner the command decoder and result FIFO, and the
+area over the keep-out the path-metric engine. The flow is
+OpenROAD-flow-scripts with our own hooks in ``flow/``, and the settings are
+in ``flow/config.mk``. ``tools/`` says which program runs each step, and
+``make place-picture`` draws the placed block.
+
+Outline
+-------
+
+Utilization is the standard-cell area of the placed design before the clock
+tree (taps and fill left out) over the core area less the SRAM footprints
+and the keep-out. The outline is fixed at RTL freeze so that this comes to
+55%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Item
+     - Area (um2)
+     - Note
+   * - Core
+     - 6,512,946
+     - 2,920.08 x 2,230.40, the die less 5.52 um west, 15.40 east, 16.32 south and 15.28 north
+   * - 12 sky130_sram_2kbyte_1rw1r_32x512_8
+     - 3,414,475
+     - 683.10 x 416.54 each
+   * - 1 sky130_sram_1kbyte_1rw1r_32x256_8
+     - 190,712
+     - 479.78 x 397.50
+   * - Keep-out inside the core
+     - 80,735
+     - 284.60 x 283.68
+   * - Free area
+     - 2,827,025
+     -
+   * - Placed cells at 55%
+     - 1,554,864
+     -
+
+Placement adds to the synthesized area. The synthesized netlist has 98,811
+cells and 1,122,117 um2 of standard cells, and after detailed placement we
+measured 1.37 to 1.38 times that (1,537,402 um2 in the last run). About
+half of the growth is the scan flops, which are 6.3 um2 larger than plain
+ones (31,918 of them), and the rest is port buffers, the buffer trees of the resets and ``scan_en``,
+and timing repair. So the outline is sized for 1.38 x 1,122,117 um2 of placed
+cells at 55%: the free area is ``1.38 x A / 0.55`` for a synthesized area A,
+the core is that plus 3,685,921 um2 of SRAMs and keep-out, and the die keeps
+the 1.3:1 ratio with the margins above. A change of netlist changes only
+``DIE_AREA`` and ``CORE_AREA``, because the macro and grid scripts work from
+them.
+
+The core edges are on the site grid (0.46 x 2.72 um). The east, south and
+north margins are wider than the west one because the outer macro edges
+there carry port-1 pins, which need a routing channel between macro and die
+edge.
+
+Macro rows
+----------
+
+Each SRAM has port 0 on its bottom edge and lower left side and port 1 on its
+top edge and right side. Port 1 is unused, but its ``clk1``, ``csb1`` and
+``addr1`` pins are tied and must be reached. So port 0 faces a logic strip,
+and every port-1 edge has a 15 um placement-blocked routing channel. Only
+R0, MX, MY and R180 are used. The macros are found by master name and
+hierarchy (``*history*``, ``*pm_engine*``, ``*detector*``) and placed by
+``flow/macro_place.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 34 18
+
+   * - Row
+     - Macros
+     - Orient
+     - Lower left to upper right (um)
+     - Port 0 faces
+   * - North
+     - history 0 to 2
+     - R0
+     - (776.02, 1826.76) to (2925.60, 2243.30)
+     - north strip
+   * - Middle, upper
+     - history 3 to 5
+     - MX
+     - (776.02, 1136.76) to (2925.60, 1553.30)
+     - north strip
+   * - Middle, lower
+     - history 6 and 7, metric 3 at the east end
+     - R0
+     - (776.02, 702.06) to (2925.60, 1118.60)
+     - south strip
+   * - South
+     - metric 0 to 2
+     - MX
+     - (409.40, 18.96) to (2558.98, 435.50)
+     - south strip
+   * - West block
+     - detector
+     - R0
+     - (246.10, 1135.10) to (725.88, 1532.60)
+     - west block
+
+The vertical stack from the south edge is: 18.96 um channel, south row,
+266.56 um south strip, lower middle row, 18.16 um channel, upper middle row,
+273.46 um north strip, north row and an 18.70 um channel. The north and
+middle rows sit flush with the east core edge, and their east port-1 pins
+use the 15.40 um margin outside the core.
+
+Some values look odd, and they come from these rules:
+
+* Routing into an SRAM converged only where its top edge lay 0.8 um above a
+  multiple of 6.9 um, so every top edge is snapped to that grid (2,243.30 =
+  325 x 6.9 + 0.8). For the middle pair this widens the channel from 15 to
+  18.16 um, since both top edges must land on the grid.
+* Gaps between macros are 50.14 um, 50 rounded up to whole sites, so that
+  every macro edge is on the site grid and no row piece is left under 14 um,
+  where it would get no tap.
+* The south row is shifted 366.62 um (half a macro pitch) west of the rows
+  above. Its gaps then fall on the met4 stripes of the grid (below), and
+  its east end stays 82.02 um clear of the keep-out, which leaves room for
+  the 15 um channel and a column of path-metric logic.
+* The detector SRAM stands one gap west of the middle pair, with its top
+  edge on the 6.9 um grid 20.70 um under the north strip, and leaves a
+  240.58 um column of front-end logic along the west edge, which its
+  left-side pins face.
+
+Each gap between macros is split into the 15 um hard channel of the left
+macro's east side and a 35 um soft blockage. Global placement keeps cells
+out of the soft part, which avoids congestion at the mouths of the gaps, and
+legalization can still put interface registers and tie cells there.
+
+Regions
+-------
+
+The lanes can use only part of the free area, so area is budgeted by region,
+and ``flow/place_reports.tcl`` reports each region's own utilization after
+detailed placement (``3_regions.txt``). No region may exceed 65% at the first
+placement. If one does, units move between regions (the detector SRAM can go
+to the north-west corner) before the outline changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 14 34
+
+   * - Region
+     - Extent (um)
+     - Row area (um2)
+     - Units
+   * - North strip
+     - 2,920 x 273
+     - 788,596
+     - lanes
+   * - North-west corner
+     - 770 x 420
+     - 350,839
+     - command decoder, result FIFO, lanes
+   * - West block
+     - 770 x 851
+     - 445,734
+     - front end, detector
+   * - South strip west half and SW corner
+     - 1,460 x 267 and 404 x 419
+     - 553,357
+     - lanes
+   * - South strip east half and over the keep-out
+     - 1,460 x 267 and 367 x 419
+     - 448,174
+     - path-metric engine, history read path
+   * - Gaps between macros
+     - 35 wide
+     - 83,860
+     - SRAM interface registers, tie cells
+
+Keep-out
+--------
+
+The keep-out covers x 2,641 to 2,941 and y 0 to 300 of the die. It carries
+an obstruction on every routing and cut layer from li1 to met5, so it holds
+no wires, pins or grid, and a hard placement blockage 1 um larger on its
+open sides. The rows under that blockage are removed before taps are placed,
+and the extra micron keeps out the met1 rails, which run a little past the
+ends of their rows.
+
+Pins
+----
+
+``flow/pins.tcl`` gives each edge its pins as a region for the pin placer,
+which then picks the slots. Buses keep their bit order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 10 45
+
+   * - Ports
+     - Edge
+     - Region
+   * - ``smp_data``, ``smp_valid``, ``adc_clk``, ``adc_rst_n``
+     - west
+     - 300 um under the detector SRAM, beside the front end
+   * - ``cmd_*``, ``res_*``, ``core_clk``, ``core_rst_n``
+     - north
+     - west end, over the north-west corner
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - south
+     - south-west corner, west of the south row
+
+Signal pins are on met2 (north and south) and met3 (west). Signals route on
+met1 to met4, and the grid uses met4 and met5.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 10 12 33
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+     - Extent
+   * - met1
+     - rails
+     - 0.48 um
+     - every row
+     - standard-cell rows
+   * - met4
+     - stripe pairs, VSS then VDD, 2.0 um apart
+     - 2.0 um
+     - 183.31 um
+     - standard-cell areas only
+   * - met5
+     - straps, VSS then VDD, 20 um apart
+     - 5.0 um
+     - 40 um
+     - whole die, out to the west and east edges
+
+The met4 pitch is a quarter of the macro pitch (683.10 + 50.14 = 733.24 um),
+and its offset centres one stripe pair on the rows of every gap. Those rows
+are cut off from all others, so that pair is their only supply. The grid
+takes about 3% of the met4 tracks, against 12% with the platform's 27 um
+pitch, and the rest is left to the lanes. The met5 straps cross the SRAMs and are joined to
+their met4 rings (``vccd1``, ``vssd1``). Straps below y = 300 um stop at the
+keep-out, so they reach only the west edge, and the stripe pairs in the
+south row's gaps tie them to the straps above. ``flow/supply_pins.tcl``
+checks that every row is crossed by a stripe of each net, and stops the flow
+if not.
+
+The chip grid joins at the strap ends on the west and east die edges, so the
+block's supply pins are 5 x 5 um met5 shapes at those ends and nowhere else:
+56 on the west edge for each net, and 50 on the east edge above the
+keep-out. These are the feed points for the IR analysis.
+
+A first estimate of the static drop, for 50 mW/mm2 (about 330 mW for the
+die) at 1.8 V: a strap of 5 um on a 40 um pitch, fed at both ends over
+2,941 um of met5 at 0.0285 ohm per square, drops J x p x L^2 x R / (8 w) =
+7 mV, or 0.4%. A strap cut by the keep-out is fed from one end over 2,641 um
+and drops 22 mV (1.2%) before the met4 ties help. Both stay under the 3%
+limit, but the figure rests on the assumed power and stands only until the
+power run gives the real one.
+
+Scan
+----
+
+Scan is inserted by our own odb scripts, because OpenROAD's DFT commands add
+no lockup latches and mistake an inverted clock for the other edge.
+
+1. After the floorplan, ``flow/scan_replace.tcl`` rebuilds every flop as its
+   scan twin of the same drive (``dfrtp_1`` to ``sdfrtp_1`` and so on) under
+   the same name, and reads the constraints again so that their exceptions
+   find the new cells.
+2. After the first global placement, ``flow/scan_stitch.tcl`` traces each
+   scan flop's clock back to its port through buffers and clock gates, and
+   orders the ``core_clk`` flops along a serpentine over 16 horizontal bands.
+   The ``adc_clk`` flops form one run inside a single chain, beside the
+   ``core_clk`` flop nearest to them, so every chain begins and ends on
+   ``core_clk``. The order is cut into eight chains of equal length (one flop
+   apart at most).
+3. Where a chain passes from one clock to the other, a
+   ``sky130_fd_sc_hd__dlxtn_1`` lockup latch clocked by the source flop's
+   clock holds the bit for half a cycle. One ADC run gives two latches.
+4. No chain ends on a synchronizer's first stage: a flop whose data comes
+   straight from a flop of the other clock, or a reset synchronizer's first
+   stage (constant data, reset from a port). Such a flop is moved one place
+   up its chain.
+5. ``scan_in[i]`` feeds chain i and ``scan_out[i]`` takes its last flop,
+   replacing the tie of the RTL. ``scan_en`` drives every scan enable and the
+   clock gates' test enables, and the placement repair builds its own buffer
+   tree.
+
+The chains are written to ``3_scan_chains.txt`` for the shift simulation.
+Because the chain exceptions of the constraints need the lockup latches, the
+stitch step reads the constraints again and rewrites the ones that the
+placement stages read.
+
+Placement
+---------
+
+Placement is timing driven at a target density of 0.58, with both corners
+(ss_100C_1v60 and ff_n40C_1v95) and the SRAMs' typical views in each.
+Routability-driven placement is off, because it raised the target density
+to 0.71 and packed the west regions to 69%. For the same reason the macro
+placer's halo is set to zero: with all SRAMs fixed it places nothing, but it
+would still ring each of them with a 40 um soft blockage.
+
+The SRAM views are run-time copies made from the kit into
+``build/flow/views``: each LEF input gets ``ANTENNAGATEAREA 0.06``, and the
+Liberty loses the 0.04 ns transition limit on address and mask pins, which
+the constraints replace with 0.5 ns. ``sky130_fd_sc_hd__conb_1`` gets a site
+of padding on each side before detailed placement, the tree and global
+routing, because abutting some cells breaks the npc.2 rule. The tree step
+skips its own repair, and ``flow/post_cts.tcl`` repairs with the constraints
+read as for a built tree.
+
+After detailed placement, ``3_setup_slow.txt`` holds the worst setup paths at
+the slow corner with ideal clocks, the SDC's uncertainty and its 5% derate.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds the placed or routed DEF and
+``flow/config.mk`` to these targets, and exits 1 on any miss.
+``tests/floorplan_check/run.sh`` runs it on a layout with six known faults
+and expects exactly those to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Target
+   * - placement
+     - every instance placed, every master in the LEFs
+   * - utilization
+     - 53% to 57% by the definition above
+   * - keep-out cells
+     - no instance overlaps the keep-out
+   * - keep-out wires
+     - no supply shape, via or pin in the keep-out
+   * - pin sides
+     - every signal pin on its edge of the pins table
+   * - macros
+     - R0, MX, MY or R180, on the manufacturing grid, rows and orientations as planned, gaps of 50 um or more
+   * - scan chains
+     - eight chains from ``scan_in[i]`` to ``scan_out[i]`` through buffers and lockup latches, every scan flop in one, the longest at most 10% over the shortest
+   * - routing layers
+     - flow set to met1 to met4, signal wires and pins on met1 to met4, grid straps on met1, met4 and met5
