@@ -19,7 +19,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SRAM_VIEW_DIR=$(FLOW_WORK)/views \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-inputs floorplan place place-def place-picture route gds
+.PHONY: flow-inputs floorplan place place-def place-picture route gds route-check route-equiv
 
 $(FLOW_WORK)/views/.stamp: flow/sram_views.sh
 	flow/sram_views.sh $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros $(FLOW_WORK)/views
@@ -33,8 +33,8 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	mkdir -p $(@D)
 	cp $< $@
 
-# The flow's own rules do not see its hooks, so a change to any of them starts it afresh.
-$(FLOW_WORK)/.scripts: flow/config.mk $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl))
+# The flow's own rules see neither its hooks nor the SDC, so a change to any of them starts it afresh.
+$(FLOW_WORK)/.scripts: flow/config.mk $(FLOW_SDC) $(filter-out flow/picture.tcl flow/route_check.tcl,$(wildcard flow/*.tcl))
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 	mkdir -p $(FLOW_WORK)
 	touch $@
@@ -62,3 +62,38 @@ place-picture: place-def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_RESULTS)/3_place.def \
 	  IMAGE_FILE=$(FLOW_WORK)/e5acq_place.png SRAM_VIEW_DIR=$(FLOW_WORK)/views FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
+
+# Checks of the final database: legality, supplies, unrouted nets, constraints and slack
+route-check: gds
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl > $(FLOW_WORK)/route_check.log 2>&1
+	python3 scripts/check_routed.py
+
+# Equivalence of the final netlist with the RTL, in functional mode. The checker refuses paths
+# through links and inputs in its working folder, so it runs in the real folder with the inputs
+# one level down.
+ROUTE_EQUIV = $(FLOW_WORK)/equiv
+ROUTE_LIBS = $(SYNTH_LIBS)
+
+route-equiv: gds
+	rm -rf $(ROUTE_EQUIV)
+	mkdir -p $(ROUTE_EQUIV)/job
+	gatesyn ref --top e5acq --remove-port scan_out $(foreach lib,$(ROUTE_LIBS),--lib $(lib)) \
+	    --findings $(ROUTE_EQUIV)/job/ref.findings -o $(ROUTE_EQUIV)/job/ref.v $(RTL_FILES) > $(ROUTE_EQUIV)/ref.log 2>&1
+	python3 scripts/strip_scan_out.py $(FLOW_RESULTS)/6_final.v > $(ROUTE_EQUIV)/job/net.v
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['job/ref.v', 'job/ref.v.boxes']" \
+	    "  - ['job/net.v', 'job/ref.v.boxes']" \
+	    "verilog_design1_top: 'e5acq'" \
+	    "verilog_design2_top: 'e5acq'" \
+	    "liberty_files: [$(subst $() ,$(comma) ,$(ROUTE_LIBS))]" \
+	    "mode: replace" \
+	    "golden_x: dont_care" \
+	    "coarse_cells: true" \
+	    "clock: ['core_clk', 'adc_clk']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0, test_mode: 0}" \
+	    "report_json: job/report.json" \
+	    "threads: $(PNR_THREADS)" \
+	    "budget_wall_s: 3000" > $(ROUTE_EQUIV)/job/job.yaml
+	cd "$$(realpath $(ROUTE_EQUIV))" && eqcheck --config job/job.yaml > eqcheck.log 2>&1
