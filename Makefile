@@ -1,12 +1,18 @@
 # e5acq build, from RTL to the hand-off views
 
 .DEFAULT_GOAL := all
-.PHONY: all cases bench signoff check ci signoff-early
+.PHONY: all cases cases-check bench signoff check ci signoff-early picture
 
 all: gds
 
 cases:
 	python3 model/gen_cases.py
+
+# The committed cases must be what the generator writes
+cases-check:
+	rm -rf build/cases-check
+	python3 model/gen_cases.py --output build/cases-check > /dev/null
+	diff -r -x README.rst build/cases-check tests/cases
 
 bench:
 	tb/run.sh
@@ -29,9 +35,10 @@ check: build/synth/cells.txt
 
 # What CI runs on every landing
 ci:
-	signoff run signoff/e5acq.toml --only lock,design,bench --out build/signoff-ci
-	$(MAKE) synth
-	$(MAKE) synth-equiv
-	$(MAKE) signoff-early
-	$(MAKE) route
-	$(MAKE) check
+	scripts/ci.sh
+
+# Small layout picture for the README, from the latest placed design
+picture: place-def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_RESULTS)/3_place.def IMAGE_FILE=doc/images/e5acq_place.png \
+	  IMAGE_RESOLUTION=5 SRAM_VIEW_DIR=$(FLOW_WORK)/views FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit flow/picture.tcl

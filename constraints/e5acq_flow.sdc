@@ -56,6 +56,14 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$adc -max 3.7 -add_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$adc -min 0.0 -add_delay [get_ports {scan_out[*]}]
 
+# Scan enable
+# scan_en is free here, so that layout repairs the shift paths too. It changes only between
+# shift and capture, so, like the resets, it is bounded to one core period into both domains
+# rather than timed against either clock.
+set_max_delay 9.30 -ignore_clock_latency -from [get_ports scan_en]
+# No hold check on a static test input.
+set_false_path -hold -from [get_ports scan_en]
+
 # Reset inputs
 # Both resets assert asynchronously and are released through reset_sync, so the port is bounded
 # to one core period instead of timed against a clock.

@@ -130,13 +130,16 @@ place_row [list [lindex $history 6] [lindex $history 7] [lindex $metric 3]] $cor
 place_row [lrange $history 3 5] $core_urx $upper_bottom MX $gap
 set pair_left [expr {$core_urx - $row_span}]
 
-# Detector SRAM in the west block, under the north strip, with logic on its west side
-set detector_top [top_on_grid [expr {$upper_top - $channel}] -1]
+# Detector SRAM in the north-west corner, mirrored so that its port 0 faces east and south
+# A detector SRAM in the west block left only a 46 um gap at the north strip's west end for
+# every net between the north and south halves, and global routing overflowed there.
+set detector_top $north_top
 set detector_bottom [expr {$detector_top - $small_height}]
-set detector_left [expr {$pair_left - $gap - $small_width}]
-place_sram [lindex $detector 0] $detector_left $detector_bottom R0
-if {$detector_left - $core_llx < $gap} {
-  utl::warn FLW 4 "West block leaves only [expr {$detector_left - $core_llx}] um west of the detector SRAM."
+set detector_left [expr {$core_llx + $channel}]
+set north_left [expr {$core_urx - $row_span}]
+place_sram [lindex $detector 0] $detector_left $detector_bottom MY
+if {$north_left - ($detector_left + $small_width) < 2 * $gap} {
+  utl::warn FLW 4 "North-west corner leaves only [expr {$north_left - $detector_left - $small_width}] um east of the detector SRAM."
 }
 
 # Blockages
@@ -169,19 +172,23 @@ foreach inst [concat $history $metric $detector] {
   set x2 [um [$box xMax]]
   set y2 [um [$box yMax]]
   set orient [$inst getOrient]
-  if {$orient eq "R0"} {
+  if {$orient in {R0 MY}} {
     hard_blockage $x1 $y2 $x2 [expr {$y2 + $channel}]
   } else {
     hard_blockage $x1 [expr {$y1 - $channel}] $x2 $y1
   }
-  hard_blockage $x2 $y1 [expr {$x2 + $channel}] $y2
+  if {$orient eq "MY"} {
+    hard_blockage [expr {$x1 - $channel}] $y1 $x1 $y2
+  } else {
+    hard_blockage $x2 $y1 [expr {$x2 + $channel}] $y2
+  }
 }
 
 # The thin slivers of rows left between the outer rows and the core edge belong to those channels.
 hard_blockage $pair_left $north_top $core_urx $core_ury
 hard_blockage [expr {$south_right - $row_span}] $core_lly $south_right $south_bottom
 hard_blockage $pair_left $lower_top $core_urx $upper_bottom
-hard_blockage $detector_left $detector_top [expr {$detector_left + $small_width}] $upper_top
+hard_blockage $core_llx $detector_top [expr {$detector_left + $small_width}] $core_ury
 
 # The rest of each gap between macros stays free in global placement to avoid congestion at
 # its mouths, and is filled only by legalization.

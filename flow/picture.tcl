@@ -22,4 +22,8 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-save_image -resolution 2.5 $::env(IMAGE_FILE)
+set resolution 2.5
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)

@@ -19,6 +19,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {$master eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
     set detector_bottom [expr {[$box yMin] / $units}]
+    set detector_right [expr {[$box xMax] / $units}]
   } elseif {$master eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
     if {![info exists north_left] || [$box yMax] > $north_top} {
       set north_top [$box yMax]
@@ -31,14 +32,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# West: sample input beside the front end, under the detector SRAM
+# West: sample input beside the front end, under the detector SRAM in the north-west corner
 set west [concat [ports adc_clk] [ports adc_rst_n] [ports smp_valid] [ports smp_data*]]
 set top [expr {$detector_bottom - 20}]
 set_io_pin_constraint -pin_names $west -region left:[expr {$top - 300}]-$top
 
-# North: command and result links at the west end, over the command decoder
+# North: command and result links between the detector SRAM and the north row
 set north [concat [ports core_clk] [ports core_rst_n] [ports cmd_*] [ports res_*]]
-set_io_pin_constraint -pin_names $north -region top:20-[expr {$north_left - 20}]
+set_io_pin_constraint -pin_names $north -region top:[expr {$detector_right + 20}]-[expr {$north_left - 20}]
 
 # South: scan ports in the south-west corner, clear of the south row and the keep-out
 set south [concat [ports scan_en] [ports test_mode] [ports scan_in*] [ports scan_out*]]

@@ -308,9 +308,11 @@ def main():
                 gap = (right[0] - boxes[left[1]][2]) / units
                 if gap < MACRO_GAP:
                     bad.append("gap of %.2f um in the %s row" % (gap, label))
-    detectors = [c for c in macros.values() if c[0] == DETECTOR]
-    if len(detectors) != 1 or detectors[0][1][2] != "N":
-        bad.append("detector SRAM missing or not in N")
+    detectors = [name for name, c in macros.items() if c[0] == DETECTOR]
+    if len(detectors) != 1 or macros[detectors[0]][1][2] != "FN":
+        bad.append("detector SRAM missing or not in FN")
+    elif rows and boxes[detectors[0]][3] != max(boxes[member[1]][3] for member in rows[max(rows)]):
+        bad.append("detector SRAM not level with the north row")
     check.result("macros", not bad, "; ".join(bad[:4]) or "%d macros in their rows" % len(macros))
 
     # Scan chains

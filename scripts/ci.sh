@@ -1,0 +1,45 @@
+#!/bin/bash
+# Checks of every landing, in order; a step that cannot run counts as failed
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+mkdir -p $logs
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "== $name: $*"
+  if "$@" > $logs/$name.log 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "   FAIL ($(( $(date +%s) - start )) s), last lines of $logs/$name.log:"
+    tail -n 15 $logs/$name.log | sed 's/^/   | /'
+  fi
+}
+
+placed=build/flow/results/sky130hd/e5acq/base/3_place.def
+
+step model-tests python3 -m pytest -q model/test_model.py
+step cases-current make cases-check
+step function signoff run signoff/e5acq.toml --only lock,design,bench --out build/signoff-ci
+step synthesis make synth
+step placement make place-def
+step early-signoff signoff run signoff/e5acq.toml --early $placed --out build/signoff-early
+step floorplan python3 scripts/check_floorplan.py $placed
+step floorplan-rejects tests/floorplan_check/run.sh
+step routing make gds
+step routed-checks make route-check
+step equivalence make route-equiv
+
+echo
+[ -n "$failures" ] && echo "failed steps:$failures"
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
