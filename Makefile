@@ -19,6 +19,7 @@ bench:
 
 include tools/synth.mk
 include tools/pnr.mk
+include tests/checks.mk
 
 # Sign-off
 signoff: gds

@@ -115,6 +115,17 @@ register right behind its pins. The sample input has 22 ns of its 48.9 ns
 period outside. The frozen design keeps at least 0.3 ns of setup slack at ss
 for the kit update's heavier wires.
 
+Floorplan
+---------
+
+The block is a rectangle of 2,842 x 2,186 um (6.21 mm2) with the wide side
+north, sized so that the placed standard cells take 55% of the core less the
+SRAMs and the keep-out. The history SRAMs stand in the north row and the
+middle pair, the metric SRAMs in the south row and at the east end of the
+middle pair, and the detector SRAM in the north-west corner, each with its
+port 0 facing a strip of logic. ``doc/floorplan.rst`` gives the derivation of
+the outline, the macro rows, the region budget, pins, power grid and scan.
+
 Power and IR drop
 -----------------
 

@@ -54,6 +54,8 @@ puts $report "unrouted_nets $unrouted"
 
 # Timing from the routed wires
 estimate_parasitics -global_routing
+# Constraint coverage is judged in functional mode; sign-off's shift mode times the scan paths.
+set_case_analysis 0 [get_ports scan_en]
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set setup_text [sta::redirect_string_end]

@@ -170,6 +170,15 @@ foreach pair [lrange $sizes 1 end] {
   set order [linsert $order [expr {$nearest + 1}] {*}$run]
 }
 
+proc has_reset {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {RESET_B SET_B} && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Chains of equal length
 set chains {}
 for {set c 0} {$c < $chain_count} {incr c} {
@@ -177,9 +186,10 @@ for {set c 0} {$c < $chain_count} {incr c} {
   set last [expr {($c + 1) * $total / $chain_count - 1}]
   set chain [lrange $order $first $last]
   # A chain must not end on a synchronizer's first stage, or the crossing check sees the
-  # scan output as a second, unsynchronized load.
+  # scan output as a second, unsynchronized load. It ends on a flop with a reset, so that
+  # scan_out is known as soon as reset is applied.
   set end [expr {[llength $chain] - 1}]
-  while {$end > 0 && [dict exists $first_stages [lindex $chain $end]]} {
+  while {$end > 0 && ([dict exists $first_stages [lindex $chain $end]] || ![has_reset [lindex $chain $end]])} {
     incr end -1
   }
   if {$end < [llength $chain] - 1} {

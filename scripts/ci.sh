@@ -38,6 +38,12 @@ step floorplan-rejects tests/floorplan_check/run.sh
 step routing make gds
 step routed-checks make route-check
 step equivalence make route-equiv
+final=build/flow/results/sky130hd/e5acq/base/6_final.odb
+step scan-shift make scan-check SCAN_DB=$final
+step scan-shift-rejects make scan-check-bad SCAN_DB=$final
+step reset-x make reset-check
+step reset-x-rejects make reset-check-bad
+step reset-x-netlist make reset-check-netlist SCAN_DB=$final
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"

@@ -32,6 +32,14 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 name = ["*/addr0*", "*/wmask0*", "*/addr1*"]
 reason = "the SRAM views limit address and mask slew to 0.04 ns, the end of their tables, which no cell meets. The SDC holds them to 0.5 ns instead"
 
+# Scan ports in functional mode, which the specification leaves without a budget: they take the
+# budgets of the north-edge links, so that nothing at the pins is left untimed
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 3.7]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
