@@ -1,24 +1,23 @@
 Layout
 ======
 
-The engine is one flat block of 2,941 x 2,262 um, wide side north, with the
+The engine is one flat block of 2,842 x 2,186 um, wide side north, with the
 thirteen SRAMs in four horizontal rows and a 300 x 300 um keep-out in the
 south-east corner for the chip's synthesizer PLL. Between the rows run two
-strips of standard cells, about 270 um tall, which hold most of the
-correlator lanes. The west end holds the front end and the detector with its
-SRAM, the north-west corner the command decoder and result FIFO, and the
-area over the keep-out the path-metric engine. The flow is
-OpenROAD-flow-scripts with our own hooks in ``flow/``, and the settings are
-in ``flow/config.mk``. ``tools/`` says which program runs each step, and
-``make place-picture`` draws the placed block.
+strips of standard cells, about 230 um tall, which hold most of the
+correlator lanes. The west block holds the front end and the detector, the
+north-west corner the detector SRAM with the command decoder and result FIFO
+beside it, and the area over the keep-out the path-metric engine. The flow
+is OpenROAD-flow-scripts with our own hooks in ``flow/``, and the settings
+are in ``flow/config.mk``. ``tools/`` says which program runs each step, and
+``make picture`` draws the placed block.
 
 Outline
 -------
 
 Utilization is the standard-cell area of the placed design before the clock
 tree (taps and fill left out) over the core area less the SRAM footprints
-and the keep-out. The outline is fixed at RTL freeze so that this comes to
-55%.
+and the keep-out. The outline is fixed so that this comes to 55%.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +27,8 @@ and the keep-out. The outline is fixed at RTL freeze so that this comes to
      - Area (um2)
      - Note
    * - Core
-     - 6,512,946
-     - 2,920.08 x 2,230.40, the die less 5.52 um west, 15.40 east, 16.32 south and 15.28 north
+     - 6,077,483
+     - 2,821.18 x 2,154.24, the die less 5.52 um west, 15.30 east, 16.32 south and 15.44 north
    * - 12 sky130_sram_2kbyte_1rw1r_32x512_8
      - 3,414,475
      - 683.10 x 416.54 each
@@ -37,26 +36,27 @@ and the keep-out. The outline is fixed at RTL freeze so that this comes to
      - 190,712
      - 479.78 x 397.50
    * - Keep-out inside the core
-     - 80,735
-     - 284.60 x 283.68
+     - 80,763
+     - 284.70 x 283.68
    * - Free area
-     - 2,827,025
+     - 2,391,533
      -
    * - Placed cells at 55%
-     - 1,554,864
+     - 1,315,343
      -
 
-Placement adds to the synthesized area. The synthesized netlist has 98,811
-cells and 1,122,117 um2 of standard cells, and after detailed placement we
-measured 1.37 to 1.38 times that (1,537,402 um2 in the last run). About
-half of the growth is the scan flops, which are 6.3 um2 larger than plain
-ones (31,918 of them), and the rest is port buffers, the buffer trees of the resets and ``scan_en``,
-and timing repair. So the outline is sized for 1.38 x 1,122,117 um2 of placed
-cells at 55%: the free area is ``1.38 x A / 0.55`` for a synthesized area A,
-the core is that plus 3,685,921 um2 of SRAMs and keep-out, and the die keeps
-the 1.3:1 ratio with the margins above. A change of netlist changes only
-``DIE_AREA`` and ``CORE_AREA``, because the macro and grid scripts work from
-them.
+Placement adds to the synthesized area. The synthesized netlist at 15 lanes
+has 85,540 cells and 953,301 um2 of standard cells, and after detailed
+placement we measured 1.37 times that. About half of the growth is the scan
+flops, which are 6.3 um2 larger than plain ones, and the rest is port
+buffers, the buffer trees of the resets and ``scan_en``, and timing repair.
+So the outline is sized for 1.38 x A of placed cells at 55%: the free area is
+``1.38 x A / 0.55`` for a synthesized area A, the core is that plus
+3,685,950 um2 of SRAMs and keep-out, and the die keeps the 1.3:1 ratio with
+the margins above. At A = 953,301 um2 that gives a core of 6,077,483 um2 and a
+die of 2,842 x 2,186 um (6.21 mm2). Run 4 placed 1,306,856 um2 of cells,
+54.6%. A change of netlist changes only ``DIE_AREA`` and ``CORE_AREA``,
+because the macro and grid scripts work from them.
 
 The core edges are on the site grid (0.46 x 2.72 um). The east, south and
 north margins are wider than the west one because the outer macro edges
@@ -86,52 +86,56 @@ hierarchy (``*history*``, ``*pm_engine*``, ``*detector*``) and placed by
    * - North
      - history 0 to 2
      - R0
-     - (776.02, 1826.76) to (2925.60, 2243.30)
+     - (677.12, 1750.86) to (2826.70, 2167.40)
      - north strip
+   * - North-west corner
+     - detector
+     - MY
+     - (20.52, 1769.90) to (500.30, 2167.40)
+     - west block and command logic
    * - Middle, upper
      - history 3 to 5
      - MX
-     - (776.02, 1136.76) to (2925.60, 1553.30)
+     - (677.12, 1102.26) to (2826.70, 1518.80)
      - north strip
    * - Middle, lower
      - history 6 and 7, metric 3 at the east end
      - R0
-     - (776.02, 702.06) to (2925.60, 1118.60)
+     - (677.12, 667.56) to (2826.70, 1084.10)
      - south strip
    * - South
      - metric 0 to 2
      - MX
-     - (409.40, 18.96) to (2558.98, 435.50)
+     - (310.50, 18.96) to (2460.08, 435.50)
      - south strip
-   * - West block
-     - detector
-     - R0
-     - (246.10, 1135.10) to (725.88, 1532.60)
-     - west block
 
 The vertical stack from the south edge is: 18.96 um channel, south row,
-266.56 um south strip, lower middle row, 18.16 um channel, upper middle row,
-273.46 um north strip, north row and an 18.70 um channel. The north and
+232.06 um south strip, lower middle row, 18.16 um channel, upper middle row,
+232.06 um north strip, north row and an 18.60 um channel. The north and
 middle rows sit flush with the east core edge, and their east port-1 pins
-use the 15.40 um margin outside the core.
+use the 15.30 um margin outside the core.
 
 Some values look odd, and they come from these rules:
 
 * Routing into an SRAM converged only where its top edge lay 0.8 um above a
-  multiple of 6.9 um, so every top edge is snapped to that grid (2,243.30 =
-  325 x 6.9 + 0.8). For the middle pair this widens the channel from 15 to
+  multiple of 6.9 um, so every top edge is snapped to that grid (2,167.40 =
+  314 x 6.9 + 0.8). For the middle pair this widens the channel from 15 to
   18.16 um, since both top edges must land on the grid.
 * Gaps between macros are 50.14 um, 50 rounded up to whole sites, so that
   every macro edge is on the site grid and no row piece is left under 14 um,
   where it would get no tap.
 * The south row is shifted 366.62 um (half a macro pitch) west of the rows
   above. Its gaps then fall on the met4 stripes of the grid (below), and
-  its east end stays 82.02 um clear of the keep-out, which leaves room for
+  its east end stays 82 um clear of the keep-out, which leaves room for
   the 15 um channel and a column of path-metric logic.
-* The detector SRAM stands one gap west of the middle pair, with its top
-  edge on the 6.9 um grid 20.70 um under the north strip, and leaves a
-  240.58 um column of front-end logic along the west edge, which its
-  left-side pins face.
+* The detector SRAM is mirrored (MY) and stands 15 um from the west core
+  edge with its top level with the north row, so its port 0 faces east and
+  south and its port 1 faces the west channel and the north channel. It
+  first stood in the west block, one gap west of the middle pair, but that
+  left only a 46 um gap at the west end of the north strip for every net
+  between the north and south halves, and global routing overflowed there
+  (run 4). The west block is now all logic, and 177 um between the detector
+  SRAM and the north row hold the command and result logic under their pins.
 
 Each gap between macros is split into the 15 um hard channel of the left
 macro's east side and a 35 um soft blockage. Global placement keeps cells
@@ -144,46 +148,45 @@ Regions
 The lanes can use only part of the free area, so area is budgeted by region,
 and ``flow/place_reports.tcl`` reports each region's own utilization after
 detailed placement (``3_regions.txt``). No region may exceed 65% at the first
-placement. If one does, units move between regions (the detector SRAM can go
-to the north-west corner) before the outline changes.
+placement. Run 5 gave:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 14 34
+   :widths: 34 16 16 34
 
    * - Region
-     - Extent (um)
      - Row area (um2)
+     - Use
      - Units
    * - North strip
-     - 2,920 x 273
-     - 788,596
+     - 647,223
+     - 55.5%
      - lanes
-   * - North-west corner
-     - 770 x 420
-     - 350,839
-     - command decoder, result FIFO, lanes
+   * - North-west corner (beside the detector SRAM)
+     - 109,492
+     - 47.3%
+     - command decoder, result FIFO
    * - West block
-     - 770 x 851
-     - 445,734
-     - front end, detector
+     - 570,537
+     - 64.3%
+     - front end, detector, lanes
    * - South strip west half and SW corner
-     - 1,460 x 267 and 404 x 419
-     - 553,357
+     - 451,187
+     - 63.4%
      - lanes
    * - South strip east half and over the keep-out
-     - 1,460 x 267 and 367 x 419
-     - 448,174
+     - 388,863
+     - 61.6%
      - path-metric engine, history read path
    * - Gaps between macros
-     - 35 wide
-     - 83,860
+     - 83,677
+     - 4.4%
      - SRAM interface registers, tie cells
 
 Keep-out
 --------
 
-The keep-out covers x 2,641 to 2,941 and y 0 to 300 of the die. It carries
+The keep-out covers x 2,542 to 2,842 and y 0 to 300 of the die. It carries
 an obstruction on every routing and cut layer from li1 to met5, so it holds
 no wires, pins or grid, and a hard placement blockage 1 um larger on its
 open sides. The rows under that blockage are removed before taps are placed,
@@ -205,10 +208,10 @@ which then picks the slots. Buses keep their bit order.
      - Region
    * - ``smp_data``, ``smp_valid``, ``adc_clk``, ``adc_rst_n``
      - west
-     - 300 um under the detector SRAM, beside the front end
+     - 300 um under the detector SRAM, beside the front end in the west block
    * - ``cmd_*``, ``res_*``, ``core_clk``, ``core_rst_n``
      - north
-     - west end, over the north-west corner
+     - between the detector SRAM and the north row
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - south
      - south-west corner, west of the south row
@@ -257,13 +260,13 @@ if not.
 
 The chip grid joins at the strap ends on the west and east die edges, so the
 block's supply pins are 5 x 5 um met5 shapes at those ends and nowhere else:
-56 on the west edge for each net, and 50 on the east edge above the
-keep-out. These are the feed points for the IR analysis.
+101 for each net, about 54 on the west edge and 47 on the east edge above
+the keep-out. These are the feed points for the IR analysis.
 
 A first estimate of the static drop, for 50 mW/mm2 (about 330 mW for the
 die) at 1.8 V: a strap of 5 um on a 40 um pitch, fed at both ends over
-2,941 um of met5 at 0.0285 ohm per square, drops J x p x L^2 x R / (8 w) =
-7 mV, or 0.4%. A strap cut by the keep-out is fed from one end over 2,641 um
+2,842 um of met5 at 0.0285 ohm per square, drops J x p x L^2 x R / (8 w) =
+7 mV, or 0.4%. A strap cut by the keep-out is fed from one end over 2,542 um
 and drops 22 mV (1.2%) before the met4 ties help. Both stay under the 3%
 limit, but the figure rests on the assumed power and stands only until the
 power run gives the real one.
