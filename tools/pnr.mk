@@ -33,8 +33,9 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	mkdir -p $(@D)
 	cp $< $@
 
-# The flow's own rules see neither its hooks nor the SDC, so a change to any of them starts it afresh.
-$(FLOW_WORK)/.scripts: flow/config.mk $(FLOW_SDC) $(filter-out flow/picture.tcl flow/route_check.tcl,$(wildcard flow/*.tcl))
+# The flow's own rules see neither its hooks, the SDC nor the netlist, so a change to any of them
+# starts it afresh.
+$(FLOW_WORK)/.scripts: flow/config.mk $(FLOW_SDC) $(FLOW_NETLIST) $(filter-out flow/picture.tcl flow/route_check.tcl,$(wildcard flow/*.tcl))
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 	mkdir -p $(FLOW_WORK)
 	touch $@
