@@ -18,7 +18,8 @@ module corr_bank #(
     parameter CODE_DELAY = 11
 ) (
     input  wire        clk,
-    input  wire        rst_n,
+    input  wire        rst_in_n,
+    input  wire        test_mode,
     input  wire        scan_en,
     input  wire        run_start,
     input  wire        run_active,
@@ -40,11 +41,35 @@ module corr_bank #(
     integer i;
     genvar g;
 
+    // Local resets
+    // The bank's own registers and every group of five lanes retime the reset in their own
+    // reset_sync, which keeps each reset tree within its part of the die.
+    wire                bank_rst_n;
+    wire [N_GROUPS-1:0] group_rst_n;
+
+    reset_sync u_bank_reset (
+        .clk       (clk),
+        .rst_in_n  (rst_in_n),
+        .test_mode (test_mode),
+        .rst_n     (bank_rst_n)
+    );
+
+    generate
+        for (g = 0; g < N_GROUPS; g = g + 1) begin : group_reset
+            reset_sync u_reset (
+                .clk       (clk),
+                .rst_in_n  (rst_in_n),
+                .test_mode (test_mode),
+                .rst_n     (group_rst_n[g])
+            );
+        end
+    endgenerate
+
     // Code alignment with the rotator's latency
     reg [4:0] code_line [0:CODE_DELAY-1];
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge bank_rst_n) begin
+        if (!bank_rst_n) begin
             for (i = 0; i < CODE_DELAY; i = i + 1) begin
                 code_line[i] <= 5'd0;
             end
@@ -63,8 +88,8 @@ module corr_bank #(
     reg [19:0] root_sample;
     reg [4:0]  root_code;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge bank_rst_n) begin
+        if (!bank_rst_n) begin
             root_valid <= 1'b0;
             root_flush <= 1'b0;
             root_active <= 1'b0;
@@ -82,34 +107,44 @@ module corr_bank #(
     end
 
     // Group registers
-    reg        group_valid  [0:N_GROUPS-1];
-    reg        group_flush  [0:N_GROUPS-1];
-    reg        group_active [0:N_GROUPS-1];
-    reg [19:0] group_sample [0:N_GROUPS-1];
-    reg [4:0]  lane_0_code;
+    wire        group_valid  [0:N_GROUPS-1];
+    wire        group_flush  [0:N_GROUPS-1];
+    wire        group_active [0:N_GROUPS-1];
+    wire [19:0] group_sample [0:N_GROUPS-1];
+    reg  [4:0]  lane_0_code;
 
     generate
         for (g = 0; g < N_GROUPS; g = g + 1) begin : group
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    group_valid[g] <= 1'b0;
-                    group_flush[g] <= 1'b0;
-                    group_active[g] <= 1'b0;
+            reg        valid;
+            reg        flush;
+            reg        active;
+            reg [19:0] sample;
+
+            always @(posedge clk or negedge group_rst_n[g]) begin
+                if (!group_rst_n[g]) begin
+                    valid <= 1'b0;
+                    flush <= 1'b0;
+                    active <= 1'b0;
                 end else begin
-                    group_valid[g] <= root_valid;
-                    group_flush[g] <= root_flush;
-                    group_active[g] <= root_active;
+                    valid <= root_valid;
+                    flush <= root_flush;
+                    active <= root_active;
                 end
             end
 
             always @(posedge clk) begin
-                group_sample[g] <= root_sample;
+                sample <= root_sample;
             end
+
+            assign group_valid[g] = valid;
+            assign group_flush[g] = flush;
+            assign group_active[g] = active;
+            assign group_sample[g] = sample;
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge bank_rst_n) begin
+        if (!bank_rst_n) begin
             lane_0_code <= 5'd0;
         end else begin
             lane_0_code <= root_code;
@@ -135,7 +170,7 @@ module corr_bank #(
                 .LANE(g)
             ) u_lane (
                 .clk            (clk),
-                .rst_n          (rst_n),
+                .rst_n          (group_rst_n[g / 5]),
                 .scan_en        (scan_en),
                 .sample_valid   (group_valid[g / 5]),
                 .sample_data    (group_sample[g / 5]),
@@ -160,8 +195,8 @@ module corr_bank #(
     // flush has reached the lanes, so that the detector sees none of them.
     wire quiet = run_start | root_flush | group_flush[0];
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge bank_rst_n) begin
+        if (!bank_rst_n) begin
             dump_valid <= 1'b0;
         end else begin
             dump_valid <= link_valid[0] & ~quiet;

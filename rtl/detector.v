@@ -202,6 +202,8 @@ module detector #(
 
   reg [11:0] mag_low;
   reg [11:0] mag_high;
+  reg [8:0] product_low [0:5];
+  reg [8:0] product_high [0:5];
   reg [11:0] part_low [0:2];
   reg [11:0] part_high [0:2];
   reg [22:0] square_low;
@@ -209,24 +211,41 @@ module detector #(
   reg [23:0] word_power;
   reg [25:0] slot_power [0:1];
 
-  reg [3:0] power_valid;
-  reg power_slot [0:3];
-  reg [1:0] power_index [0:3];
-  reg [6:0] power_tag [0:3];
-  reg [2:0] power_flags [0:3];
+  reg [4:0] power_valid;
+  reg power_slot [0:4];
+  reg [1:0] power_index [0:4];
+  reg [6:0] power_tag [0:4];
+  reg [2:0] power_flags [0:4];
 
   wire counts = run_active & ~collecting;
   wire [2:0] word_flags = {dwell_closes, dwell_position == 7'd0, dwell_index[0]};
 
+  // Each 6x6 product is taken as two 6x3 products and added a cycle later,
+  // because the whole multiply does not fit a cycle at the slow corner.
   always @(posedge clk) begin
     mag_low <= magnitude(dump_data[19:8]);
     mag_high <= magnitude(dump_data[39:28]);
-    part_low[0] <= mag_low[11:6] * mag_low[11:6];
-    part_low[1] <= mag_low[11:6] * mag_low[5:0];
-    part_low[2] <= mag_low[5:0] * mag_low[5:0];
-    part_high[0] <= mag_high[11:6] * mag_high[11:6];
-    part_high[1] <= mag_high[11:6] * mag_high[5:0];
-    part_high[2] <= mag_high[5:0] * mag_high[5:0];
+
+    product_low[0] <= mag_low[11:6] * mag_low[11:9];
+    product_low[1] <= mag_low[11:6] * mag_low[8:6];
+    product_low[2] <= mag_low[11:6] * mag_low[5:3];
+    product_low[3] <= mag_low[11:6] * mag_low[2:0];
+    product_low[4] <= mag_low[5:0] * mag_low[5:3];
+    product_low[5] <= mag_low[5:0] * mag_low[2:0];
+    product_high[0] <= mag_high[11:6] * mag_high[11:9];
+    product_high[1] <= mag_high[11:6] * mag_high[8:6];
+    product_high[2] <= mag_high[11:6] * mag_high[5:3];
+    product_high[3] <= mag_high[11:6] * mag_high[2:0];
+    product_high[4] <= mag_high[5:0] * mag_high[5:3];
+    product_high[5] <= mag_high[5:0] * mag_high[2:0];
+
+    part_low[0] <= {product_low[0], 3'd0} + {3'd0, product_low[1]};
+    part_low[1] <= {product_low[2], 3'd0} + {3'd0, product_low[3]};
+    part_low[2] <= {product_low[4], 3'd0} + {3'd0, product_low[5]};
+    part_high[0] <= {product_high[0], 3'd0} + {3'd0, product_high[1]};
+    part_high[1] <= {product_high[2], 3'd0} + {3'd0, product_high[3]};
+    part_high[2] <= {product_high[4], 3'd0} + {3'd0, product_high[5]};
+
     square_low <= {part_low[0][10:0], 12'd0} + {4'd0, part_low[1], 7'd0} + {11'd0, part_low[2]};
     square_high <= {part_high[0][10:0], 12'd0} + {4'd0, part_high[1], 7'd0} + {11'd0, part_high[2]};
     word_power <= {1'b0, square_low} + {1'b0, square_high};
@@ -240,7 +259,7 @@ module detector #(
   end
 
   generate
-    for (i = 1; i < 4; i = i + 1) begin : g_power_stage
+    for (i = 1; i < 5; i = i + 1) begin : g_power_stage
       always @(posedge clk) begin
         power_slot[i] <= power_slot[i - 1];
         power_index[i] <= power_index[i - 1];
@@ -252,15 +271,15 @@ module detector #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      power_valid <= 4'd0;
+      power_valid <= 5'd0;
     end else begin
-      power_valid <= {power_valid[2:0], word_in & counts & ~run_start};
+      power_valid <= {power_valid[3:0], word_in & counts & ~run_start};
     end
   end
 
-  wire power_word = power_valid[3];
-  wire power_slot_bit = power_slot[3];
-  wire [25:0] power_total = (power_index[3] == 2'd0) ? {2'd0, word_power} : slot_power[power_slot_bit] + {2'd0, word_power};
+  wire power_word = power_valid[4];
+  wire power_slot_bit = power_slot[4];
+  wire [25:0] power_total = (power_index[4] == 2'd0) ? {2'd0, word_power} : slot_power[power_slot_bit] + {2'd0, word_power};
 
   always @(posedge clk) begin
     if (power_word) begin
@@ -274,8 +293,8 @@ module detector #(
   reg [1:0] queue_tail;
   reg [2:0] queue_fill;
 
-  wire push = power_word & (power_index[3] == 2'd3);
-  wire [35:0] push_entry = {power_tag[3], power_flags[3], power_total};
+  wire push = power_word & (power_index[4] == 2'd3);
+  wire [35:0] push_entry = {power_tag[4], power_flags[4], power_total};
   wire [35:0] head_entry = queue[queue_head];
   wire [6:0] head_tag = head_entry[35:29];
   wire head_closes = head_entry[28];
@@ -385,14 +404,13 @@ module detector #(
   reg [31:0] scan_sum;
   reg [7:0] scan_dwell;
   reg [15:0] scan_epoch;
-  reg [7:0] list_greater;
-  reg scan_pass;
   reg [7:0] list_valid;
   reg [6:0] list_tag [0:7];
   reg [31:0] list_sum [0:7];
 
   wire report_dwells = debug[0];
-  wire insert = (scan_state == SCAN_INSERT) & scan_pass;
+  wire pass_now;
+  wire insert = (scan_state == SCAN_INSERT) & pass_now;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -402,7 +420,6 @@ module detector #(
       scan_half <= 1'b0;
       scan_dwell <= 8'd0;
       scan_epoch <= 16'd0;
-      scan_pass <= 1'b0;
       list_valid <= 8'd0;
       cand_count <= 4'd0;
       select_done <= 1'b0;
@@ -442,11 +459,10 @@ module detector #(
             end
           end
           SCAN_COMPARE: begin
-            scan_pass <= scan_sum >= det_threshold;
             scan_state <= SCAN_INSERT;
           end
           SCAN_INSERT: begin
-            if (scan_pass) begin
+            if (pass_now) begin
               list_valid <= {list_valid[6:0], 1'b1};
               if (cand_count != 4'd8) begin
                 cand_count <= cand_count + 4'd1;
@@ -480,19 +496,39 @@ module detector #(
 
   // Sorted list, largest first. A new sum goes below every entry at least as
   // large, so equal sums keep the lower hypothesis first.
-  wire [7:0] greater_now;
+  // The 32-bit compares are split into 16-bit halves that are registered in
+  // SCAN_COMPARE and joined in SCAN_INSERT. The sums do not change between the
+  // two states, so the half registers need no enable.
+  reg [8:0] upper_greater;
+  reg [8:0] upper_equal;
+  reg [8:0] lower_at_least;
+  wire [7:0] list_greater;
 
   generate
     for (i = 0; i < 8; i = i + 1) begin : g_greater
-      assign greater_now[i] = list_valid[i] & (list_sum[i] >= scan_sum);
+      always @(posedge clk) begin
+        upper_greater[i] <= list_sum[i][31:16] > scan_sum[31:16];
+        upper_equal[i] <= list_sum[i][31:16] == scan_sum[31:16];
+        lower_at_least[i] <= list_sum[i][15:0] >= scan_sum[15:0];
+      end
+
+      assign list_greater[i] = list_valid[i] & (upper_greater[i] | (upper_equal[i] & lower_at_least[i]));
     end
   endgenerate
 
+  // Threshold in the same halves
+  // The working threshold comes from across the die and only changes at a
+  // start, so a local copy a cycle late takes the wire out of the compare.
+  reg [31:0] threshold;
+
   always @(posedge clk) begin
-    if (scan_state == SCAN_COMPARE) begin
-      list_greater <= greater_now;
-    end
+    threshold <= det_threshold;
+    upper_greater[8] <= scan_sum[31:16] > threshold[31:16];
+    upper_equal[8] <= scan_sum[31:16] == threshold[31:16];
+    lower_at_least[8] <= scan_sum[15:0] >= threshold[15:0];
   end
+
+  assign pass_now = upper_greater[8] | (upper_equal[8] & lower_at_least[8]);
 
   wire list_clk;
 

@@ -31,22 +31,82 @@ module e5acq #(
     // Chains are stitched after placement, which connects scan_in and scan_out.
     assign scan_out = 8'd0;
 
-    // Resets
-    wire core_rst_sync_n;
+    // ADC reset
     wire adc_rst_sync_n;
-
-    reset_sync u_core_reset (
-        .clk       (core_clk),
-        .rst_in_n  (core_rst_n),
-        .test_mode (test_mode),
-        .rst_n     (core_rst_sync_n)
-    );
 
     reset_sync u_adc_reset (
         .clk       (adc_clk),
         .rst_in_n  (adc_rst_n),
         .test_mode (test_mode),
         .rst_n     (adc_rst_sync_n)
+    );
+
+    // Core resets
+    // Every unit synchronizes the core reset port in its own reset_sync, so that each reset tree
+    // stays inside its unit rather than spanning the die.
+    wire front_rst_n;
+    wire detector_rst_n;
+    wire history_rst_n;
+    wire engine_rst_n;
+    wire xcheck_rst_n;
+    wire seq_rst_n;
+    wire cmd_rst_n;
+    wire res_rst_n;
+
+    reset_sync u_front_reset (
+        .clk       (core_clk),
+        .rst_in_n  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (front_rst_n)
+    );
+
+    reset_sync u_detector_reset (
+        .clk       (core_clk),
+        .rst_in_n  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (detector_rst_n)
+    );
+
+    reset_sync u_history_reset (
+        .clk       (core_clk),
+        .rst_in_n  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (history_rst_n)
+    );
+
+    reset_sync u_engine_reset (
+        .clk       (core_clk),
+        .rst_in_n  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (engine_rst_n)
+    );
+
+    reset_sync u_xcheck_reset (
+        .clk       (core_clk),
+        .rst_in_n  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (xcheck_rst_n)
+    );
+
+    reset_sync u_seq_reset (
+        .clk       (core_clk),
+        .rst_in_n  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (seq_rst_n)
+    );
+
+    reset_sync u_cmd_reset (
+        .clk       (core_clk),
+        .rst_in_n  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (cmd_rst_n)
+    );
+
+    reset_sync u_res_reset (
+        .clk       (core_clk),
+        .rst_in_n  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (res_rst_n)
     );
 
     // Run control and working values
@@ -95,7 +155,7 @@ module e5acq #(
         .capture_valid (capture_valid),
         .capture_data  (capture_data),
         .clk           (core_clk),
-        .rst_n         (core_rst_sync_n),
+        .rst_n         (front_rst_n),
         .scan_en       (scan_en),
         .smp_strobe    (smp_strobe),
         .smp_word      (smp_word),
@@ -116,7 +176,7 @@ module e5acq #(
 
     mixer u_mixer_a (
         .clk        (core_clk),
-        .rst_n      (core_rst_sync_n),
+        .rst_n      (front_rst_n),
         .scan_en    (scan_en),
         .run_start  (run_start),
         .smp_strobe (smp_strobe),
@@ -130,7 +190,7 @@ module e5acq #(
 
     mixer u_mixer_b (
         .clk        (core_clk),
-        .rst_n      (core_rst_sync_n),
+        .rst_n      (front_rst_n),
         .scan_en    (scan_en),
         .run_start  (run_start),
         .smp_strobe (smp_strobe),
@@ -152,7 +212,7 @@ module e5acq #(
 
     code_nco u_code_nco (
         .clk           (core_clk),
-        .rst_n         (core_rst_sync_n),
+        .rst_n         (front_rst_n),
         .scan_en       (scan_en),
         .run_start     (run_start),
         .smp_strobe    (smp_strobe),
@@ -219,7 +279,8 @@ module e5acq #(
 
     corr_bank #(.N_LANES(N_LANES)) u_corr_bank (
         .clk        (core_clk),
-        .rst_n      (core_rst_sync_n),
+        .rst_in_n   (core_rst_n),
+        .test_mode  (test_mode),
         .scan_en    (scan_en),
         .run_start  (run_start),
         .run_active (run_active),
@@ -263,7 +324,7 @@ module e5acq #(
 
     detector #(.N_LANES(N_LANES)) u_detector (
         .clk               (core_clk),
-        .rst_n             (core_rst_sync_n),
+        .rst_n             (detector_rst_n),
         .scan_en           (scan_en),
         .run_start         (run_start),
         .run_active        (run_active),
@@ -312,7 +373,7 @@ module e5acq #(
 
     history u_history (
         .clk           (core_clk),
-        .rst_n         (core_rst_sync_n),
+        .rst_n         (history_rst_n),
         .scan_en       (scan_en),
         .run_start     (run_start),
         .collecting    (collecting),
@@ -351,7 +412,7 @@ module e5acq #(
 
     pm_engine u_pm_engine (
         .clk          (core_clk),
-        .rst_n        (core_rst_sync_n),
+        .rst_n        (engine_rst_n),
         .scan_en      (scan_en),
         .run_start    (run_start),
         .bm_shift     (bm_shift),
@@ -388,7 +449,7 @@ module e5acq #(
 
     xcheck u_xcheck (
         .clk           (core_clk),
-        .rst_n         (core_rst_sync_n),
+        .rst_n         (xcheck_rst_n),
         .scan_en       (scan_en),
         .run_start     (run_start),
         .pm_threshold  (pm_threshold),
@@ -427,7 +488,7 @@ module e5acq #(
 
     seq_ctrl u_seq_ctrl (
         .clk            (core_clk),
-        .rst_n          (core_rst_sync_n),
+        .rst_n          (seq_rst_n),
         .scan_en        (scan_en),
         .start_request  (start_request),
         .abort_request  (abort_request),
@@ -470,7 +531,7 @@ module e5acq #(
 
     cmd_dec #(.HYPOTHESES(HYPOTHESES)) u_cmd_dec (
         .clk            (core_clk),
-        .rst_n          (core_rst_sync_n),
+        .rst_n          (cmd_rst_n),
         .scan_en        (scan_en),
         .cmd_data       (cmd_data),
         .cmd_valid      (cmd_valid),
@@ -510,7 +571,7 @@ module e5acq #(
     // Result transmitter
     res_tx u_res_tx (
         .clk            (core_clk),
-        .rst_n          (core_rst_sync_n),
+        .rst_n          (res_rst_n),
         .scan_en        (scan_en),
         .reply_valid    (reply_valid),
         .reply_words    (reply_words),

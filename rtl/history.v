@@ -117,11 +117,18 @@ module history (
     end
   endfunction
 
+  // Local copy of the working shift, which only changes at a start
+  reg [3:0] byte_shift;
+
+  always @(posedge clk) begin
+    byte_shift <= hist_shift;
+  end
+
   wire [63:0] dump_bytes;
 
   generate
     for (v = 0; v < 8; v = v + 1) begin : g_bytes
-      assign dump_bytes[8 * v +: 8] = scale_byte(full_values[20 * v +: 20], hist_shift);
+      assign dump_bytes[8 * v +: 8] = scale_byte(full_values[20 * v +: 20], byte_shift);
     end
   endgenerate
 

@@ -422,9 +422,16 @@ module pm_engine (
     end
   endfunction
 
-  wire [3:0] a_limited = limit_five(t_pp >>> bm_shift);
-  wire [3:0] b_limited = limit_five(t_dd >>> bm_shift);
-  wire [3:0] c_limited = limit_five(t_dp >>> bm_shift);
+  // Local copy of the working shift, which only changes at a start
+  reg [3:0] term_shift;
+
+  always @(posedge clk) begin
+    term_shift <= bm_shift;
+  end
+
+  wire [3:0] a_limited = limit_five(t_pp >>> term_shift);
+  wire [3:0] b_limited = limit_five(t_dd >>> term_shift);
+  wire [3:0] c_limited = limit_five(t_dp >>> term_shift);
 
   reg [3:0] term_a;
   reg [3:0] term_a_neg;

@@ -50,8 +50,9 @@ module res_tx (
     localparam SOURCES = 5;
     localparam CAPACITY = 16;
 
-    // The output register is one of the 16 words, so the array needs 15.
-    localparam ENTRIES = CAPACITY - 1;
+    // The output register is one of the 16 words, so the array holds at most
+    // 15. It has 16 slots so that equal pointers always mean empty.
+    localparam ENTRIES = CAPACITY;
 
     genvar i;
     integer length_source;
@@ -90,11 +91,16 @@ module res_tx (
     wire       drop = arbitrate & (|first) & ~fits & ~first[0];
     wire       res_accept = res_valid & res_ready;
 
+    // res_ready arrives late in the cycle, so both outcomes are formed first
+    // and it only picks one.
+    wire [4:0] fill_granted = fill + (grant ? {1'b0, first_length} : 5'd0);
+    wire [4:0] fill_sent = fill_granted - 5'd1;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             fill <= 5'd0;
         else
-            fill <= fill + (grant ? {1'b0, first_length} : 5'd0) - {4'd0, res_accept};
+            fill <= res_accept ? fill_sent : fill_granted;
     end
 
     // Copy one word a cycle
@@ -141,11 +147,13 @@ module res_tx (
     assign trace_dropped = dropped[4];
 
     // Word array
+    // There is no count of stored words, which would put res_ready into an
+    // adder. The array is empty when the one-hot pointers are equal.
     reg  [ENTRIES-1:0]    write_slot;
     reg  [ENTRIES-1:0]    read_slot;
-    reg  [3:0]            stored;
     wire [32*ENTRIES-1:0] entry_words;
-    wire                  load_output = (stored != 4'd0) & (~res_valid | res_ready);
+    wire                  has_word = |(write_slot ^ read_slot);
+    wire                  load_output = has_word & (~res_valid | res_ready);
     reg  [31:0]           head_word;
 
     generate
@@ -178,13 +186,11 @@ module res_tx (
         if (!rst_n) begin
             write_slot <= {{(ENTRIES-1){1'b0}}, 1'b1};
             read_slot <= {{(ENTRIES-1){1'b0}}, 1'b1};
-            stored <= 4'd0;
         end else begin
             if (copying)
                 write_slot <= {write_slot[ENTRIES-2:0], write_slot[ENTRIES-1]};
             if (load_output)
                 read_slot <= {read_slot[ENTRIES-2:0], read_slot[ENTRIES-1]};
-            stored <= stored + {3'd0, copying} - {3'd0, load_output};
         end
     end
 
