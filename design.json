@@ -68,7 +68,8 @@
       "+test=metrics",
       "+test=fullscale",
       "+test=max_epoch",
-      "+test=stale"
+      "+test=stale",
+      "+test=candidates"
     ]
   },
   "spec": "doc/interface.rst",

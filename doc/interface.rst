@@ -44,7 +44,11 @@ Reset
 -----
 
 Each domain has its own reset, asserted asynchronously and released
-synchronously through a two-stage synchronizer. While a domain is in reset, the
+synchronously through two-stage synchronizers. In the core each unit has its
+own synchronizer on ``core_rst_n``, so that every reset tree stays local. Two
+units can therefore leave reset one cycle apart when the release meets a clock
+edge, which is harmless because a command word takes at least three cycles
+from ``cmd_ready`` to any other unit. While a domain is in reset, the
 port behind it accepts nothing: ``smp_valid`` is ignored during ADC reset,
 ``cmd_ready`` and ``res_valid`` are 0 during core reset.
 
@@ -64,6 +68,12 @@ port behind it accepts nothing: ``smp_valid`` is ignored during ADC reset,
     flag, the carrier NCOs and the slot sequencing of the correlator bank are
     cleared. An ADC reset during a run counts as a sample gap (below), so the run
     is restarted. Configuration, counters and queued results are kept.
+
+After ``adc_rst_n`` rises, the two sides answer each other's reset level
+through their synchronizers before the FIFO takes samples again. Samples from
+the twelfth rising edge of ``adc_clk`` after the release on are taken, and
+earlier ones may be discarded without a gap bit, since the core counts the ADC
+reset itself as a gap.
 
 No reset is applied asynchronously to the other domain's logic. In test mode
 (``test_mode`` = 1) the reset synchronizers are bypassed so that both resets are
@@ -244,7 +254,10 @@ command reply, event, result, dwell report and trace. A waiting command reply
 holds the command link as described above. Any other packet that does not fit
 when its turn comes is dropped and counted in ``dropped``; one produced while
 its source still holds a packet is dropped the same way, except dwell reports,
-whose scan waits instead.
+whose scan waits instead. A scan that waits so long that the next dwell closes
+first (a command reply held for over an epoch by ``res_ready`` low) leaves that
+next dwell unscanned: it gives no ``DWELL`` packets and no selection, and the
+search goes on with the dwell after it.
 
 Packets of one type leave in the order in which they are listed below. The order
 between types is free, except that the ``EVENT`` that ends a run follows every

@@ -3,9 +3,11 @@ Units and their interfaces
 
 This page splits the engine into its RTL modules and fixes the signals between
 them. Every name here is a module port. Everything runs on ``core_clk`` unless
-it says ``adc_clk``, and every module takes ``rst_n`` (the synchronized reset
-of its domain, active low, asynchronous assert) and, where it has registers
-that a scan chain can reach through a clock gate, ``scan_en``.
+it says ``adc_clk``, and every module takes ``rst_n`` (its own synchronized
+reset, active low, asynchronous assert) and, where it has registers that a
+scan chain can reach through a clock gate, ``scan_en``. ``corr_bank`` takes the
+reset port itself (``rst_in_n``) and ``test_mode``, and synchronizes it once for
+its control and once for each group of five lanes.
 
 Module tree
 -----------
@@ -14,7 +16,7 @@ Module tree
 Module                       Contents
 ============================ ==============================================================
 ``e5acq``                    top: wrappers, units, port registers; parameter ``N_LANES``
-``reset_sync``               two-stage reset synchronizer, bypassed when ``test_mode`` = 1
+``reset_sync``               two-stage reset synchronizer, bypassed when ``test_mode`` = 1, one per unit
 ``sync_2ff``                 two-stage level synchronizer, parameter ``WIDTH``
 ``clk_gate``                 wraps sky130_fd_sc_hd__sdlclkp (``enable``, ``test_enable``)
 ``sram_512x32``              wraps sky130_sram_2kbyte_1rw1r_32x512_8, read data registered

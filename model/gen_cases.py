@@ -304,6 +304,60 @@ def case_stale(hypotheses):
                 run=run, value=ABORT_AFTER_STREAM)
 
 
+def case_candidates(hypotheses):
+    rng = np.random.default_rng(701)
+    quiet_dwells = 2
+    config = base_config(rng, 900.0, search_offset=int(rng.integers(200, 400)), dwell=1, windows=1, hist_shift=4,
+                         bm_shift=8, debug=0x0001)
+    epochs = 2 * config.dwell + 2 + 100 + quiet_dwells + 120
+
+    # Eight satellites whose epoch phases fall on different pm_acs units (phase mod 25),
+    # the last one with a weak E5a
+    spots = [3, 9, 15, 21, 27, 33, 39, 45]
+    phases = [29, 5, 61, 89, 52, 33, 19, 74]
+    amplitudes = [(1.7, 1.4), (2.5, 2.4), (2.4, 2.5), (2.3, 2.3), (2.2, 2.2), (2.1, 2.2), (2.0, 2.1), (1.2, 2.6)]
+    collect_first = (quiet_dwells + 1) * config.dwell + 2
+    sky = []
+    for hypothesis, phase, amplitude in zip(spots, phases, amplitudes):
+        source = satellite(config, rng, hypothesis, amplitude, epochs)
+        source.first_chip = 100 + (phase - collect_first + 1) % 100
+        sky.append(source)
+
+    # Noise alone until the epoch of dwell quiet_dwells, so that the first dwells select nothing
+    total = collection_end(config, quiet_dwells)
+    samples = test_signal.generate(config, total, sky, noise=1.0, seed=702)
+    noise_only = test_signal.generate(config, total, [], noise=1.0, seed=703)
+    starts = model.epoch_starts(config.code_rate, config.epoch_len, quiet_dwells + 1)
+    quiet_end = config.search_offset + int(starts[quiet_dwells])
+    samples[:quiet_end] = noise_only[:quiet_end]
+
+    # Detection threshold above every noise dwell, with more than eight hypotheses passing
+    sums = search_sums(config, samples, hypotheses)
+    noise_max = max(int(dwell_sums.max()) for dwell_sums in sums[:quiet_dwells])
+    ranked = sorted((int(value) for value in sums[quiet_dwells]), reverse=True)
+    if ranked[8] <= noise_max or sorted(np.argsort(-sums[quiet_dwells], kind="stable")[:8]) != spots:
+        raise CaseError("candidates: satellites do not stand out (ranked %s, noise %d)" % (ranked[:10], noise_max))
+    config = dataclasses.replace(config, det_threshold=noise_max + 1)
+
+    # Path-metric threshold between the weak E5a and every other metric
+    probe = model.run_once(config, samples, hypotheses)
+    weak = probe.candidates.index(spots[-1])
+    metrics = probe.windows[0].metric
+    others = [int(metrics[index, side]) for index in range(8) if index != weak for side in range(2)]
+    if not int(metrics[weak, 0]) < min(others) or int(metrics[weak, 1]) < min(others):
+        raise CaseError("candidates: weak E5a does not fall between the metrics (%s)" % metrics.tolist())
+    config = dataclasses.replace(config, pm_threshold=(int(metrics[weak, 0]) + min(others)) // 2)
+
+    engine, commands = engine_for(config, hypotheses)
+    packets = engine.run(samples)
+    run = engine.runs[-1]
+    reported = sorted(words[1] & 0x7F for words in run.stream(model.RESULT))
+    found = sorted((words[1] >> 16) & 0x7F for words in run.stream(model.RESULT))
+    if run.selecting_dwell != quiet_dwells or reported != spots[:-1] or found != sorted(phases[:-1]) or not run.ended:
+        raise CaseError("candidates: dwell %s, reported %s at phases %s" % (run.selecting_dwell, reported, found))
+    return dict(commands=commands, samples=samples, expect=packets, run=run)
+
+
 CASES = {
     "workload": case_workload,
     "restart": case_restart,
@@ -311,6 +365,7 @@ CASES = {
     "fullscale": case_fullscale,
     "max_epoch": case_max_epoch,
     "stale": case_stale,
+    "candidates": case_candidates,
 }
 
 

@@ -79,3 +79,24 @@ reason = "test_mode bypasses the reset synchronizers so that the tester drives t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the other"
+
+# Coverage: code that no input reaches
+[[coverage.exclude]]
+module = "mixer"
+text = ["if (v >= 18'sd65536) begin", "end else if (v < -18'sd61440) begin"]
+reason = "4-bit inputs give pre-shift sums from -44,518 to 48,614 at every carrier phase (all 256 inputs over all 65,536 phases), so neither saturation limit is reached"
+
+[[coverage.exclude]]
+module = "mixer"
+text = ["default: step_angle = 16'sd81;"]
+reason = "step_angle is taken for stages 0 to 6 only, because z after the last stage is not used"
+
+[[coverage.exclude]]
+module = "detector"
+text = ["default: begin"]
+reason = "scan_state is only ever assigned the six codes SCAN_IDLE to SCAN_DONE"
+
+[[coverage.exclude]]
+module = "pm_engine"
+text = ["end else if (window_cycles != 16'hFFFF) begin"]
+reason = "a window ends within about 8,000 cycles, so the cycle count never reaches 0xFFFF"

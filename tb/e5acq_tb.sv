@@ -120,6 +120,7 @@ module e5acq_tb;
   longint release_cycle = 0;
   int seed = 1;
   int drift_ppm = 0;
+  bit adc_clock_on = 1'b1;
 
   // Clocks
   initial begin
@@ -139,7 +140,9 @@ module e5acq_tb;
     adc_period = ADC_PERIOD_NS * (1.0 + drift_ppm * 1.0e-6);
     #(ADC_PERIOD_NS * $urandom_range(1, 999) / 1000.0);
     forever begin
-      #(adc_period / 2.0) adc_clk = ~adc_clk;
+      #(adc_period / 2.0);
+      if (adc_clock_on || adc_clk)
+        adc_clk = ~adc_clk;
     end
   end
 
@@ -646,8 +649,9 @@ module e5acq_tb;
     stream_on = 1'b0;
     #(ADC_PERIOD_NS * $urandom_range(50, 950) / 1000.0);
     adc_rst_n = 1'b1;
-    // The write side leaves reset two ADC edges later, and samples before that are ignored
-    repeat (4) @(posedge adc_clk);
+    // Samples count only from the twelfth ADC edge after the release, once both sides have
+    // answered each other's reset level
+    repeat (12) @(posedge adc_clk);
     tick();
   endtask
 
@@ -795,6 +799,8 @@ module e5acq_tb;
   task automatic test_core_reset();
     int mark;
     int p_start;
+    longint read_before;
+    longint sent_before;
     load_case("restart");
     watchdog_cycles = longint'(sample_count[0] + sample_count[1]) * 6 + 300000;
     power_up();
@@ -822,11 +828,59 @@ module e5acq_tb;
       wait_event(2, p_start, 2000, p);
     end
 
+    // Short core resets while samples stream in. The ADC side can miss a reset this short,
+    // and still no sample written before it may be read after it.
+    group_begin();
+    for (int i = 0; i < 4; i++) begin
+      start_stream(1);
+      tick($urandom_range(100, 600));
+      #(($urandom_range(0, 100) / 100.0) * (core_period / 2.0 - DRIVE_NS - 0.2));
+      core_rst_n = 1'b0;
+      stream_on = 1'b0;
+      cmd_valid = 1'b1;
+      cmd_data = {8'h02, 8'h06, 16'h0000};
+      tick($urandom_range(1, 3));
+      core_rst_n = 1'b1;
+      release_cycle = cycle;
+      samples_sent = 0;
+      cmd_wait_accept(200);
+      check_hypotheses_at(8'h06, 32'd20);
+      tick(300);
+      get_status();
+      check(status_word[2] == 0, $sformatf("no sample read after a short core reset (%0d)", status_word[2]));
+
+      // Again with both FIFO pointers at zero, and samples arriving from the release on
+      #(($urandom_range(0, 100) / 100.0) * (core_period / 2.0 - DRIVE_NS - 0.2));
+      core_rst_n = 1'b0;
+      cmd_valid = 1'b1;
+      cmd_data = {8'h02, 8'h06, 16'h0000};
+      tick($urandom_range(1, 3));
+      core_rst_n = 1'b1;
+      release_cycle = cycle;
+      samples_sent = 0;
+      start_stream(1);
+      cmd_wait_accept(200);
+      check_hypotheses_at(8'h06, 32'd20);
+      tick(600);
+      stream_on = 1'b0;
+      tick(100);
+      get_status();
+      check(longint'(status_word[2]) <= samples_sent,
+            $sformatf("no more samples read than sent after a short core reset (%0d, %0d)", status_word[2],
+                      samples_sent));
+    end
+    group_end("short core resets in mid-traffic");
+
+    // Samples sent during the last hold were discarded, so count from here on
+    get_status();
+    read_before = longint'(status_word[2]);
+    sent_before = samples_sent;
     configure();
     run_and_compare(1, "after core reset");
     get_status();
-    check(longint'(status_word[2]) == samples_sent,
-          $sformatf("samples read since core reset equal samples sent (%0d, %0d)", status_word[2], samples_sent));
+    check(longint'(status_word[2]) - read_before == samples_sent - sent_before,
+          $sformatf("samples read in the run equal samples sent (%0d, %0d)", longint'(status_word[2]) - read_before,
+                    samples_sent - sent_before));
     check(status_word[3] == 0, $sformatf("no gap counted (%0d)", status_word[3]));
   endtask
 
@@ -891,6 +945,95 @@ module e5acq_tb;
     get_status();
     check(status_word[3] == adc_resets, $sformatf("gaps counted (%0d for %0d resets)", status_word[3], adc_resets));
     check(status_word[4] == 0, "no packet dropped");
+
+    abort_against_adc_reset();
+    adc_reset_without_clock();
+  endtask
+
+  // ABORT and an ADC reset close together in a run, from ABORT well ahead to well behind.
+  // One of the offsets makes the gap and the ABORT meet in the same core cycle.
+  task automatic abort_against_adc_reset();
+    int mark;
+    int aborts;
+    int restarts;
+    int gaps_before;
+    int dropped_before;
+    bit legal;
+    group_begin();
+    stream_on = 1'b0;
+    for (int offset = -3; offset <= 4; offset++) begin
+      get_status();
+      gaps_before = int'(status_word[3]);
+      dropped_before = int'(status_word[4]);
+      mark = rx_count;
+      cmd_send(C_START);
+      tick(40);
+      fork
+        begin
+          tick(4);
+          cmd_send(C_ABORT);
+        end
+        begin
+          tick(4 + offset);
+          adc_rst_n = 1'b0;
+          repeat (2) @(posedge adc_clk);
+          #(ADC_PERIOD_NS / 2.0);
+          adc_rst_n = 1'b1;
+          repeat (4) @(posedge adc_clk);
+        end
+      join
+      tick(300);
+      get_status();
+      aborts = 0;
+      restarts = 0;
+      for (int q = mark; q < rx_count; q++)
+        if (rx_type[q] == T_EVENT) begin
+          aborts = aborts + int'(rx_word[rx_pos[q]][15:8] == 8'd2);
+          restarts = restarts + int'(rx_word[rx_pos[q]][15:8] == 8'd1);
+        end
+      // ABORT first ends the run, so the gap finds the engine idle. A gap first restarts the run,
+      // and the ABORT then ends that one, with its EVENT dropped while the restart's is still held.
+      legal = (aborts == 1 && restarts == 0 && status_word[4] == dropped_before) ||
+              (aborts == 1 && restarts == 1 && status_word[4] == dropped_before) ||
+              (aborts == 0 && restarts == 1 && status_word[4] == dropped_before + 1);
+      check(status_word[1][1:0] == 2'd0, $sformatf("idle after ABORT with an ADC reset at offset %0d", offset));
+      check(status_word[3] == gaps_before + 1, $sformatf("one gap at offset %0d (%0d)", offset,
+                                                         status_word[3] - gaps_before));
+      check(legal, $sformatf("events at offset %0d: %0d ABORT, %0d restart, %0d dropped", offset, aborts,
+                             restarts, status_word[4] - dropped_before));
+    end
+    group_end("ABORT against an ADC reset");
+  endtask
+
+  // The ADC reset asserts asynchronously, so the core must see it while adc_clk is stopped
+  task automatic adc_reset_without_clock();
+    int mark;
+    int gaps_before;
+    int p;
+    stream_on = 1'b0;
+    get_status();
+    gaps_before = int'(status_word[3]);
+    mark = rx_count;
+    cmd_send(C_START);
+    tick(40);
+    adc_clock_on = 1'b0;
+    tick(30);
+    adc_rst_n = 1'b0;
+    tick(40);
+    get_status();
+    check(status_word[3] == gaps_before + 1, "ADC reset with adc_clk stopped counts a gap");
+    check(status_word[1][1:0] == 2'd1, "the run restarts while adc_clk is stopped");
+    check(find_event(1, mark) >= 0, "EVENT code 1 while adc_clk is stopped");
+    adc_rst_n = 1'b1;
+    tick(10);
+    adc_clock_on = 1'b1;
+    repeat (6) @(posedge adc_clk);
+    tick();
+    cmd_send(C_ABORT);
+    wait_event(2, mark, 2000, p);
+    get_status();
+    check(status_word[1][1:0] == 2'd0 && status_word[3] == gaps_before + 1,
+          $sformatf("idle after ABORT, no further gap when adc_clk runs again (%0d)", status_word[3] - gaps_before));
   endtask
 
   task automatic test_overflow();
@@ -1193,6 +1336,38 @@ module e5acq_tb;
     check(count_type(T_EVENT, mark, rx_count) == 1, "ABORT during a run gives one EVENT");
     get_status();
     check(status_word[6] >= 1, $sformatf("dwells counted in the new run (%0d)", status_word[6]));
+
+    // Test mode takes out the reset synchronizers, so cmd_ready follows the release at once
+    // instead of after at least two synchronizer stages
+    begin
+      int plain;
+      int bypassed;
+      release_delay(plain);
+      test_mode = 1'b1;
+      release_delay(bypassed);
+      test_mode = 1'b0;
+      check(bypassed <= 1 && plain >= bypassed + 2,
+            $sformatf("core reset release in test mode (%0d cycles to cmd_ready, %0d without)", bypassed, plain));
+      check_reg(8'h05, 32'd1, "dwell after a core reset in test mode");
+    end
+  endtask
+
+  task automatic release_delay(output int cycles);
+    core_rst_n = 1'b0;
+    tick(4);
+    core_rst_n = 1'b1;
+    cycles = 0;
+    forever begin
+      @(negedge core_clk);
+      if (cmd_ready === 1'b1)
+        break;
+      cycles = cycles + 1;
+      if (cycles > 50) begin
+        fail("cmd_ready does not rise after a core reset");
+        break;
+      end
+    end
+    tick();
   endtask
 
   task automatic check_hypotheses_at(input logic [7:0] address, input logic [31:0] expected);
@@ -1290,7 +1465,7 @@ module e5acq_tb;
       "overflow": test_overflow();
       "commands": test_commands();
       "backpressure": test_backpressure();
-      "metrics", "fullscale", "max_epoch", "stale": test_case(test_name);
+      "metrics", "fullscale", "max_epoch", "stale", "candidates": test_case(test_name);
       default: begin
         $display("FAIL unknown test %s", test_name);
         finish_fail();

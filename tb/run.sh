@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 build=build/bench
 period=9.30
-tests=(workload core_reset adc_reset overflow commands backpressure metrics fullscale max_epoch stale)
+tests=(workload core_reset adc_reset overflow commands backpressure metrics fullscale max_epoch stale candidates)
 [ $# -gt 0 ] && tests=("$@")
 
 mkdir -p $build
