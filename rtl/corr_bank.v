@@ -42,10 +42,12 @@ module corr_bank #(
     genvar g;
 
     // Local resets
-    // The bank's own registers and every group of five lanes retime the reset in their own
-    // reset_sync, which keeps each reset tree within its part of the die.
+    // The bank's own registers, every group of five lanes and every lane retime the reset in
+    // their own reset_sync, which keeps each reset tree within its part of the die. In shift
+    // mode the port reset passes the bypass of each one, and a tree for five lanes was too slow.
     wire                bank_rst_n;
     wire [N_GROUPS-1:0] group_rst_n;
+    wire [N_LANES-1:0]  lane_rst_n;
 
     reset_sync u_bank_reset (
         .clk       (clk),
@@ -61,6 +63,15 @@ module corr_bank #(
                 .rst_in_n  (rst_in_n),
                 .test_mode (test_mode),
                 .rst_n     (group_rst_n[g])
+            );
+        end
+
+        for (g = 0; g < N_LANES; g = g + 1) begin : lane_reset
+            reset_sync u_reset (
+                .clk       (clk),
+                .rst_in_n  (rst_in_n),
+                .test_mode (test_mode),
+                .rst_n     (lane_rst_n[g])
             );
         end
     endgenerate
@@ -170,7 +181,7 @@ module corr_bank #(
                 .LANE(g)
             ) u_lane (
                 .clk            (clk),
-                .rst_n          (group_rst_n[g / 5]),
+                .rst_n          (lane_rst_n[g]),
                 .scan_en        (scan_en),
                 .sample_valid   (group_valid[g / 5]),
                 .sample_data    (group_sample[g / 5]),
