@@ -1,7 +1,7 @@
 # e5acq build, from RTL to the hand-off views
 
 .DEFAULT_GOAL := all
-.PHONY: all cases cases-check bench signoff check ci signoff-early picture
+.PHONY: all cases cases-check bench signoff signoff-checks check ci signoff-early picture
 
 all: gds
 
@@ -21,13 +21,23 @@ include tools/synth.mk
 include tools/pnr.mk
 include tests/checks.mk
 
-# Sign-off
+# Sign-off: the whole command on the final layout, then the project's own checks
+FINAL_DEF = build/flow/results/sky130hd/e5acq/base/6_final.def
+FINAL_ODB = build/flow/results/sky130hd/e5acq/base/6_final.odb
+
 signoff: gds
 	signoff run signoff/e5acq.toml
+	$(MAKE) signoff-checks
+
+signoff-checks: route-check
+	python3 scripts/check_floorplan.py $(FINAL_DEF)
+	$(MAKE) scan-check SCAN_DB=$(FINAL_ODB)
+	$(MAKE) reset-check
+	$(MAKE) reset-check-netlist SCAN_DB=$(FINAL_ODB)
 	$(MAKE) check
 
-signoff-early: build/synth/e5acq.v
-	signoff run signoff/e5acq.toml --early build/synth/e5acq.v --out build/signoff-early
+signoff-early: place-def
+	signoff run signoff/e5acq.toml --early build/flow/results/sky130hd/e5acq/base/3_place.def --out build/signoff-early
 
 # Project checks
 check: build/synth/cells.txt

@@ -7,11 +7,6 @@ set_clock_uncertainty -setup 0.28 [get_clocks core_clk]
 set_clock_uncertainty -setup 1.5 [get_clocks adc_clk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Test mode
-# test_mode only bypasses the reset synchronizers. Held low here, the reset bound below stays on the
-# synchronizers instead of reaching every flop through the bypass, as it does only in shift mode.
-set_case_analysis 0 [get_ports test_mode]
-
 # Drive and load
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
@@ -19,7 +14,8 @@ set_load 0.010 [all_outputs]
 # Slew limit
 # The SRAM views limit addr and wmask to 0.04 ns, which no cell meets. Those pins are held instead to
 # this design limit, the macros' own default for their other inputs.
-set_max_transition 0.5 [current_design]
+# Layout holds 0.45 ns, so that extraction at sign-off stays under the 0.5 ns of the other modes.
+set_max_transition 0.45 [current_design]
 
 # Derates
 set_timing_derate -early 0.95

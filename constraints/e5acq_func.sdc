@@ -43,6 +43,11 @@ set_input_delay {*}$core -min 0.0 [get_ports {cmd_data[*] cmd_valid res_ready}]
 set_output_delay {*}$core -max 3.7 [get_ports {res_data[*] res_valid cmd_ready}]
 set_output_delay {*}$core -min 0.0 [get_ports {res_data[*] res_valid cmd_ready}]
 
+# Lockup latches
+# The latches carry only scan data from one clock tree to the other. In functional mode scan_en
+# is 0, so the scan data pins behind them are not selected, and these cross-clock paths are not real.
+set_false_path -through [get_cells scan_lockup_*]
+
 # Scan ports, south edge
 # The chains only shift in shift mode, but in functional mode scan_out still follows the last flop
 # of its chain. Both scan ports take the link budgets so that nothing at the pins is left untimed.

@@ -54,7 +54,7 @@ export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sram_neighbours.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_reports.tcl
 
 # Clock tree

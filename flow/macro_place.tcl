@@ -165,6 +165,8 @@ foreach layer [$tech getLayers] {
 }
 
 # Port-1 channels: top edge of R0 macros, bottom edge of MX macros, and every east side
+# They are soft, so that global placement keeps them for routing while the tie cells of the
+# port-1 pins can be legalized into them, beside their pins.
 foreach inst [concat $history $metric $detector] {
   set box [$inst getBBox]
   set x1 [um [$box xMin]]
@@ -173,21 +175,21 @@ foreach inst [concat $history $metric $detector] {
   set y2 [um [$box yMax]]
   set orient [$inst getOrient]
   if {$orient in {R0 MY}} {
-    hard_blockage $x1 $y2 $x2 [expr {$y2 + $channel}]
+    soft_blockage $x1 $y2 $x2 [expr {$y2 + $channel}]
   } else {
-    hard_blockage $x1 [expr {$y1 - $channel}] $x2 $y1
+    soft_blockage $x1 [expr {$y1 - $channel}] $x2 $y1
   }
   if {$orient eq "MY"} {
-    hard_blockage [expr {$x1 - $channel}] $y1 $x1 $y2
+    soft_blockage [expr {$x1 - $channel}] $y1 $x1 $y2
   } else {
-    hard_blockage $x2 $y1 [expr {$x2 + $channel}] $y2
+    soft_blockage $x2 $y1 [expr {$x2 + $channel}] $y2
   }
 }
 
 # The thin slivers of rows left between the outer rows and the core edge belong to those channels.
 hard_blockage $pair_left $north_top $core_urx $core_ury
 hard_blockage [expr {$south_right - $row_span}] $core_lly $south_right $south_bottom
-hard_blockage $pair_left $lower_top $core_urx $upper_bottom
+soft_blockage $pair_left $lower_top $core_urx $upper_bottom
 hard_blockage $core_llx $detector_top [expr {$detector_left + $small_width}] $core_ury
 
 # The rest of each gap between macros stays free in global placement to avoid congestion at

@@ -170,13 +170,30 @@ foreach pair [lrange $sizes 1 end] {
   set order [linsert $order [expr {$nearest + 1}] {*}$run]
 }
 
-proc has_reset {inst} {
+# A chain ends on a main-clock flop with a reset, whose output feeds no other clock's logic
+proc chain_tail_ok {inst clock_of_flop main_clock} {
+  if {[dict get $clock_of_flop $inst] ne $main_clock} {
+    return 0
+  }
+  set reset 0
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {RESET_B SET_B} && [$iterm getNet] ne "NULL"} {
-      return 1
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+      set reset 1
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set other [$load getInst]
+        if {[dict exists $clock_of_flop $other] && [dict get $clock_of_flop $other] ne $main_clock} {
+          return 0
+        }
+      }
     }
   }
-  return 0
+  return $reset
 }
 
 # Chains of equal length
@@ -189,7 +206,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
   # scan output as a second, unsynchronized load. It ends on a flop with a reset, so that
   # scan_out is known as soon as reset is applied.
   set end [expr {[llength $chain] - 1}]
-  while {$end > 0 && ([dict exists $first_stages [lindex $chain $end]] || ![has_reset [lindex $chain $end]])} {
+  while {$end > 0 && ([dict exists $first_stages [lindex $chain $end]] || ![chain_tail_ok [lindex $chain $end] $clock_of_flop $main_clock])} {
     incr end -1
   }
   if {$end < [llength $chain] - 1} {

@@ -29,7 +29,7 @@ placed=build/flow/results/sky130hd/e5acq/base/3_place.def
 
 step model-tests python3 -m pytest -q model/test_model.py
 step cases-current make cases-check
-step function signoff run signoff/e5acq.toml --only lock,design,bench --out build/signoff-ci
+step function signoff run signoff/e5acq.toml --only lock,design,bench,mutants --out build/signoff-ci
 step synthesis make synth
 step placement make place-def
 step early-signoff signoff run signoff/e5acq.toml --early $placed --out build/signoff-early
