@@ -84,10 +84,12 @@ set_max_delay 9.30 -ignore_clock_latency -from $into_adc_from -to $into_adc_to
 # the bound keeps its bits within one core period of each other.
 set_max_delay 9.30 -ignore_clock_latency -from $words -to $read_word
 
-# Hold across a crossing has no meaning between asynchronous clocks.
-set_false_path -hold -from $into_core_from -to $into_core_to
-# Hold across a crossing has no meaning between asynchronous clocks.
-set_false_path -hold -from $into_adc_from -to $into_adc_to
+# In shift mode one tester clock drives both trees, and these crossings become ordinary paths
+# whose hold depends on the small skew left between the trees. Layout gives them 0.3 ns of
+# minimum delay in place of a hold check, which covers that skew.
+set_min_delay 0.3 -from $into_core_from -to $into_core_to
+# The same minimum delay holds the other direction in shift mode.
+set_min_delay 0.3 -from $into_adc_from -to $into_adc_to
 # Hold across a crossing has no meaning between asynchronous clocks.
 set_false_path -hold -from $words -to $read_word
 

@@ -32,7 +32,7 @@ set location [list [expr {$root_x / double($units)}] [expr {$root_y / double($un
 set delays 0
 set step 0.4
 while {$core_latency - $adc_latency > $step / 2 && $delays < 24} {
-  insert_buffer -net adc_clk -buffer_cell sky130_fd_sc_hd__clkdlybuf4s15_1 \
+  insert_buffer -net adc_clk -buffer_cell sky130_fd_sc_hd__clkdlybuf4s15_2 \
     -buffer_name adc_clk_delay_$delays -net_name adc_clk_delay_$delays -location $location
   estimate_parasitics -placement
   set before $adc_latency

@@ -170,7 +170,8 @@ foreach pair [lrange $sizes 1 end] {
   set order [linsert $order [expr {$nearest + 1}] {*}$run]
 }
 
-# A chain ends on a main-clock flop with a reset, whose output feeds no other clock's logic
+# A chain ends on a main-clock flop with a synchronized reset, whose output feeds no other
+# clock's logic
 proc chain_tail_ok {inst clock_of_flop main_clock} {
   if {[dict get $clock_of_flop $inst] ne $main_clock} {
     return 0
@@ -182,6 +183,10 @@ proc chain_tail_ok {inst clock_of_flop main_clock} {
       continue
     }
     if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+      # A flop reset straight from a port is a reset synchronizer's stage
+      if {[port_behind $net] ne ""} {
+        return 0
+      }
       set reset 1
     }
     if {[$iterm isOutputSignal]} {
