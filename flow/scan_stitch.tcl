@@ -72,7 +72,8 @@ if {[llength $flops] < $chain_count} {
   utl::error FLW 40 "Only [llength $flops] scan flops found."
 }
 
-# Port behind a net, through buffers
+# Port behind a net, through buffers and inverters (synthesis drives wide resets through
+# inverter pairs)
 proc port_behind {net} {
   for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
     lassign [net_driver $net] kind object
@@ -80,7 +81,7 @@ proc port_behind {net} {
       return [$object getName]
     }
     if {$kind ne "cell" || [[$object getInst] findITerm A] eq "NULL" ||
-        ![string match "*buf*" [[[$object getInst] getMaster] getName]]} {
+        ![regexp {buf|inv} [[[$object getInst] getMaster] getName]]} {
       return ""
     }
     set net [[[$object getInst] findITerm A] getNet]
