@@ -45,8 +45,12 @@ set_output_delay {*}$core -min 0.0 [get_ports {res_data[*] res_valid cmd_ready}]
 
 # Lockup latches
 # The latches carry only scan data from one clock tree to the other. In functional mode scan_en
-# is 0, so the scan data pins behind them are not selected, and these cross-clock paths are not real.
-set_false_path -through [get_cells scan_lockup_*]
+# is 0 and the scan data pins behind them are not selected, so their paths into the other clock
+# are bounded like every crossing instead of timed against the other clock's edges.
+set lockups [get_cells scan_lockup_*]
+set_max_delay 9.30 -ignore_clock_latency -from $lockups
+# No hold check between the two asynchronous clocks.
+set_false_path -hold -from $lockups
 
 # Scan ports, south edge
 # The chains only shift in shift mode, but in functional mode scan_out still follows the last flop
