@@ -155,3 +155,24 @@ standard-cell instances. A banned instance costs about three changes, so the
 frozen netlist keeps banned cells under 0.5% of its instances: wide selects
 are one-hot AND-OR in the RTL, and a type that synthesis still uses above the
 cap is made dont-use in the frozen synthesis.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f0723ad. It holds 15 lanes, which trial synthesis
+found nearest the planned 85,000 cells (``runs/r01_trial_synthesis.rst``), and
+the last changes came from the first placement and the first whole sign-off
+(``runs/r07_timing_closure.rst``). From here on an RTL change needs a reason
+from a report, a review or a failing test.
+
+The outline is fixed with it. The synthesized netlist has 953,301 um2 of
+standard cells, placement grows that by 1.38 times, and 55% of the core less
+the SRAMs and the keep-out then gives a core of 6,077,483 um2 in a die of
+2,842 x 2,186 um, or 6,212,612 um2 against the 7 mm2 budget
+(``doc/floorplan.rst`` has the derivation). The placed design measures 54.6%
+to 55.1%.
+
+For the kit update the frozen design keeps FREEZE_BANNED banned instances in
+its final netlist and closes with FREEZE_SETUP of setup slack at ss in sign-off
+(run 8), against the 0.3 ns that the heavier wires will take.
+
