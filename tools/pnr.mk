@@ -19,7 +19,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SRAM_VIEW_DIR=$(FLOW_WORK)/views \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-inputs floorplan place place-def place-picture route gds route-check route-equiv
+.PHONY: flow-inputs floorplan place place-def place-picture route gds route-check route-equiv handoff
 
 $(FLOW_WORK)/views/.stamp: flow/sram_views.sh
 	flow/sram_views.sh $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros $(FLOW_WORK)/views
@@ -35,7 +35,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 
 # The flow's own rules see neither its hooks, the SDC nor the netlist, so a change to any of them
 # starts it afresh.
-$(FLOW_WORK)/.scripts: flow/config.mk $(FLOW_SDC) $(FLOW_NETLIST) $(filter-out flow/picture.tcl flow/route_check.tcl,$(wildcard flow/*.tcl))
+$(FLOW_WORK)/.scripts: flow/config.mk $(FLOW_SDC) $(FLOW_NETLIST) $(filter-out flow/picture.tcl flow/route_check.tcl flow/handoff.tcl,$(wildcard flow/*.tcl))
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 	mkdir -p $(FLOW_WORK)
 	touch $@
@@ -98,3 +98,21 @@ route-equiv: gds
 	    "threads: $(PNR_THREADS)" \
 	    "budget_wall_s: 3000" > $(ROUTE_EQUIV)/job/job.yaml
 	cd "$$(realpath $(ROUTE_EQUIV))" && eqcheck --config job/job.yaml > eqcheck.log 2>&1
+
+# Hand-off views: GDS, netlist, SPEF, SDC, abstract LEF and a timing model for each corner
+HANDOFF = $(CURDIR)/build/handoff
+
+handoff: gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' constraints/e5acq_func.sdc > $(HANDOFF)/e5acq_model.sdc
+	for corner in slow typ fast; do \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl CORNERS=$$corner \
+	    HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/e5acq_model.sdc > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/e5acq.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/e5acq.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/e5acq.spef
+	cp constraints/e5acq_func.sdc $(HANDOFF)/e5acq_func.sdc
+	cp constraints/e5acq_shift.sdc $(HANDOFF)/e5acq_shift.sdc
+	ls -l $(HANDOFF)
