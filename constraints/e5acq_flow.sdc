@@ -14,8 +14,9 @@ set_load 0.010 [all_outputs]
 # Slew limit
 # The SRAM views limit addr and wmask to 0.04 ns, which no cell meets. Those pins are held instead to
 # this design limit, the macros' own default for their other inputs.
-# Layout holds 0.4 ns, so that extraction at sign-off stays under the 0.5 ns of the other modes.
-set_max_transition 0.4 [current_design]
+# Placement holds 0.45 ns. The repair after the clock tree tightens this to 0.4 ns, so that
+# extraction at sign-off stays under the 0.5 ns of the other modes.
+set_max_transition 0.45 [current_design]
 
 # Derates
 set_timing_derate -early 0.95

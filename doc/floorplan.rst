@@ -308,7 +308,7 @@ placement stages read.
 Placement
 ---------
 
-Placement is timing driven at a target density of 0.58, with both corners
+Placement is timing driven at a target density of 0.56, with both corners
 (ss_100C_1v60 and ff_n40C_1v95) and the SRAMs' typical views in each.
 Routability-driven placement is off, because it raised the target density
 to 0.71 and packed the west regions to 69%. For the same reason the macro

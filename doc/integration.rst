@@ -14,8 +14,9 @@ Placement in the chip
 * The sample pins and ``adc_clk`` are on the west edge, next to the front end.
   The command and result links, ``core_clk`` and ``core_rst_n`` are at the
   west end of the north edge. Scan and test pins are on the south edge.
-* Supplies are ``vccd1`` and ``vssd1``. The block's met5 straps end at the
-  west and east die edges, where the chip grid joins them; none ends inside
+* Supplies are ``VDD`` and ``VSS`` (the SRAMs' ``vccd1`` and ``vssd1`` join
+  them). The block's met5 straps end at the west and east die edges in 101
+  supply pins for each net, where the chip grid joins them; none ends inside
   the keep-out. The block's own static drop is held to 3% of the supply, and
   the chip's grid drop adds to it, so the chip must budget its share on top.
 
@@ -59,6 +60,21 @@ that find the result FIFO full are dropped and counted.
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, LEF, Liberty (slow, typical and fast),
-netlist, SPEF per corner and the SDC of the final database into
-``build/handoff/``.
+``make handoff`` rebuilds the final database if needed and writes into
+``build/handoff/``:
+
+=================== ===================================================================
+File                Contents
+=================== ===================================================================
+``e5acq.gds``       layout with the SRAM layouts merged
+``e5acq.lef``       abstract of the block (signal pins on met2 and met3, supply pins on met5)
+``e5acq_slow.lib``  timing model at ss_100C_1v60, and ``_typ`` and ``_fast`` likewise
+``e5acq.v``         final netlist, scan chains stitched
+``e5acq.spef``      parasitics of the final routing
+``e5acq_func.sdc``  functional constraints, and ``e5acq_shift.sdc`` for shift mode
+=================== ===================================================================
+
+Each timing model is written in a session with only its own corner loaded,
+from the functional constraints without the driving cells, so that the
+model's arcs do not contain the port drivers. Timing paths that touch the
+SRAMs rest on their typical-only views and are estimates.

@@ -48,5 +48,12 @@ utl::info FLW 61 [format "%d delay cells on the adc_clk root, mean latency now %
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+
+# Slew margin
+# Repair holds 0.4 ns of slew from here on, because the routed wires add to the estimate and
+# sign-off allows 0.5 ns. Placement used 0.45 ns, which keeps the cell area before the tree
+# at the 55% that sized the outline.
+set_max_transition 0.4 [current_design]
+repair_design
 repair_timing_helper
 detailed_placement
