@@ -30,8 +30,8 @@ export TYP_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDIT
 
 # Floorplan
 # The outline follows from 55% utilization of the area left by the SRAMs and the keep-out.
-export DIE_AREA = 0 0 2842 2186
-export CORE_AREA = 5.52 16.32 2826.70 2170.56
+export DIE_AREA = 0 0 2859 2200
+export CORE_AREA = 5.52 16.32 2843.72 2184.16
 export KEEPOUT_SIZE = 300
 export PORT1_CHANNEL = 15
 export MACRO_GAP = 50
