@@ -1,7 +1,7 @@
 Layout
 ======
 
-The engine is one flat block of 2,842 x 2,186 um, wide side north, with the
+The engine is one flat block of 2,859 x 2,200 um, wide side north, with the
 thirteen SRAMs in four horizontal rows and a 300 x 300 um keep-out in the
 south-east corner for the chip's synthesizer PLL. Between the rows run two
 strips of standard cells, about 230 um tall, which hold most of the
@@ -27,8 +27,8 @@ and the keep-out. The outline is fixed so that this comes to 55%.
      - Area (um2)
      - Note
    * - Core
-     - 6,077,483
-     - 2,821.18 x 2,154.24, the die less 5.52 um west, 15.30 east, 16.32 south and 15.44 north
+     - 6,152,784
+     - 2,838.20 x 2,167.84, the die less 5.52 um west, 15.28 east, 16.32 south and 15.84 north
    * - 12 sky130_sram_2kbyte_1rw1r_32x512_8
      - 3,414,475
      - 683.10 x 416.54 each
@@ -36,27 +36,28 @@ and the keep-out. The outline is fixed so that this comes to 55%.
      - 190,712
      - 479.78 x 397.50
    * - Keep-out inside the core
-     - 80,763
-     - 284.70 x 283.68
+     - 80,769
+     - 284.72 x 283.68
    * - Free area
-     - 2,391,533
+     - 2,466,828
      -
    * - Placed cells at 55%
-     - 1,315,343
+     - 1,356,755
      -
 
-Placement adds to the synthesized area. The synthesized netlist at 15 lanes
-has 85,540 cells and 953,301 um2 of standard cells, and after detailed
-placement we measured 1.37 times that. About half of the growth is the scan
+Placement adds to the synthesized area: about half of the growth is the scan
 flops, which are 6.3 um2 larger than plain ones, and the rest is port
-buffers, the buffer trees of the resets and ``scan_en``, and timing repair.
-So the outline is sized for 1.38 x A of placed cells at 55%: the free area is
-``1.38 x A / 0.55`` for a synthesized area A, the core is that plus
-3,685,950 um2 of SRAMs and keep-out, and the die keeps the 1.3:1 ratio with
-the margins above. At A = 953,301 um2 that gives a core of 6,077,483 um2 and a
-die of 2,842 x 2,186 um (6.21 mm2). Run 4 placed 1,306,856 um2 of cells,
-54.6%. A change of netlist changes only ``DIE_AREA`` and ``CORE_AREA``,
-because the macro and grid scripts work from them.
+buffers, the buffer trees of the resets and ``scan_en``, and repair. We sized
+the outline twice. The first time, from the 15-lane netlist's 953,301 um2 of
+synthesized cells and a growth of 1.38 times, it came to 2,842 x 2,186 um. The
+frozen RTL placed with the final flow settings then held 1,355,280 um2 before
+the clock tree, 56.7% of that outline, and the west block and south-west
+strip reached 66.9% and 66.2%. Sized again from that placed area, the free
+area is ``1,355,280 / 0.55`` = 2,464,145 um2, the core is that plus 3,685,956
+um2 of SRAMs and keep-out, and the die keeps the 1.3:1 ratio with the margins
+above, 2,859 x 2,200 um (6.29 mm2). A trial placement measured 55.2%. A change
+of netlist changes only ``DIE_AREA`` and ``CORE_AREA``, because the macro and
+grid scripts work from them.
 
 The core edges are on the site grid (0.46 x 2.72 um). The east, south and
 north margins are wider than the west one because the outer macro edges
@@ -86,47 +87,47 @@ hierarchy (``*history*``, ``*pm_engine*``, ``*detector*``) and placed by
    * - North
      - history 0 to 2
      - R0
-     - (677.12, 1750.86) to (2826.70, 2167.40)
+     - (694.14, 1764.66) to (2843.72, 2181.20)
      - north strip
    * - North-west corner
      - detector
      - MY
-     - (20.52, 1769.90) to (500.30, 2167.40)
+     - (20.52, 1783.70) to (500.30, 2181.20)
      - west block and command logic
    * - Middle, upper
      - history 3 to 5
      - MX
-     - (677.12, 1102.26) to (2826.70, 1518.80)
+     - (694.14, 1109.16) to (2843.72, 1525.70)
      - north strip
    * - Middle, lower
      - history 6 and 7, metric 3 at the east end
      - R0
-     - (677.12, 667.56) to (2826.70, 1084.10)
+     - (694.14, 674.46) to (2843.72, 1091.00)
      - south strip
    * - South
      - metric 0 to 2
      - MX
-     - (310.50, 18.96) to (2460.08, 435.50)
+     - (327.52, 18.96) to (2477.10, 435.50)
      - south strip
 
 The vertical stack from the south edge is: 18.96 um channel, south row,
-232.06 um south strip, lower middle row, 18.16 um channel, upper middle row,
-232.06 um north strip, north row and an 18.60 um channel. The north and
+239.0 um south strip, lower middle row, 18.16 um channel, upper middle row,
+239.0 um north strip, north row and an 18.80 um channel. The north and
 middle rows sit flush with the east core edge, and their east port-1 pins
-use the 15.30 um margin outside the core.
+use the 15.28 um margin outside the core.
 
 Some values look odd, and they come from these rules:
 
 * Routing into an SRAM converged only where its top edge lay 0.8 um above a
-  multiple of 6.9 um, so every top edge is snapped to that grid (2,167.40 =
-  314 x 6.9 + 0.8). For the middle pair this widens the channel from 15 to
+  multiple of 6.9 um, so every top edge is snapped to that grid (2,181.20 =
+  316 x 6.9 + 0.8). For the middle pair this widens the channel from 15 to
   18.16 um, since both top edges must land on the grid.
 * Gaps between macros are 50.14 um, 50 rounded up to whole sites, so that
   every macro edge is on the site grid and no row piece is left under 14 um,
   where it would get no tap.
 * The south row is shifted 366.62 um (half a macro pitch) west of the rows
   above. Its gaps then fall on the met4 stripes of the grid (below), and
-  its east end stays 82 um clear of the keep-out, which leaves room for
+  its east end stays 81.9 um clear of the keep-out, which leaves room for
   the 15 um channel and a column of path-metric logic.
 * The detector SRAM is mirrored (MY) and stands 15 um from the west core
   edge with its top level with the north row, so its port 0 faces east and
@@ -134,7 +135,7 @@ Some values look odd, and they come from these rules:
   first stood in the west block, one gap west of the middle pair, but that
   left only a 46 um gap at the west end of the north strip for every net
   between the north and south halves, and global routing overflowed there
-  (run 4). The west block is now all logic, and 177 um between the detector
+  (run 4). The west block is now all logic, and 194 um between the detector
   SRAM and the north row hold the command and result logic under their pins.
 
 Each gap between macros is split into the 15 um hard channel of the left
@@ -148,7 +149,7 @@ Regions
 The lanes can use only part of the free area, so area is budgeted by region,
 and ``flow/place_reports.tcl`` reports each region's own utilization after
 detailed placement (``3_regions.txt``). No region may exceed 65% at the first
-placement. Run 5 gave:
+placement. Run 8 gave:
 
 .. list-table::
    :header-rows: 1
@@ -159,34 +160,34 @@ placement. Run 5 gave:
      - Use
      - Units
    * - North strip
-     - 647,223
-     - 55.5%
+     - 667,853
+     - 56.4%
      - lanes
    * - North-west corner (beside the detector SRAM)
-     - 109,492
-     - 47.3%
+     - 127,912
+     - 44.2%
      - command decoder, result FIFO
    * - West block
-     - 570,537
-     - 64.3%
+     - 585,025
+     - 64.5%
      - front end, detector, lanes
    * - South strip west half and SW corner
-     - 451,187
-     - 63.4%
+     - 469,165
+     - 63.8%
      - lanes
    * - South strip east half and over the keep-out
-     - 388,863
-     - 61.6%
+     - 404,468
+     - 61.0%
      - path-metric engine, history read path
    * - Gaps between macros
-     - 83,677
-     - 4.4%
+     - 148,073
+     - 3.5%
      - SRAM interface registers, tie cells
 
 Keep-out
 --------
 
-The keep-out covers x 2,542 to 2,842 and y 0 to 300 of the die. It carries
+The keep-out covers x 2,559 to 2,859 and y 0 to 300 of the die. It carries
 an obstruction on every routing and cut layer from li1 to met5, so it holds
 no wires, pins or grid, and a hard placement blockage 1 um larger on its
 open sides. The rows under that blockage are removed before taps are placed,
@@ -263,13 +264,13 @@ block's supply pins are 5 x 5 um met5 shapes at those ends and nowhere else:
 101 for each net, about 54 on the west edge and 47 on the east edge above
 the keep-out. These are the feed points for the IR analysis.
 
-A first estimate of the static drop, for 50 mW/mm2 (about 330 mW for the
-die) at 1.8 V: a strap of 5 um on a 40 um pitch, fed at both ends over
-2,842 um of met5 at 0.0285 ohm per square, drops J x p x L^2 x R / (8 w) =
-7 mV, or 0.4%. A strap cut by the keep-out is fed from one end over 2,542 um
-and drops 22 mV (1.2%) before the met4 ties help. Both stay under the 3%
-limit, but the figure rests on the assumed power and stands only until the
-power run gives the real one.
+Before any power run we estimated the static drop for 50 mW/mm2 (about
+330 mW for the die) at 1.8 V: a 5 um met5 strap on a 40 um pitch, fed at
+both ends over 2,859 um at 0.0285 ohm per square, drops J x p x L^2 x R / (8 w),
+about 7 mV or 0.4%, and a strap cut by the keep-out, fed from one end, about
+three times that. The sign-off command's drop analysis at the workload's
+power (218 mW in run 5) later measured 7.1 mV, 0.40% of the supply, against
+the 3% limit.
 
 Scan
 ----
@@ -326,6 +327,30 @@ read as for a built tree.
 
 After detailed placement, ``3_setup_slow.txt`` holds the worst setup paths at
 the slow corner with ideal clocks, the SDC's uncertainty and its 5% derate.
+
+Before detailed placement, ``flow/sram_neighbours.tcl`` moves each tie cell
+of an SRAM's port-1 pins and each load of its port-0 read data beside the
+pin, just outside the macro edge. The port-1 channels are soft blockages, so
+global placement keeps them for routing while the legalizer can put those
+cells into them. Without this, a tie left in the strip took a 3 mm detour
+around the middle pair, and a read register placed 100 um away overloaded
+the SRAM's output pin.
+
+Clock tree
+----------
+
+The tree builder runs with its defaults, and ``flow/post_cts.tcl`` then
+balances the two trees. In shift mode one tester clock drives both clock
+ports, so the ADC tree, whose 316 registers sit near the west edge, would
+reach them about 1.7 ns before the core tree reaches its 26,000. Delay cells
+(clkdlybuf4s15_2) go in at the root of the ADC tree, beside its root buffer,
+until its mean latency meets the core tree's (3.37 ns against 3.53 ns in
+run 8). That keeps the registers at the ports near one mean latency and the
+synchronizer first stages safe for hold in shift mode. The hook then reads
+the constraints again as for a built tree, holds 0.4 ns of slew, and repairs
+both corners. The SRAM clock pins hang on the core tree like the registers
+that talk to them, and the sign-off clocks check holds them within 3% of the
+period of the mean.
 
 Checks
 ------

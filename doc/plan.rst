@@ -118,7 +118,7 @@ for the kit update's heavier wires.
 Floorplan
 ---------
 
-The block is a rectangle of 2,842 x 2,186 um (6.21 mm2) with the wide side
+The block is a rectangle of 2,859 x 2,200 um (6.29 mm2) with the wide side
 north, sized so that the placed standard cells take 55% of the core less the
 SRAMs and the keep-out. The history SRAMs stand in the north row and the
 middle pair, the metric SRAMs in the south row and at the east end of the
@@ -165,12 +165,12 @@ the last changes came from the first placement and the first whole sign-off
 (``runs/r07_timing_closure.rst``). From here on an RTL change needs a reason
 from a report, a review or a failing test.
 
-The outline is fixed with it. The synthesized netlist has 953,301 um2 of
-standard cells, placement grows that by 1.38 times, and 55% of the core less
-the SRAMs and the keep-out then gives a core of 6,077,483 um2 in a die of
-2,842 x 2,186 um, or 6,212,612 um2 against the 7 mm2 budget
-(``doc/floorplan.rst`` has the derivation). The placed design measures 54.6%
-to 55.1%.
+The outline is fixed with it. The frozen netlist placed with the final
+flow settings holds 1,355,280 um2 of standard cells before the clock tree,
+and 55% of the core less the SRAMs and the keep-out then asks for 2,464,145
+um2 of free area, a core of 6,152,784 um2 and a die of 2,859 x 2,200 um, or
+6,289,800 um2 against the 7 mm2 budget (``doc/floorplan.rst`` has the
+derivation). A trial placement on this outline measured 55.2%.
 
 For the kit update the frozen design keeps FREEZE_BANNED banned instances in
 its final netlist and closes with FREEZE_SETUP of setup slack at ss in sign-off
