@@ -172,7 +172,8 @@ um2 of free area, a core of 6,152,784 um2 and a die of 2,859 x 2,200 um, or
 6,289,800 um2 against the 7 mm2 budget (``doc/floorplan.rst`` has the
 derivation). A trial placement on this outline measured 55.2%.
 
-For the kit update the frozen design keeps FREEZE_BANNED banned instances in
-its final netlist and closes with FREEZE_SETUP of setup slack at ss in sign-off
-(run 8), against the 0.3 ns that the heavier wires will take.
+For the kit update the frozen design keeps 127 banned instances (0.09% of its 138,048 cells; 189 or 0.22% in synthesis) in
+its final netlist and closes with +0.296 ns of setup slack at ss in sign-off
+(run 8), against the 0.3 ns that the heavier wires will take. That is 4 ps short, and it stands in
+``signoff/pending``.
 
