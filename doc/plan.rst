@@ -159,7 +159,7 @@ cap is made dont-use in the frozen synthesis.
 RTL freeze
 ----------
 
-The RTL is frozen at commit f0723ad. It holds 15 lanes, which trial synthesis
+The RTL is frozen at commit 7ad3cb0. It holds 15 lanes, which trial synthesis
 found nearest the planned 85,000 cells (``runs/r01_trial_synthesis.rst``), and
 the last changes came from the first placement and the first whole sign-off
 (``runs/r07_timing_closure.rst``). From here on an RTL change needs a reason

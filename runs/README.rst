@@ -10,12 +10,12 @@ Run  Commit          Stage        WNS (ns) TNS (ns)  Hold     Overflow  DRC   Ar
 ==== =============== ============ ======== ========= ======== ========= ===== ========== ==========================
 1    233378d         synthesis    +0.03    n/a       n/a      n/a       n/a   n/a        ``r01_trial_synthesis.rst``
 2    (20 lanes)      placement    -1.59    -104.9    n/a      n/a       n/a   6.65       ``r02_first_placement.rst``
-3    7710872         placement    -0.36    -0.97     n/a      n/a       n/a   6.21       ``r03_placement_15_lanes.rst``
-4    c878f87         GDS          +0.34    0         +0.14    2,226     0     6.21       ``r04_first_route.rst``
-5    87dd08e         sign-off     -5.394   -11.02    -1.233   0         0     6.21       ``r05_first_signoff.rst``
-6    8cb9072         mutants      n/a      n/a       n/a      n/a       n/a   n/a        ``r06_mutants.rst``
-7    b6c6235         sign-off     +0.355   0         +0.107   0         0     6.21       ``r07_timing_closure.rst``
-8    ffe2f7e         sign-off     +0.296   0         +0.097   0         0     6.29       ``r08_signoff_frozen.rst``
+3    dcc20d3         placement    -0.36    -0.97     n/a      n/a       n/a   6.21       ``r03_placement_15_lanes.rst``
+4    6f74b4a         GDS          +0.34    0         +0.14    2,226     0     6.21       ``r04_first_route.rst``
+5    dbba944         sign-off     -5.394   -11.02    -1.233   0         0     6.21       ``r05_first_signoff.rst``
+6    16eeeba         mutants      n/a      n/a       n/a      n/a       n/a   n/a        ``r06_mutants.rst``
+7    8bba328         sign-off     +0.355   0         +0.107   0         0     6.21       ``r07_timing_closure.rst``
+8    34a9763         sign-off     +0.296   0         +0.097   0         0     6.29       ``r08_signoff_frozen.rst``
 ==== =============== ============ ======== ========= ======== ========= ===== ========== ==========================
 
 Run 1's slack is synthesis's own estimate against a target tightened by

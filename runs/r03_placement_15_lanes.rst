@@ -1,7 +1,7 @@
 Run 3: placement at 15 lanes
 ============================
 
-Commit 7710872, synthesized netlist of 85,540 cells (N_LANES = 15), outline
+Commit dcc20d3, synthesized netlist of 85,540 cells (N_LANES = 15), outline
 re-derived for 55% at 2,842 x 2,186 um (6.21 mm2), flow SDC with ``test_mode``
 held low, eight threads. Floorplan to detailed placement took 45 s.
 

@@ -1,7 +1,7 @@
 Run 4: first routing at 15 lanes, and the detector SRAM's move
 ==============================================================
 
-The first clock tree and routing of the 15-lane placement (commit 7710872)
+The first clock tree and routing of the 15-lane placement (commit dcc20d3)
 stopped in global routing with 17,193 tracks of overflow:
 
 .. code-block:: text
@@ -30,8 +30,8 @@ Setup at global route    not reached  +0.23 ns
 Hold at global route     not reached  +0.14 ns
 ======================== ============ ==========
 
-With the fix (commit c878f87) the whole flow from synthesis to GDS took about
-six minutes on six threads, and CI passed its 16 steps (commit 87dd08e), with
+With the fix (commit 6f74b4a) the whole flow from synthesis to GDS took about
+six minutes on six threads, and CI passed its 16 steps (commit dbba944), with
 the router's estimate of +0.34 ns setup and +0.14 ns hold on the final
 database, no unrouted net and no unconstrained endpoint. The router's
 estimate is not sign-off's: run 5 has the extracted figures.

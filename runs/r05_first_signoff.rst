@@ -1,7 +1,7 @@
 Run 5: first whole sign-off
 ===========================
 
-The whole sign-off ran on the routed database of commit 87dd08e in 37
+The whole sign-off ran on the routed database of commit dbba944 in 37
 minutes: 22 checks passed and 7 failed. DRC, LVS, routing, antenna, grid,
 IR drop, power, equivalence of the final netlist with the synthesized one and
 with the RTL, coverage, structure and the goals all passed.

@@ -2,7 +2,7 @@ Run 6: coverage and mutants
 ===========================
 
 The sign-off command's coverage and mutant checks ran on the bench of commit
-b7627b2 and again after the bench was strengthened (commit 8cb9072), each in
+71f3646 and again after the bench was strengthened (commit 16eeeba), each in
 its own output folder. Coverage passed before and after, with four exclusions
 of code that no input reaches (listed with their reasons in
 ``signoff/e5acq.toml``).

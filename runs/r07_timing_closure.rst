@@ -6,7 +6,7 @@ its last changes and the flow its fixes, each judged by the timing subset of
 sign-off (``--only slack,clocks,crossings,electrical,structure``) on a fresh
 layout in its own build folder.
 
-RTL (commits d369f3f and f0723ad), from the placed and signed-off paths:
+RTL (commits 7b7c404 and 7ad3cb0), from the placed and signed-off paths:
 
 =================================================== ============ ============
 Path or check                                       Before       After
@@ -18,7 +18,7 @@ Shift-mode reset, five-lane tree (recovery, ss)     -0.59 ns     met
 Placement WNS at ss, ideal clocks                   -0.36 ns     +0.29 ns
 =================================================== ============ ============
 
-Flow and constraints (commits e08392a to the stitch fix):
+Flow and constraints (commits 8ae8185 to the stitch fix):
 
 =================================================== ============== ==========
 Check                                               Before         After

@@ -1,7 +1,7 @@
 Run 8: whole sign-off of the frozen design
 ==========================================
 
-Commit ffe2f7e (RTL frozen at f0723ad, outline 2,859 x 2,200 um), flow on six
+Commit 34a9763 (RTL frozen at 7ad3cb0, outline 2,859 x 2,200 um), flow on six
 threads, then ``signoff run signoff/e5acq.toml --record`` in 41 minutes. The
 verdict is FAIL with 25 checks passed: antenna and electrical fail, mutants
 is open, and lock, frozen, rebuilt, levels and faults have nothing to judge

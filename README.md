@@ -14,7 +14,7 @@ block holds about 86,000 cells and 13 SRAMs on 2,859 x 2,200 um.
 
 ![Placed layout](doc/images/e5acq_place.png)
 
-*Placed design of run 8 (commit ffe2f7e; `make picture` redraws it): the
+*Placed design of run 8 (commit 34a9763; `make picture` redraws it): the
 detector SRAM in the north-west corner, history SRAMs in the north row and
 the middle pair, metric SRAMs in the south row and the middle pair's east
 end, and the 300 x 300 um keep-out at the south-east corner.*
@@ -22,35 +22,35 @@ end, and the 300 x 300 um keep-out at the south-east corner.*
 ## Status
 
 The design is **not signed off**. The last whole sign-off (run 8, commit
-ffe2f7e) ended SIGNOFF FAIL with 25 checks passed: the antenna check fails on
+34a9763) ended SIGNOFF FAIL with 25 checks passed: the antenna check fails on
 3 nets at one SRAM's data inputs, the electrical check on one net's slew
 (0.621 ns against 0.5), and the mutant check is open at 24 of 30. Each stands
 in `signoff/pending` with its figure and cause. RTL freeze was declared at
-commit f0723ad (see `doc/plan.rst`). The kit-update ECO has not started. The
+commit 7ad3cb0 (see `doc/plan.rst`). The kit-update ECO has not started. The
 table gives the measured figures with the run and commit they come from;
 `runs/README.rst` has the table of all runs.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup at ss, 5% OCV | 9.30 ns, slack >= 0 | +0.296 ns (sign-off, extracted) | run 8, ffe2f7e |
-| Setup margin kept for the kit update | 0.3 ns at ss | +0.296 ns, 4 ps short (pending) | run 8, ffe2f7e |
-| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.097 ns, both modes | run 8, ffe2f7e |
-| ADC clock 48.9 ns, sample input 22 ns | slack >= 0 | met | run 8, ffe2f7e |
-| Command input 4.2 ns, result output 3.7 ns | slack >= 0 | met; port skew 0.30 ns | run 8, ffe2f7e |
-| Shift mode, 25 MHz | slack >= 0 | +1.373 ns setup, +0.097 ns hold | run 8, ffe2f7e |
-| Static IR drop per rail | 3% | 0.39% (7.1 mV at 220 mW) | run 8, ffe2f7e |
-| Scan chains balanced | within 10% | 8 chains of 3,315 to 3,316 flops | run 8, ffe2f7e |
-| Die area | 7 mm2 | 6.29 mm2 (2,859 x 2,200 um) | run 8, ffe2f7e |
-| Starting utilization | 55% | 55.2%, no region over 64.5% | run 8, ffe2f7e |
-| Cells | about 85,000 | 86,054 synthesized (N_LANES = 15) | run 8, ffe2f7e |
-| Kit-update banned cells | under 0.5% | 127 in the final netlist (0.09%) | run 8, ffe2f7e |
-| Path-metric window, 8 candidates | 10,000 cycles | 7,497 (bench workload) | run 8, ffe2f7e |
-| Samples lost in the sustained workload | 0 | 0 (bench workload) | run 8, ffe2f7e |
-| DRC, LVS, routing | clean | clean (0 router markers) | run 8, ffe2f7e |
-| Antenna | clean | 3 nets over (pending) | run 8, ffe2f7e |
-| Slew, capacitance, fanout | within limits | 1 net at 0.621 ns slew (pending) | run 8, ffe2f7e |
-| Coverage | 90% lines and branches | 99.45% lines, 98.98% branches | run 6, 8cb9072 |
-| Mutants | 26 of 30, 14 of 20 control | 24 of 30 (pending), 17 of 20 | run 8, ffe2f7e |
+| Core clock setup at ss, 5% OCV | 9.30 ns, slack >= 0 | +0.296 ns (sign-off, extracted) | run 8, 34a9763 |
+| Setup margin kept for the kit update | 0.3 ns at ss | +0.296 ns, 4 ps short (pending) | run 8, 34a9763 |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.097 ns, both modes | run 8, 34a9763 |
+| ADC clock 48.9 ns, sample input 22 ns | slack >= 0 | met | run 8, 34a9763 |
+| Command input 4.2 ns, result output 3.7 ns | slack >= 0 | met; port skew 0.30 ns | run 8, 34a9763 |
+| Shift mode, 25 MHz | slack >= 0 | +1.373 ns setup, +0.097 ns hold | run 8, 34a9763 |
+| Static IR drop per rail | 3% | 0.39% (7.1 mV at 220 mW) | run 8, 34a9763 |
+| Scan chains balanced | within 10% | 8 chains of 3,315 to 3,316 flops | run 8, 34a9763 |
+| Die area | 7 mm2 | 6.29 mm2 (2,859 x 2,200 um) | run 8, 34a9763 |
+| Starting utilization | 55% | 55.2%, no region over 64.5% | run 8, 34a9763 |
+| Cells | about 85,000 | 86,054 synthesized (N_LANES = 15) | run 8, 34a9763 |
+| Kit-update banned cells | under 0.5% | 127 in the final netlist (0.09%) | run 8, 34a9763 |
+| Path-metric window, 8 candidates | 10,000 cycles | 7,497 (bench workload) | run 8, 34a9763 |
+| Samples lost in the sustained workload | 0 | 0 (bench workload) | run 8, 34a9763 |
+| DRC, LVS, routing | clean | clean (0 router markers) | run 8, 34a9763 |
+| Antenna | clean | 3 nets over (pending) | run 8, 34a9763 |
+| Slew, capacitance, fanout | within limits | 1 net at 0.621 ns slew (pending) | run 8, 34a9763 |
+| Coverage | 90% lines and branches | 99.45% lines, 98.98% branches | run 6, 16eeeba |
+| Mutants | 26 of 30, 14 of 20 control | 24 of 30 (pending), 17 of 20 | run 8, 34a9763 |
 | Kit-update ECO | 10% of instances | not started | |
 
 ## Layout of the repository
