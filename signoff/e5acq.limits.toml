@@ -84,10 +84,10 @@ top_supply_layer = "met5"
 sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0
 sky130_sram_1kbyte_1rw1r_32x256_8 = 6.0
 
-# Block area budget
+# Outline fixed at RTL freeze: 55% starting utilization of the frozen netlist, 2,859 x 2,200 um
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6289800
 
 # A 100 ms window of eight candidates within 10,000 cycles
 [[goal]]

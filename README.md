@@ -40,7 +40,7 @@ table gives the measured figures with the run and commit they come from;
 | Shift mode, 25 MHz | slack >= 0 | +1.373 ns setup, +0.097 ns hold | run 8, 34a9763 |
 | Static IR drop per rail | 3% | 0.39% (7.1 mV at 220 mW) | run 8, 34a9763 |
 | Scan chains balanced | within 10% | 8 chains of 3,315 to 3,316 flops | run 8, 34a9763 |
-| Die area | 7 mm2 | 6.29 mm2 (2,859 x 2,200 um) | run 8, 34a9763 |
+| Die area (outline fixed at RTL freeze) | 6,289,800 um2 (2,859 x 2,200 um) | 6,289,800 um2 | run 8, 34a9763 |
 | Starting utilization | 55% | 55.2%, no region over 64.5% | run 8, 34a9763 |
 | Cells | about 85,000 | 86,054 synthesized (N_LANES = 15) | run 8, 34a9763 |
 | Kit-update banned cells | under 0.5% | 127 in the final netlist (0.09%) | run 8, 34a9763 |
