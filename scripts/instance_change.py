@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+"""Standard-cell instances added, removed and resized by the ECO against the frozen database."""
+
+import argparse
+import collections
+import re
+import sys
+
+MACRO = re.compile(r"sky130_sram_")
+PHYSICAL = {
+    "fill": re.compile(r"sky130_(?:fd|ef)_sc_hd__fill_\d+$"),
+    "tap": re.compile(r"sky130_fd_sc_hd__tap\w*_\d+$"),
+    "decap": re.compile(r"sky130_(?:fd|ef)_sc_hd__(?:lpflow_decapkapwr|decap)_\d+$"),
+    "antenna diode": re.compile(r"sky130_(?:fd_sc_hd__diode|ef_sc_hd__fakediode)_\d+$"),
+}
+BUFFER = re.compile(r"sky130_fd_sc_hd__(?:buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp|"
+                    r"lpflow_clkbufkapwr|lpflow_clkinvkapwr)_\d+$")
+DELAY = re.compile(r"sky130_fd_sc_hd__(?:dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
+
+
+def read_components(path):
+    """{instance: master} of a DEF's COMPONENTS section."""
+    components = {}
+    with open(path) as def_file:
+        for line in def_file:
+            header = re.match(r"COMPONENTS\s+(\d+)", line)
+            if header:
+                break
+        else:
+            raise SystemExit(f"instance_change: FAIL: {path} has no COMPONENTS section")
+        statement = ""
+        for line in def_file:
+            if line.startswith("END COMPONENTS"):
+                break
+            statement += line
+            if ";" not in line:
+                continue
+            words = statement.split()
+            if len(words) < 3 or words[0] != "-":
+                raise SystemExit(f"instance_change: FAIL: {path}: cannot read component '{statement.strip()}'")
+            components[words[1]] = words[2]
+            statement = ""
+    if len(components) != int(header[1]):
+        raise SystemExit(f"instance_change: FAIL: {path} lists {header[1]} components but holds {len(components)}")
+    return components
+
+
+def kind(master):
+    if MACRO.match(master):
+        return "SRAM macro"
+    return next((name for name, pattern in PHYSICAL.items() if pattern.match(master)), "standard cell")
+
+
+def split(components):
+    """Standard cells as {instance: master}, and the instances of each other kind."""
+    cells, others = {}, collections.defaultdict(set)
+    for instance, master in components.items():
+        group = kind(master)
+        if group == "standard cell":
+            cells[instance] = master
+        else:
+            others[group].add(instance)
+    return cells, others
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("frozen_def")
+    parser.add_argument("eco_def")
+    parser.add_argument("--limit", type=float, metavar="PCT", help="fail when the change is over PCT percent")
+    args = parser.parse_args()
+
+    frozen, frozen_others = split(read_components(args.frozen_def))
+    eco, eco_others = split(read_components(args.eco_def))
+    added = sorted(set(eco) - set(frozen))
+    removed = sorted(set(frozen) - set(eco))
+    resized = sorted(name for name in set(frozen) & set(eco) if frozen[name] != eco[name])
+    buffers = sum(1 for name in added if BUFFER.match(eco[name]))
+    delays = sum(1 for name in added if DELAY.match(eco[name]))
+    changed = len(added) + len(removed) + len(resized)
+    share = 100.0 * changed / max(len(frozen), 1)
+
+    print(f"Frozen {args.frozen_def}")
+    print(f"ECO    {args.eco_def}")
+    print()
+    print(f"{'standard cells':24} {'frozen':>8} {'ECO':>8}")
+    print(f"{'instances':24} {len(frozen):>8} {len(eco):>8}")
+    print()
+    print(f"{'change':24} {'count':>8}")
+    print(f"{'added':24} {len(added):>8}")
+    print(f"{'  buffers, inverters':24} {buffers:>8}")
+    print(f"{'  delay cells':24} {delays:>8}")
+    print(f"{'removed':24} {len(removed):>8}")
+    print(f"{'resized':24} {len(resized):>8}")
+    print(f"{'changed':24} {changed:>8}")
+    print()
+    print(f"Instance change: {changed} of {len(frozen)} frozen standard cells, {share:.2f}%")
+    print("The denominator leaves out fill, tap, decap, antenna diodes and SRAM macros. "
+          "A renamed instance counts as one removed and one added.")
+    print()
+    print(f"{'counted apart':24} {'frozen':>8} {'ECO':>8} {'added':>8} {'removed':>8}")
+    for group in list(PHYSICAL) + ["SRAM macro"]:
+        before, after = frozen_others[group], eco_others[group]
+        print(f"{group:24} {len(before):>8} {len(after):>8} {len(after - before):>8} {len(before - after):>8}")
+
+    if args.limit is not None and changed * 100 > args.limit * len(frozen):
+        print(f"FAIL: instance change {share:.2f}% is over the limit of {args.limit:g}%", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

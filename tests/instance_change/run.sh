@@ -1,0 +1,100 @@
+#!/bin/bash
+# Instance change between two small DEFs: exact counts at 10% of 100 cells, and a failure at 11%
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+work=build/eco-tests/instance_change
+rm -rf $work
+mkdir -p $work
+hd=sky130_fd_sc_hd
+
+# DEF from a list of "instance master" lines
+write_def() {
+    local list=$1 def=$2
+    {
+        echo "VERSION 5.8 ;"
+        echo "DESIGN e5acq ;"
+        echo "UNITS DISTANCE MICRONS 1000 ;"
+        echo "COMPONENTS $(wc -l < $list) ;"
+        awk '{ print "    - " $1 " " $2; print "      + PLACED ( 0 0 ) N ;" }' $list
+        echo "END COMPONENTS"
+        echo "END DESIGN"
+    } > $def
+}
+
+# Frozen: 100 standard cells, 2 SRAMs, 5 fill, 3 tap, 2 decap and 1 antenna diode
+masters=(nand2_1 dfxtp_1 inv_2 a21oi_1)
+for i in $(seq 0 99); do
+    echo "u_lane\\[$((i / 25))\\].cell_$i ${hd}__${masters[i % 4]}"
+done > $work/frozen.txt
+{
+    echo "u_history.mem1 sky130_sram_2kbyte_1rw1r_32x512_8"
+    echo "u_detector.mem sky130_sram_1kbyte_1rw1r_32x256_8"
+    for i in 1 2 3 4 5; do echo "FILLER_$i ${hd}__fill_$i"; done
+    for i in 1 2 3; do echo "TAP_$i ${hd}__tapvpwrvgnd_1"; done
+    echo "DECAP_1 ${hd}__decap_8"
+    echo "DECAP_2 sky130_ef_sc_hd__decap_12"
+    echo "ANTENNA_1 ${hd}__diode_2"
+} >> $work/frozen.txt
+
+# ECO: 3 resized, 2 removed, 3 added (a buffer, a delay cell, a gate), 1 renamed (one removed, one
+# added), one fill cell removed and two diodes added; 10 changed of 100
+awk -v hd=$hd '
+    /cell_0 |cell_1 |cell_2 / { sub(/_[0-9]+$/, "_4", $2) }
+    /cell_10 |cell_11 |FILLER_5 / { next }
+    /cell_20 / { $1 = $1 "_eco" }
+    { print }
+    END {
+        print "eco_buf_1 " hd "__buf_4"
+        print "eco_hold_1 " hd "__dlygate4sd3_1"
+        print "eco_gate_1 " hd "__nand3_1"
+        print "ANTENNA_2 " hd "__diode_2"
+        print "ANTENNA_3 " hd "__diode_2"
+    }' $work/frozen.txt > $work/eco.txt
+sed 's/\(cell_3 .*\)_1$/\1_2/' $work/eco.txt > $work/eco_over.txt
+
+write_def $work/frozen.txt $work/frozen.def
+write_def $work/eco.txt $work/eco.def
+write_def $work/eco_over.txt $work/eco_over.def
+failed=0
+
+python3 scripts/instance_change.py $work/frozen.def $work/eco.def --limit 10 > $work/eco.log 2>&1
+status=$?
+cat $work/eco.log
+expected=(
+    "^instances +100 +101$"
+    "^added +4$"
+    "^  buffers, inverters +1$"
+    "^  delay cells +1$"
+    "^removed +3$"
+    "^resized +3$"
+    "^changed +10$"
+    "^Instance change: 10 of 100 frozen standard cells, 10.00%$"
+    "^fill +5 +4 +0 +1$"
+    "^tap +3 +3 +0 +0$"
+    "^decap +2 +2 +0 +0$"
+    "^antenna diode +1 +3 +2 +0$"
+    "^SRAM macro +2 +2 +0 +0$"
+)
+for line in "${expected[@]}"; do
+    if ! grep -qE "$line" $work/eco.log; then
+        echo "missing from the report: $line"
+        failed=1
+    fi
+done
+if [ $status -ne 0 ]; then
+    echo "10% of 100 cells must pass --limit 10, got exit $status"
+    failed=1
+fi
+
+python3 scripts/instance_change.py $work/frozen.def $work/eco_over.def --limit 10 > $work/eco_over.log 2>&1
+status=$?
+if [ $status -eq 1 ] && grep -qE "^resized +4$" $work/eco_over.log && grep -q "^FAIL: instance change 11.00% is over" $work/eco_over.log; then
+    echo "over the limit: $(grep FAIL $work/eco_over.log)"
+else
+    echo "11% of 100 cells must fail --limit 10, got exit $status, see $work/eco_over.log"
+    failed=1
+fi
+
+[ $failed -eq 0 ] && echo "instance change test passed"
+exit $failed
