@@ -96,7 +96,7 @@ def update_rules(lines, name, counts):
         dist = re.match(r"^DIST\s+count\s+(\d+)\s+width\s+(\S+)", lines[index]) if index < len(lines) else None
         if not dist:
             raise KitError(f"{title}: no DIST line follows")
-        if abs(float(dist[2]) - RULES_WIDTH[level]) > 1e-6:
+        if dist[2] != f"{RULES_WIDTH[level]:g}":
             raise KitError(f"{title}: width {dist[2]}, expected {RULES_WIDTH[level]} for {layer}")
         index += 1
 
