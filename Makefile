@@ -20,6 +20,7 @@ bench:
 include tools/synth.mk
 include tools/pnr.mk
 include tests/checks.mk
+include eco/kit.mk
 
 # Sign-off: the whole command on the final layout, then the project's own checks
 FINAL_DEF = build/flow/results/sky130hd/e5acq/base/6_final.def

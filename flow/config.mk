@@ -68,4 +68,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tie_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sram_diodes.tcl
+
+# Repair on the routed wires, extracted with the kit's rules as sign-off takes them
+PDK_ROOT ?= /opt/pdk
+export RCX_RULES_SLOW ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_FAST ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
