@@ -19,7 +19,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SRAM_VIEW_DIR=$(FLOW_WORK)/views \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-inputs floorplan place place-def place-picture route gds route-check route-equiv handoff
+.PHONY: flow-inputs floorplan place place-def place-picture route gds route-check route-equiv kit-margin clock-report handoff
 
 $(FLOW_WORK)/views/.stamp: flow/sram_views.sh
 	flow/sram_views.sh $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros $(FLOW_WORK)/views
@@ -35,7 +35,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 
 # The flow's own rules see neither its hooks, the SDC nor the netlist, so a change to any of them
 # starts it afresh.
-$(FLOW_WORK)/.scripts: flow/config.mk $(FLOW_SDC) $(FLOW_NETLIST) $(filter-out flow/picture.tcl flow/route_check.tcl flow/handoff.tcl,$(wildcard flow/*.tcl))
+$(FLOW_WORK)/.scripts: flow/config.mk $(FLOW_SDC) $(FLOW_NETLIST) $(filter-out flow/picture.tcl flow/route_check.tcl flow/handoff.tcl flow/kit_margin.tcl flow/clock_report.tcl,$(wildcard flow/*.tcl))
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 	mkdir -p $(FLOW_WORK)
 	touch $@
@@ -98,6 +98,27 @@ route-equiv: gds
 	    "threads: $(PNR_THREADS)" \
 	    "budget_wall_s: 3000" > $(ROUTE_EQUIV)/job/job.yaml
 	cd "$$(realpath $(ROUTE_EQUIV))" && eqcheck --config job/job.yaml > eqcheck.log 2>&1
+
+# Slack of the routed design with the updated kit's extraction rules beside the installed ones
+KIT_MARGIN = $(FLOW_WORK)/kit_margin
+
+kit-margin: gds kit
+	rm -rf $(KIT_MARGIN)
+	mkdir -p $(KIT_MARGIN)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/kit_margin.tcl MARGIN_ODB=6_final.odb \
+	  MARGIN_SDC=$(CURDIR)/constraints/e5acq_func.sdc MARGIN_WORK=$(KIT_MARGIN) \
+	  MARGIN_REPORT=$(KIT_MARGIN)/kit_margin.txt \
+	  MARGIN_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane MARGIN_KIT_RULES=$(CURDIR)/$(KIT_DIR) \
+	  > $(KIT_MARGIN)/kit_margin.log 2>&1
+	cat $(KIT_MARGIN)/kit_margin.txt
+
+# Clock arrival by group of sinks, and the skew on the worst core_clk paths
+clock-report: gds
+	mkdir -p $(FLOW_WORK)/clock_report
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl CLOCK_SDC=$(CURDIR)/constraints/e5acq_func.sdc \
+	  CLOCK_WORK=$(FLOW_WORK)/clock_report CLOCK_REPORT=$(FLOW_WORK)/clock_report/clock_report.txt \
+	  > $(FLOW_WORK)/clock_report/clock_report.log 2>&1
+	cat $(FLOW_WORK)/clock_report/clock_report.txt
 
 # Hand-off views: GDS, netlist, SPEF, SDC, abstract LEF and a timing model for each corner
 HANDOFF = $(CURDIR)/build/handoff
