@@ -37,7 +37,7 @@ foreach pin [concat [all_registers -clock core_clk -edge_triggered -clock_pins] 
 set groups {}
 dict for {name pin} $sinks {
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival > 1e9} {
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
     continue
   }
   dict lappend groups [sink_group $name] $arrival
@@ -45,14 +45,17 @@ dict for {name pin} $sinks {
 set port_arrivals {}
 foreach port [concat [get_ports cmd_*] [get_ports res_*]] {
   if {[get_property $port direction] eq "input"} {
-    set fanout [all_fanout -from $port -endpoints_only -flat]
+    set fanout [get_fanout -from $port -endpoints_only -flat]
   } else {
-    set fanout [all_fanin -to $port -startpoints_only -flat]
+    set fanout [get_fanin -to $port -startpoints_only -flat]
   }
   foreach pin $fanout {
     set clock [clock_pin $pin]
     if {[llength $clock] == 1} {
-      lappend port_arrivals [get_property $clock arrival_max_rise]
+      set arrival [get_property $clock arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+        lappend port_arrivals $arrival
+      }
     }
   }
 }
@@ -65,7 +68,11 @@ dict for {group arrivals} $groups {
     continue
   }
   set sorted [lsort -real $arrivals]
-  set mean [expr {([join $arrivals +]) / double([llength $arrivals])}]
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / [llength $arrivals]}]
   puts $report [format "  %-32s %6d %7.3f %7.3f %7.3f" $group [llength $arrivals] [lindex $sorted 0] $mean [lindex $sorted end]]
   if {$group ne "north link port registers"} {
     lappend all {*}$arrivals
@@ -77,18 +84,21 @@ puts $report [format "  %-32s %6d %7.3f %7s %7.3f" "all sinks" [llength $all] [l
 # Skew on the binding paths
 # Positive skew (capture later than launch) gives setup time to the path.
 puts $report "\nworst core_clk setup paths at ss: slack, launch and capture clock arrival, skew"
+set rows {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -to [get_clocks core_clk]] {
-  set start [get_property $path startpoint]
-  set end [get_property $path endpoint]
+  lappend rows [list [get_property $path slack] [get_property $path startpoint] [get_property $path endpoint]]
+}
+foreach row [lrange [lsort -real -index 0 $rows] 0 19] {
+  lassign $row slack start end
   set launch [clock_pin $start]
   set capture [clock_pin $end]
   if {[llength $launch] != 1 || [llength $capture] != 1} {
-    puts $report [format "  %7.3f %s -> %s (port or macro end)" [get_property $path slack] [get_full_name $start] [get_full_name $end]]
+    puts $report [format "  %7.3f %s -> %s (port or macro end)" $slack [get_full_name $start] [get_full_name $end]]
     continue
   }
   set launch_arrival [get_property $launch arrival_max_rise]
-  set capture_arrival [get_property $capture arrival_min_rise]
-  puts $report [format "  %7.3f %7.3f %7.3f %+7.3f %s -> %s" [get_property $path slack] $launch_arrival $capture_arrival \
+  set capture_arrival [get_property $capture arrival_max_rise]
+  puts $report [format "  %7.3f %7.3f %7.3f %+7.3f %s -> %s" $slack $launch_arrival $capture_arrival \
     [expr {$capture_arrival - $launch_arrival}] [get_full_name $start] [get_full_name $end]]
 }
 close $report

@@ -49,7 +49,9 @@ global_route -start_incremental
 
 # The SDC's 0.5 ns slew limit is sign-off's, so repair keeps a 10% margin below it.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -skip_cell_moves -skip_placing_again
+# The kit update's heavier met1 to met3 cost the worst paths 0.17 ns of setup (flow/kit_margin.tcl),
+# so setup repair keeps 0.2 ns in hand for it.
+repair_timing -setup -setup_margin 0.2 -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin 0.05 -skip_cell_moves -skip_placing_again
 
 # New and resized cells may move while they are legalized, the others are locked
