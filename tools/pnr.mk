@@ -19,7 +19,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SRAM_VIEW_DIR=$(FLOW_WORK)/views \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-inputs floorplan place place-def place-picture route gds route-check route-equiv kit-margin clock-report handoff
+.PHONY: flow-inputs floorplan place place-def place-picture route gds route-check route-equiv kit-margin clock-report eco handoff
 
 $(FLOW_WORK)/views/.stamp: flow/sram_views.sh
 	flow/sram_views.sh $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros $(FLOW_WORK)/views
@@ -119,6 +119,29 @@ clock-report: gds
 	  CLOCK_WORK=$(FLOW_WORK)/clock_report CLOCK_REPORT=$(FLOW_WORK)/clock_report/clock_report.txt \
 	  > $(FLOW_WORK)/clock_report/clock_report.log 2>&1
 	cat $(FLOW_WORK)/clock_report/clock_report.txt
+
+# Kit-update ECO: a flow variant that starts from the frozen routed database, with the updated
+# kit's technology LEF, layer RC and extraction rules and the banned cells barred
+ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/e5acq/eco
+ECO_LOGS = $(FLOW_WORK)/logs/sky130hd/e5acq/eco
+ECO_BANNED = sky130_fd_sc_hd__a2111o_* sky130_fd_sc_hd__a2111oi_* sky130_fd_sc_hd__o2111a_* \
+  sky130_fd_sc_hd__o2111ai_* sky130_fd_sc_hd__mux4_* sky130_fd_sc_hd__clkbuf_16
+ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco \
+  TECH_LEF=$(CURDIR)/$(KIT_DIR)/sky130_fd_sc_hd.tlef \
+  LAYER_PARASITICS_FILE=$(CURDIR)/$(KIT_DIR)/setRC.tcl \
+  RCX_RULES=$(CURDIR)/$(KIT_DIR)/rcx_patterns.rules \
+  RCX_RULES_SLOW=$(CURDIR)/$(KIT_DIR)/rules.openrcx.sky130A.max.calibre \
+  RCX_RULES_FAST=$(CURDIR)/$(KIT_DIR)/rules.openrcx.sky130A.min.calibre \
+  ECO_BANNED_CELLS="$(ECO_BANNED)"
+
+eco: gds kit
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/sky130hd/e5acq/eco $(FLOW_WORK)/objects/sky130hd/e5acq/eco
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_frozen.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_frozen.sdc
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/kit_eco.tcl RUN_LOG_NAME_STEM=5_eco > /dev/null 2>&1 || \
+	  { tail -n 20 $(ECO_LOGS)/5_eco.log; exit 1; }
+	$(ECO_MAKE) do-6_report do-gds
 
 # Hand-off views: GDS, netlist, SPEF, SDC, abstract LEF and a timing model for each corner
 HANDOFF = $(CURDIR)/build/handoff
