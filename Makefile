@@ -17,25 +17,38 @@ cases-check:
 bench:
 	tb/run.sh
 
+include eco/kit.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tests/checks.mk
-include eco/kit.mk
 
-# Sign-off: the whole command on the final layout, then the project's own checks
+# Sign-off: the whole command on the frozen layout and on its kit-update ECO, then the project's
+# own checks. Both runs and all checks go ahead when one fails, and the target fails at the end.
 FINAL_DEF = build/flow/results/sky130hd/e5acq/base/6_final.def
 FINAL_ODB = build/flow/results/sky130hd/e5acq/base/6_final.odb
+ECO_DEF = build/flow/results/sky130hd/e5acq/eco/6_final.def
+ECO_ODB = build/flow/results/sky130hd/e5acq/eco/6_final.odb
 
-signoff: gds
-	signoff run signoff/e5acq.toml
-	$(MAKE) signoff-checks
+signoff: gds eco
+	status=0; \
+	signoff run signoff/e5acq.toml || status=1; \
+	signoff run signoff/e5acq-eco.toml || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
 
-signoff-checks: route-check
-	python3 scripts/check_floorplan.py $(FINAL_DEF)
-	$(MAKE) scan-check SCAN_DB=$(FINAL_ODB)
-	$(MAKE) reset-check
-	$(MAKE) reset-check-netlist SCAN_DB=$(FINAL_ODB)
-	$(MAKE) check
+signoff-checks: route-check eco-check
+	status=0; \
+	python3 scripts/check_floorplan.py $(FINAL_DEF) || status=1; \
+	python3 scripts/check_floorplan.py $(ECO_DEF) || status=1; \
+	python3 scripts/banned_cells.py build/flow/results/sky130hd/e5acq/eco/6_final.v --check || status=1; \
+	python3 scripts/instance_change.py $(FINAL_DEF) $(ECO_DEF) --limit 10 || status=1; \
+	$(MAKE) scan-check SCAN_DB=$(FINAL_ODB) || status=1; \
+	$(MAKE) scan-check SCAN_DB=$(ECO_ODB) CHECKS_WORK=build/checks-eco || status=1; \
+	$(MAKE) reset-check || status=1; \
+	$(MAKE) reset-check-netlist SCAN_DB=$(FINAL_ODB) || status=1; \
+	$(MAKE) reset-check-netlist SCAN_DB=$(ECO_ODB) CHECKS_WORK=build/checks-eco || status=1; \
+	$(MAKE) check || status=1; \
+	exit $$status
 
 signoff-early: place-def
 	signoff run signoff/e5acq.toml --early build/flow/results/sky130hd/e5acq/base/3_place.def --out build/signoff-early
@@ -43,6 +56,7 @@ signoff-early: place-def
 # Project checks
 check: build/synth/cells.txt
 	signoff validate signoff/e5acq.toml
+	signoff validate signoff/e5acq-eco.toml
 	python3 scripts/cell_report.py --flat build/synth/e5acq.v --check > /dev/null
 
 # What CI runs on every landing

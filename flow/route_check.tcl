@@ -52,8 +52,13 @@ foreach net [$block getNets] {
 }
 puts $report "unrouted_nets $unrouted"
 
-# Timing from the routed wires
-estimate_parasitics -global_routing
+# Timing from the routed wires, extracted with the rules that sign-off takes at each corner
+foreach {corner rules} [list slow $::env(RCX_RULES_SLOW) fast $::env(RCX_RULES_FAST)] {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  write_spef $::env(RESULTS_DIR)/6_route_check_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_route_check_$corner.spef
+}
 # Constraint coverage is judged in functional mode; sign-off's shift mode times the scan paths.
 set_case_analysis 0 [get_ports scan_en]
 sta::redirect_string_begin

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 """Hold the routed design's checks to zero, or to a row of signoff/pending."""
+import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
 FLOW = Path("build/flow")
-REPORT = FLOW / "reports/sky130hd/e5acq/base/6_route_check.txt"
-ROUTE_LOG = FLOW / "logs/sky130hd/e5acq/base/5_2_route.json"
 PENDING = Path("signoff/pending")
 
 
@@ -19,14 +19,33 @@ def pending_keys():
     return keys
 
 
+def eco_route_figures(log):
+    """Router markers and antenna nets at the end of the ECO's last routing."""
+    text = log.read_text()
+    markers = re.findall(r"Number of violations = (\d+)", text)
+    antennas = re.findall(r"ANT-0002\] Found (\d+) net violations", text)
+    if not markers or not antennas:
+        raise SystemExit("FAIL     no router or antenna counts in %s" % log)
+    return float(markers[-1]), float(antennas[-1])
+
+
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--variant", default="base", choices=["base", "eco"])
+    args = parser.parse_args()
+    report = FLOW / "reports/sky130hd/e5acq" / args.variant / "6_route_check.txt"
+
     figures = {}
-    for line in REPORT.read_text().splitlines():
+    for line in report.read_text().splitlines():
         name, value = line.split()
         figures[name] = float(value)
-    route = json.loads(ROUTE_LOG.read_text())
-    figures["router_violations"] = float(route["detailedroute__route__drc_errors"])
-    figures["antenna_nets"] = float(route["detailedroute__antenna__violating__nets"])
+    if args.variant == "base":
+        route = json.loads((FLOW / "logs/sky130hd/e5acq/base/5_2_route.json").read_text())
+        figures["router_violations"] = float(route["detailedroute__route__drc_errors"])
+        figures["antenna_nets"] = float(route["detailedroute__antenna__violating__nets"])
+    else:
+        log = FLOW / "logs/sky130hd/e5acq/eco/5_eco.log"
+        figures["router_violations"], figures["antenna_nets"] = eco_route_figures(log)
 
     # Each item: figure, pending key, and whether the figure passes
     items = [

@@ -29,7 +29,7 @@ placed=build/flow/results/sky130hd/e5acq/base/3_place.def
 
 step model-tests python3 -m pytest -q model/test_model.py
 step cases-current make cases-check
-step function signoff run signoff/e5acq.toml --only lock,design,bench,mutants --out build/signoff-ci
+step function signoff run signoff/e5acq.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 step synthesis make synth
 step placement make place-def
 step early-signoff signoff run signoff/e5acq.toml --early $placed --out build/signoff-early
@@ -44,6 +44,19 @@ step scan-shift-rejects make scan-check-bad SCAN_DB=$final
 step reset-x make reset-check
 step reset-x-rejects make reset-check-bad
 step reset-x-netlist make reset-check-netlist SCAN_DB=$final
+
+# Kit-update ECO on the routed database
+step kit-copy make kit
+step kit-copy-rejects make kit-check-bad
+step eco make eco
+step eco-routed-checks make eco-check
+step eco-equivalence make eco-equiv
+eco_def=build/flow/results/sky130hd/e5acq/eco/6_final.def
+step eco-floorplan python3 scripts/check_floorplan.py $eco_def
+step eco-banned-cells python3 scripts/banned_cells.py build/flow/results/sky130hd/e5acq/eco/6_final.v --check
+step banned-cells-rejects make banned-test
+step eco-instance-change python3 scripts/instance_change.py build/flow/results/sky130hd/e5acq/base/6_final.def $eco_def --limit 10
+step instance-change-rejects make instance-change-test
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"
