@@ -19,7 +19,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SRAM_VIEW_DIR=$(FLOW_WORK)/views \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-inputs floorplan place place-def place-picture route gds route-check route-equiv kit-margin clock-report eco handoff
+.PHONY: flow-inputs floorplan place place-def place-picture route gds route-check route-equiv kit-margin clock-report eco eco-check eco-equiv handoff
 
 $(FLOW_WORK)/views/.stamp: flow/sram_views.sh
 	flow/sram_views.sh $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros $(FLOW_WORK)/views
@@ -72,7 +72,8 @@ route-check: gds
 # Equivalence of the final netlist with the RTL, in functional mode. The checker refuses paths
 # through links and inputs in its working folder, so it runs in the real folder with the inputs
 # one level down.
-ROUTE_EQUIV = $(FLOW_WORK)/equiv
+ROUTE_EQUIV ?= $(FLOW_WORK)/equiv
+ROUTE_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 ROUTE_LIBS = $(SYNTH_LIBS)
 
 route-equiv: gds
@@ -80,7 +81,7 @@ route-equiv: gds
 	mkdir -p $(ROUTE_EQUIV)/job
 	gatesyn ref --top e5acq --remove-port scan_out $(foreach lib,$(ROUTE_LIBS),--lib $(lib)) \
 	    --findings $(ROUTE_EQUIV)/job/ref.findings -o $(ROUTE_EQUIV)/job/ref.v $(RTL_FILES) > $(ROUTE_EQUIV)/ref.log 2>&1
-	python3 scripts/strip_scan_out.py $(FLOW_RESULTS)/6_final.v > $(ROUTE_EQUIV)/job/net.v
+	python3 scripts/strip_scan_out.py $(ROUTE_NETLIST) > $(ROUTE_EQUIV)/job/net.v
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['job/ref.v', 'job/ref.v.boxes']" \
@@ -134,7 +135,9 @@ ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco \
   RCX_RULES_FAST=$(CURDIR)/$(KIT_DIR)/rules.openrcx.sky130A.min.calibre \
   ECO_BANNED_CELLS="$(ECO_BANNED)"
 
-eco: gds kit
+eco: gds $(ECO_RESULTS)/.done
+
+$(ECO_RESULTS)/.done: $(FLOW_RESULTS)/6_final.odb $(KIT_DIR)/.stamp eco/kit_eco.tcl
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/sky130hd/e5acq/eco $(FLOW_WORK)/objects/sky130hd/e5acq/eco
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_frozen.odb
@@ -142,6 +145,16 @@ eco: gds kit
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/kit_eco.tcl RUN_LOG_NAME_STEM=5_eco > /dev/null 2>&1 || \
 	  { tail -n 20 $(ECO_LOGS)/5_eco.log; exit 1; }
 	$(ECO_MAKE) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	touch $@
+
+# Checks of the ECO database: the routed checks, and equivalence of its netlist with the RTL
+eco-check: eco
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl > $(FLOW_WORK)/eco_route_check.log 2>&1
+	python3 scripts/check_routed.py --variant eco
+
+eco-equiv: eco
+	$(MAKE) --no-print-directory route-equiv ROUTE_EQUIV=$(FLOW_WORK)/equiv-eco ROUTE_NETLIST=$(ECO_RESULTS)/6_final.v
 
 # Hand-off views: GDS, netlist, SPEF, SDC, abstract LEF and a timing model for each corner
 HANDOFF = $(CURDIR)/build/handoff
