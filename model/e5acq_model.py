@@ -460,8 +460,12 @@ def select_candidates(sums, threshold):
     return passing[:MAX_CANDIDATES]
 
 
-def run_once(config, samples, hypotheses=DEFAULT_HYPOTHESES):
-    """One run from START (or a restart) over the samples it reads; no end event for an unfinished run."""
+def run_once(config, samples, hypotheses=DEFAULT_HYPOTHESES, unscanned=()):
+    """One run from START (or a restart) over the samples it reads; no end event for an unfinished run.
+
+    The dwells listed in unscanned closed while the scan of an earlier dwell was held up by a waiting
+    command reply, so they give no DWELL packets and no selection.
+    """
     samples = np.asarray(samples, dtype=np.int64)
     dumps = correlate(config, samples, hypotheses)
     run = Run(config=config, hypotheses=hypotheses, dumps=dumps)
@@ -476,6 +480,9 @@ def run_once(config, samples, hypotheses=DEFAULT_HYPOTHESES):
         last = (dwell_index + 1) * dwell
         if last > dumps.counts[hypotheses - 1]:
             break
+        if dwell_index in unscanned:
+            dwell_index += 1
+            continue
         done = offset + hypotheses - 1 + int(starts[last])
         sums = power[:, last - dwell:last].sum(axis=1) & 0xFFFFFFFF
         run.dwell_sums.append(sums)
@@ -637,8 +644,9 @@ class Engine:
                 reply(error_packet(ERR_OPCODE, opcode))
         return replies
 
-    def run(self, samples, gaps=(), abort=False):
-        """A run from START over the samples, restarted at each gap position; abort after the last sample."""
+    def run(self, samples, gaps=(), abort=False, unscanned=()):
+        """A run from START over the samples, restarted at each gap position; abort after the last sample.
+        unscanned lists dwells of the first run that are left unscanned (see run_once)."""
         config = self.config
         samples = np.asarray(samples, dtype=np.int64)
         self.samples_read += len(samples)
@@ -648,7 +656,7 @@ class Engine:
         packets = []
         runs = []
         for begin, end in zip(edges[:-1], edges[1:]):
-            run = run_once(config, samples[begin:end], self.hypotheses)
+            run = run_once(config, samples[begin:end], self.hypotheses, unscanned if begin == 0 else ())
             runs.append(run)
             packets.extend(Packet(packet.time + begin, packet.rank, packet.words) for packet in run.packets)
             self.dwells = len(run.dwell_sums)

@@ -268,6 +268,26 @@ def test_dwell_sums_and_reports():
     assert reports[scenario.hypotheses + 2] == ((0xA5 << 24) | (1 << 16) | (1 << 8) | 2, int(run.dwell_sums[1][2]))
 
 
+def test_unscanned_dwell():
+    scenario = make_scenario(1, (3.0, 3.0))
+    config = dataclasses.replace(scenario.config, det_threshold=0xFFFFFFFF, debug=0x0001)
+    samples = scenario.samples[:5000]
+    plain = model.run_once(config, samples, scenario.hypotheses)
+    held = model.run_once(config, samples, scenario.hypotheses, unscanned=(1,))
+    reports = plain.stream(model.DWELL)
+    assert len(plain.dwell_sums) >= 3
+    assert held.stream(model.DWELL) == reports[:scenario.hypotheses] + reports[2 * scenario.hypotheses:]
+    assert [sums.tolist() for sums in held.dwell_sums] == [plain.dwell_sums[0].tolist()] + [
+        sums.tolist() for sums in plain.dwell_sums[2:]]
+
+    # The selection moves on to the dwell after the unscanned one
+    config = dataclasses.replace(config, det_threshold=int(scenario.config.det_threshold))
+    first = model.run_once(config, samples, scenario.hypotheses)
+    later = model.run_once(config, samples, scenario.hypotheses, unscanned=(first.selecting_dwell,))
+    assert later.selecting_dwell == first.selecting_dwell + 1
+    assert later.collect_first == first.collect_first + config.dwell
+
+
 # Path metrics
 
 def test_data_sign_states_follow_data():
