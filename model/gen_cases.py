@@ -191,15 +191,22 @@ def case_restart(hypotheses):
     run = engine_2.runs[-1]
     if 41 not in run.candidates or not run.stream(model.RESULT):
         raise CaseError("restart: second stream does not find its satellite")
-    return dict(commands=commands, samples=samples, expect=packets, samples2=samples2, expect2=packets_2, run=run)
+
+    # The same run without its first sample, for an ADC reset whose first sample after the release is discarded
+    engine_3, _ = engine_for(config, hypotheses)
+    packets_3 = engine_3.run(samples2[1:])
+    if not engine_3.runs[-1].ended or expect_words(packets_3) == expect_words(packets_2):
+        raise CaseError("restart: the run without its first sample does not differ")
+    return dict(commands=commands, samples=samples, expect=packets, samples2=samples2, expect2=packets_2,
+                expect2_late=packets_3, run=run)
 
 
 def case_metrics(hypotheses):
     rng = np.random.default_rng(301)
     true_hypothesis = 31
-    config = base_config(rng, 2400.0, dwell=2, windows=3, bm_shift=8, pm_threshold=0x7FFF,
+    config = base_config(rng, 2400.0, dwell=2, windows=2, bm_shift=8, pm_threshold=0x7FFF,
                          debug=0x0001)
-    epochs = 2 * config.dwell + 2 + 300 + 2
+    epochs = 2 * config.dwell + 2 + 200 + 2
     total = collection_end(config, 0)
     sky = [satellite(config, rng, true_hypothesis, (4.0, 1.6), epochs + 20)]
     samples = test_signal.generate(config, total, sky, noise=1.8, seed=302)
@@ -339,14 +346,14 @@ def case_candidates(hypotheses):
         raise CaseError("candidates: satellites do not stand out (ranked %s, noise %d)" % (ranked[:10], noise_max))
     config = dataclasses.replace(config, det_threshold=noise_max + 1)
 
-    # Path-metric threshold between the weak E5a and every other metric
+    # Path-metric threshold one above the weak E5a, so that any rise of that metric reports it
     probe = model.run_once(config, samples, hypotheses)
     weak = probe.candidates.index(spots[-1])
     metrics = probe.windows[0].metric
     others = [int(metrics[index, side]) for index in range(8) if index != weak for side in range(2)]
     if not int(metrics[weak, 0]) < min(others) or int(metrics[weak, 1]) < min(others):
         raise CaseError("candidates: weak E5a does not fall between the metrics (%s)" % metrics.tolist())
-    config = dataclasses.replace(config, pm_threshold=(int(metrics[weak, 0]) + min(others)) // 2)
+    config = dataclasses.replace(config, pm_threshold=int(metrics[weak, 0]) + 1)
 
     engine, commands = engine_for(config, hypotheses)
     packets = engine.run(samples)
@@ -358,6 +365,46 @@ def case_candidates(hypotheses):
     return dict(commands=commands, samples=samples, expect=packets, run=run)
 
 
+def case_held(hypotheses):
+    rng = np.random.default_rng(801)
+    quiet_dwells = 1
+    hypothesis = 52
+    config = base_config(rng, -1300.0, search_offset=int(rng.integers(200, 400)), dwell=1, windows=1, debug=0x0001)
+    epochs = 2 * config.dwell + 2 + 100 + quiet_dwells + 120
+
+    # Noise alone in dwell 0, so that its scan selects nothing, and a satellite from dwell 1 on
+    total = collection_end(config, quiet_dwells + 1)
+    sky = [satellite(config, rng, hypothesis, (3.0, 3.0), epochs)]
+    samples = test_signal.generate(config, total, sky, noise=2.0, seed=802)
+    noise_only = test_signal.generate(config, total, [], noise=2.0, seed=803)
+    starts = model.epoch_starts(config.code_rate, config.epoch_len, quiet_dwells + 3)
+    quiet_end = config.search_offset + int(starts[quiet_dwells])
+    samples[:quiet_end] = noise_only[:quiet_end]
+
+    sums = search_sums(config, samples, hypotheses)
+    wanted = [hypothesis - 1, hypothesis, hypothesis + 1]
+    threshold = max(dwell_threshold(sums[1], wanted), dwell_threshold(sums[2], wanted))
+    if threshold <= int(sums[0].max()):
+        raise CaseError("held: dwell 0 passes the threshold")
+    config = dataclasses.replace(config, det_threshold=threshold)
+
+    # A reply held from before dwell 0 closes until after dwell 1 closes leaves dwell 1 unscanned
+    engine, commands = engine_for(config, hypotheses)
+    packets = engine.run(samples, unscanned=(1,))
+    run = engine.runs[-1]
+    plain = model.run_once(config, samples, hypotheses)
+    if plain.selecting_dwell != 1 or run.selecting_dwell != 2 or not run.stream(model.RESULT) or not run.ended:
+        raise CaseError("held: selection in dwell %s, %s when held" % (plain.selecting_dwell, run.selecting_dwell))
+
+    # Run samples at which the hold starts and ends, both near the end of a dwell's last dump
+    closes = [config.search_offset + hypotheses - 1 + int(starts[dwell + 1]) for dwell in range(2)]
+    next_dump = config.search_offset + int(starts[3])
+    hold = (closes[0] - 100, closes[1] + 40)
+    if hold[1] + 100 > next_dump:
+        raise CaseError("held: no room between the close of dwell 1 and the next dump")
+    return dict(commands=commands, samples=samples, expect=packets, run=run, hold=hold)
+
+
 CASES = {
     "workload": case_workload,
     "restart": case_restart,
@@ -366,13 +413,14 @@ CASES = {
     "max_epoch": case_max_epoch,
     "stale": case_stale,
     "candidates": case_candidates,
+    "held": case_held,
 }
 
 
 def write_case(root, name, case, hypotheses):
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
-    for stale_file in ("samples2.hex", "expect2.hex"):
+    for stale_file in ("samples2.hex", "expect2.hex", "expect2_late.hex"):
         path = os.path.join(folder, stale_file)
         if os.path.exists(path):
             os.remove(path)
@@ -394,6 +442,12 @@ def write_case(root, name, case, hypotheses):
         info[7] = len(expect2)
         write_hex(os.path.join(folder, "samples2.hex"), case["samples2"], 4)
         write_hex(os.path.join(folder, "expect2.hex"), expect2, 8)
+    if "expect2_late" in case:
+        expect2_late = expect_words(case["expect2_late"])
+        info[8] = len(expect2_late)
+        write_hex(os.path.join(folder, "expect2_late.hex"), expect2_late, 8)
+    if "hold" in case:
+        info[9], info[10] = case["hold"]
     write_hex(os.path.join(folder, "info.hex"), info, 8)
     summary = "%-10s samples %6d  expect %5d %s" % (name, info[0], info[1], kinds(case["expect"]))
     if "samples2" in case:
