@@ -65,6 +65,7 @@
       "+test=overflow",
       "+test=commands",
       "+test=backpressure",
+      "+test=held_reply",
       "+test=metrics",
       "+test=fullscale",
       "+test=max_epoch",

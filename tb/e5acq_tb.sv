@@ -81,12 +81,13 @@ module e5acq_tb;
   logic [15:0] samples_second [0:SMP_MAX-1];
   logic [31:0] expect_first [0:EXP_MAX-1];
   logic [31:0] expect_second [0:EXP_MAX-1];
+  logic [31:0] expect_late [0:EXP_MAX-1];
   int sample_count [2];
-  int expect_count [2];
+  int expect_count [3];
   int command_count = 0;
   int hypotheses = 0;
-  int exp_pos [2][4][PKT_MAX];
-  int exp_num [2][4];
+  int exp_pos [3][4][PKT_MAX];
+  int exp_num [3][4];
 
   // Received packets
   logic [31:0] rx_word [0:RX_MAX-1];
@@ -147,6 +148,10 @@ module e5acq_tb;
   end
 
   always @(posedge core_clk) cycle <= cycle + 1;
+
+  longint adc_edges = 0;
+
+  always @(posedge adc_clk) adc_edges = adc_edges + 1;
 
   // Watchdog
   always @(posedge core_clk) begin
@@ -262,8 +267,9 @@ module e5acq_tb;
     return kind == T_STATUS || kind == T_READ || kind == T_ERROR;
   endfunction
 
+  // Stream 2 is the second stream's run without its first sample
   function automatic logic [31:0] exp_word(input int stream, input int index);
-    return (stream == 0) ? expect_first[index] : expect_second[index];
+    return (stream == 0) ? expect_first[index] : (stream == 1) ? expect_second[index] : expect_late[index];
   endfunction
 
   function automatic string rx_text(input int p);
@@ -344,8 +350,9 @@ module e5acq_tb;
     command_count = int'(info[3]);
     sample_count[1] = int'(info[6]);
     expect_count[1] = int'(info[7]);
+    expect_count[2] = int'(info[8]);
     if (sample_count[0] > SMP_MAX || sample_count[1] > SMP_MAX || expect_count[0] > EXP_MAX ||
-        expect_count[1] > EXP_MAX || command_count > CMD_MAX || sample_count[0] == 0) begin
+        expect_count[1] > EXP_MAX || expect_count[2] > EXP_MAX || command_count > CMD_MAX || sample_count[0] == 0) begin
       $display("FAIL case %s: sizes in info.hex out of the bench's range (%0d %0d %0d %0d %0d)", name,
                sample_count[0], expect_count[0], command_count, sample_count[1], expect_count[1]);
       finish_fail();
@@ -359,8 +366,11 @@ module e5acq_tb;
       $readmemh({folder, "samples2.hex"}, samples_second);
     if (expect_count[1] > 0)
       $readmemh({folder, "expect2.hex"}, expect_second);
+    if (expect_count[2] > 0)
+      $readmemh({folder, "expect2_late.hex"}, expect_late);
     index_expected(0);
     index_expected(1);
+    index_expected(2);
     $display("case %s: %0d samples, %0d expected words (%0d %s, %0d RESULT, %0d DWELL, %0d TRACE), H %0d, second stream %0d samples, %0d words",
              name, sample_count[0], expect_count[0], exp_num[0][0], "EVENT", exp_num[0][1], exp_num[0][2],
              exp_num[0][3], info[2], sample_count[1], expect_count[1]);
@@ -579,8 +589,12 @@ module e5acq_tb;
   endtask
 
   task automatic get_status();
-    int p;
     cmd_send(C_STATUS);
+    take_status();
+  endtask
+
+  task automatic take_status();
+    int p;
     wait_reply(p);
     if (rx_word[rx_pos[p]] !== {T_STATUS, 8'd7, 16'h0000}) begin
       fail($sformatf("STATUS: reply%s", rx_text(p)));
@@ -613,7 +627,9 @@ module e5acq_tb;
     release_core_with({8'h02, 8'h30, 16'h0000});
   endtask
 
-  // Present a command during core reset and check that it is taken in the first ready cycle
+  // Present a command during core reset, so that it is taken in the first ready cycle
+  int release_mark = 0;
+
   task automatic release_core_with(input logic [31:0] word);
     longint accepted;
     cmd_valid = 1'b1;
@@ -621,10 +637,11 @@ module e5acq_tb;
     tick(3);
     core_rst_n = 1'b1;
     release_cycle = cycle;
+    release_mark = rx_count;
     samples_sent = 0;
     cmd_wait_accept(200);
     accepted = cycle - 1;
-    $display("check first command after core reset: taken %0d cycles after release: ok", accepted - release_cycle);
+    $display("first command after core reset taken %0d cycles after the release", accepted - release_cycle);
   endtask
 
   task automatic core_reset_pulse(input logic [31:0] first_word);
@@ -638,20 +655,53 @@ module e5acq_tb;
 
   int adc_resets = 0;
 
-  // ADC reset at a random phase of core_clk, with the stream running into it
+  int restart_stream [0:15];
+
+  // ADC reset at a random phase of core_clk, with the stream running into it. The second stream
+  // follows with its first sample at the first adc_clk edge after the release and the rest from the
+  // twelfth edge on, the first from which samples must be taken. The samples counted before and after
+  // the first edge tell whether the restarted run begins with the first sample or the second.
   task automatic adc_reset_pulse();
     int width;
+    longint released;
+    longint read_before;
+    int taken;
     width = $urandom_range(1, 4);
     #(core_period * $urandom_range(0, 999) / 1000.0);
     adc_rst_n = 1'b0;
     adc_resets = adc_resets + 1;
-    repeat (width) @(posedge adc_clk);
-    stream_on = 1'b0;
-    #(ADC_PERIOD_NS * $urandom_range(50, 950) / 1000.0);
-    adc_rst_n = 1'b1;
-    // Samples count only from the twelfth ADC edge after the release, once both sides have
-    // answered each other's reset level
-    repeat (12) @(posedge adc_clk);
+    fork
+      begin
+        tick(4);
+        cmd_send(C_STATUS);
+      end
+      begin
+        repeat (width) @(posedge adc_clk);
+        stream_sel = 1;
+        stream_idx = 0;
+        stream_len = 1;
+        stream_on = 1'b1;
+        #(ADC_PERIOD_NS * $urandom_range(50, 950) / 1000.0);
+        adc_rst_n = 1'b1;
+        released = adc_edges;
+      end
+    join
+    take_status();
+    read_before = longint'(status_word[2]);
+
+    wait (adc_edges >= released + 8);
+    tick();
+    get_status();
+    taken = int'(longint'(status_word[2]) - read_before);
+    if (adc_edges >= released + 11)
+      fail("bench timing: STATUS after the first sample took too long");
+    wait (adc_edges >= released + 11);
+    stream_len = sample_count[1];
+    check(taken == 0 || taken == 1, $sformatf("first sample after ADC reset %0d taken or discarded (%0d read)",
+                                              adc_resets, taken));
+    if (adc_resets <= 15)
+      restart_stream[adc_resets] = (taken == 1) ? 1 : 2;
+    $display("ADC reset %0d: first sample after the release %s", adc_resets, (taken == 1) ? "taken" : "discarded");
     tick();
   endtask
 
@@ -811,13 +861,16 @@ module e5acq_tb;
     tick($urandom_range(200, 2000));
     $display("core reset at cycle %0d, sample %0d", cycle, stream_idx);
     core_reset_pulse(C_START);
-    compare_packets("before core reset", 0, mark, rx_count, PREFIX);
+    compare_packets("before core reset", 0, mark, release_mark, PREFIX);
 
-    // START in the first ready cycle ran on reset values, with no sample sent
+    // START in the first ready cycle ran on reset values, with no sample sent and every counter cleared
     get_status();
-    check(status_word[1][1:0] == 2'd1, $sformatf("START right after core reset begins a search (state %0d)",
-                                                 status_word[1][1:0]));
-    check(status_word[2] == 0, $sformatf("no sample read after core reset (%0d)", status_word[2]));
+    check(status_word[1] == 32'h1, $sformatf("START right after core reset begins a search (word 1 %h)",
+                                             status_word[1]));
+    check(status_word[2] == 0 && status_word[3] == 0 && status_word[4] == 0 && status_word[5] == 0 &&
+          status_word[6] == 0 && status_word[7] == 0,
+          $sformatf("STATUS words 2 to 7 zero after core reset (%0d %0d %0d %0d %0d %0d)", status_word[2],
+                    status_word[3], status_word[4], status_word[5], status_word[6], status_word[7]));
     cmd_send(C_START);
     expect_error(8'd5, 8'h03, "second START right after core reset finds the run active");
     check_reg(8'h03, 32'd10230, "epoch_len after core reset");
@@ -826,6 +879,10 @@ module e5acq_tb;
     begin
       int p;
       wait_event(2, p_start, 2000, p);
+      tick(100);
+      check(count_type(T_EVENT, release_mark, rx_count) == 1 && count_type(T_RESULT, release_mark, rx_count) == 0 &&
+            count_type(T_DWELL, release_mark, rx_count) == 0 && count_type(T_TRACE, release_mark, rx_count) == 0,
+            "nothing of the lost run after core reset, and one EVENT for the ABORT");
     end
 
     // Short core resets while samples stream in. The ADC side can miss a reset this short,
@@ -834,6 +891,16 @@ module e5acq_tb;
     for (int i = 0; i < 4; i++) begin
       start_stream(1);
       tick($urandom_range(100, 600));
+
+      // A STATUS reply three words out and a WRITE one word in when the reset comes, so the
+      // first words after it must be headers on both links
+      res_ready = 1'b0;
+      cmd_send(C_STATUS);
+      cmd_send({8'h01, 8'h06, 8'd2, 8'h00});
+      cmd_send(32'd3);
+      res_ready = 1'b1;
+      tick(3);
+      res_ready = 1'b0;
       #(($urandom_range(0, 100) / 100.0) * (core_period / 2.0 - DRIVE_NS - 0.2));
       core_rst_n = 1'b0;
       stream_on = 1'b0;
@@ -841,6 +908,7 @@ module e5acq_tb;
       cmd_data = {8'h02, 8'h06, 16'h0000};
       tick($urandom_range(1, 3));
       core_rst_n = 1'b1;
+      res_ready = 1'b1;
       release_cycle = cycle;
       samples_sent = 0;
       cmd_wait_accept(200);
@@ -848,17 +916,34 @@ module e5acq_tb;
       tick(300);
       get_status();
       check(status_word[2] == 0, $sformatf("no sample read after a short core reset (%0d)", status_word[2]));
+    end
+    group_end("short core resets in mid-traffic");
 
-      // Again with both FIFO pointers at zero, and samples arriving from the release on
-      #(($urandom_range(0, 100) / 100.0) * (core_period / 2.0 - DRIVE_NS - 0.2));
+    // A core reset of 6 ns swept over one adc_clk period, each time with both FIFO pointers at zero
+    // and the first sample written at the next adc_clk edge. The ADC side sees so short a reset late
+    // or not at all, so the read side must wait for its answer before it takes any word.
+    group_begin();
+    for (int step = 0; step < 16; step++) begin
       core_rst_n = 1'b0;
       cmd_valid = 1'b1;
       cmd_data = {8'h02, 8'h06, 16'h0000};
-      tick($urandom_range(1, 3));
+      tick(2);
+      core_rst_n = 1'b1;
+      cmd_wait_accept(200);
+      check_hypotheses_at(8'h06, 32'd20);
+      tick(60);
+
+      @(posedge adc_clk);
+      start_stream(1);
+      @(posedge adc_clk);
+      #(2.0 + step * 2.6);
+      core_rst_n = 1'b0;
+      cmd_valid = 1'b1;
+      cmd_data = {8'h02, 8'h06, 16'h0000};
+      #(6.0);
       core_rst_n = 1'b1;
       release_cycle = cycle;
       samples_sent = 0;
-      start_stream(1);
       cmd_wait_accept(200);
       check_hypotheses_at(8'h06, 32'd20);
       tick(600);
@@ -866,10 +951,10 @@ module e5acq_tb;
       tick(100);
       get_status();
       check(longint'(status_word[2]) <= samples_sent,
-            $sformatf("no more samples read than sent after a short core reset (%0d, %0d)", status_word[2],
-                      samples_sent));
+            $sformatf("reset %0d ns after an adc_clk edge: no more samples read than sent (%0d, %0d)",
+                      2 + step * 26 / 10, status_word[2], samples_sent));
     end
-    group_end("short core resets in mid-traffic");
+    group_end("core reset releases against the first write");
 
     // Samples sent during the last hold were discarded, so count from here on
     get_status();
@@ -905,21 +990,18 @@ module e5acq_tb;
     get_status();
     check(status_word[1][1:0] == 2'd1, "ADC reset taken in search");
     adc_reset_pulse();
-    start_stream(1);
 
     // Random phases, each restart a fresh run of the second stream
     for (int i = 0; i < trials; i++) begin
       while (stream_idx < $urandom_range(50, 3 * epoch_samples))
         tick(10);
       adc_reset_pulse();
-      start_stream(1);
     end
 
     // During collection
     wait_state(2, "ADC reset");
     tick($urandom_range(200, 3000));
     adc_reset_pulse();
-    start_stream(1);
     begin
       int p;
       wait_event(0, mark, 40000, p);
@@ -939,8 +1021,8 @@ module e5acq_tb;
     if (events == adc_resets) begin
       compare_packets("first run before ADC reset", 0, mark, boundary[1] - 1, PREFIX);
       for (int i = 1; i < events; i++)
-        compare_packets($sformatf("restart %0d", i), 1, boundary[i], boundary[i + 1] - 1, PREFIX);
-      compare_packets("after ADC reset in collection", 1, boundary[events], rx_count, EXACT);
+        compare_packets($sformatf("restart %0d", i), restart_stream[i], boundary[i], boundary[i + 1] - 1, PREFIX);
+      compare_packets("after ADC reset in collection", restart_stream[events], boundary[events], rx_count, EXACT);
     end
     get_status();
     check(status_word[3] == adc_resets, $sformatf("gaps counted (%0d for %0d resets)", status_word[3], adc_resets));
@@ -1425,6 +1507,73 @@ module e5acq_tb;
     check(count_type(T_DWELL, mark, rx_count) == exp_num[0][2], "no dwell report dropped");
   endtask
 
+  // A STATUS reply that waits for room in the result FIFO from before dwell 0 closes until after
+  // dwell 1 has closed. The scan of dwell 0 waits behind it, so dwell 1 must go unscanned and the
+  // satellite that appears in dwell 1 must be selected in dwell 2, as the model's run has it.
+  task automatic test_held_reply();
+    int mark;
+    int p_end;
+    int hold_start;
+    int hold_end;
+    longint held_from;
+    longint held_cycles;
+    real epoch_ns;
+    bit ready_seen;
+    load_case("held");
+    hold_start = int'(info[9]);
+    hold_end = int'(info[10]);
+    watchdog_cycles = longint'(sample_count[0]) * 6 + 200000;
+    power_up();
+    check_hypotheses();
+    configure();
+    start_run(0, mark);
+
+    // Two STATUS replies fill the FIFO and the third waits. The decoder queues all three words
+    // and parses one after the other, so the third reply waits once the first two are written.
+    while (stream_idx < hold_start)
+      tick(10);
+    res_ready = 1'b0;
+    for (int i = 0; i < 3; i++)
+      cmd_send(C_STATUS);
+    tick(30);
+    held_from = cycle;
+    ready_seen = 1'b0;
+    while (stream_idx < hold_end) begin
+      tick();
+      if (cmd_ready !== 1'b0)
+        ready_seen = 1'b1;
+    end
+    held_cycles = cycle - held_from;
+    res_ready = 1'b1;
+    epoch_ns = real'(config_value(8'h03)) * 4294967296.0 / real'(config_value(8'h02)) * ADC_PERIOD_NS;
+    check(!ready_seen, "cmd_ready low while the third STATUS reply waits");
+    check(real'(held_cycles) * core_period > epoch_ns,
+          $sformatf("reply held for over an epoch (%0d cycles, epoch %0.0f ns)", held_cycles, epoch_ns));
+    for (int i = 0; i < 3; i++) begin
+      take_status();
+      check(status_word[1] == 32'h1 && status_word[6] == 0,
+            $sformatf("STATUS %0d in search before dwell 0 closes (%h, %0d dwells)", i, status_word[1], status_word[6]));
+    end
+
+    wait_event(0, mark, 40000, p_end);
+    stream_on = 1'b0;
+    tick(300);
+    compare_packets("held reply", 0, mark, rx_count, EXACT);
+    begin
+      int reports [0:2];
+      for (int d = 0; d < 3; d++)
+        reports[d] = 0;
+      for (int p = mark; p < rx_count; p++)
+        if (rx_type[p] == T_DWELL && rx_word[rx_pos[p]][15:8] < 8'd3)
+          reports[rx_word[rx_pos[p]][15:8]] = reports[rx_word[rx_pos[p]][15:8]] + 1;
+      check(reports[0] == hypotheses && reports[1] == 0 && reports[2] == hypotheses,
+            $sformatf("DWELL reports of dwells 0, 1 and 2: %0d, %0d, %0d", reports[0], reports[1], reports[2]));
+    end
+    get_status();
+    check(status_word[1][1:0] == 2'd0 && status_word[4] == 0,
+          $sformatf("idle after the run and nothing dropped (%h, %0d)", status_word[1], status_word[4]));
+  endtask
+
   task automatic test_case(input string name);
     load_case(name);
     watchdog_cycles = longint'(sample_count[0] + sample_count[1]) * 6 + 300000;
@@ -1465,6 +1614,7 @@ module e5acq_tb;
       "overflow": test_overflow();
       "commands": test_commands();
       "backpressure": test_backpressure();
+      "held_reply": test_held_reply();
       "metrics", "fullscale", "max_epoch", "stale", "candidates": test_case(test_name);
       default: begin
         $display("FAIL unknown test %s", test_name);

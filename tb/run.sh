@@ -3,9 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_DIR:-build/bench}
 period=9.30
-tests=(workload core_reset adc_reset overflow commands backpressure metrics fullscale max_epoch stale candidates)
+tests=(workload core_reset adc_reset overflow commands backpressure held_reply metrics fullscale max_epoch stale candidates)
 [ $# -gt 0 ] && tests=("$@")
 
 mkdir -p $build
