@@ -156,20 +156,21 @@ eco-check: eco
 eco-equiv: eco
 	$(MAKE) --no-print-directory route-equiv ROUTE_EQUIV=$(FLOW_WORK)/equiv-eco ROUTE_NETLIST=$(ECO_RESULTS)/6_final.v
 
-# Hand-off views: GDS, netlist, SPEF, SDC, abstract LEF and a timing model for each corner
+# Hand-off views of the ECO database: GDS, netlists with and without supplies, SDC by mode, the
+# abstract LEF, and a timing model and SPEF for each corner
 HANDOFF = $(CURDIR)/build/handoff
 
-handoff: gds
+handoff: eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	grep -v '^set_driving_cell' constraints/e5acq_func.sdc > $(HANDOFF)/e5acq_model.sdc
-	for corner in slow typ fast; do \
-	  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl CORNERS=$$corner \
-	    HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/e5acq_model.sdc > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
+	for corner in slow:max typ:nom fast:min; do \
+	  $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl CORNERS=$${corner%%:*} \
+	    HANDOFF_RULES=$(CURDIR)/$(KIT_DIR)/rules.openrcx.sky130A.$${corner##*:}.calibre \
+	    HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/e5acq_model.sdc > $(HANDOFF)/$${corner%%:*}.log 2>&1 || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/e5acq.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/e5acq.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/e5acq.spef
+	rm $(HANDOFF)/e5acq_model.sdc
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/e5acq.gds
 	cp constraints/e5acq_func.sdc $(HANDOFF)/e5acq_func.sdc
 	cp constraints/e5acq_shift.sdc $(HANDOFF)/e5acq_shift.sdc
 	ls -l $(HANDOFF)
