@@ -397,12 +397,21 @@ def case_held(hypotheses):
         raise CaseError("held: selection in dwell %s, %s when held" % (plain.selecting_dwell, run.selecting_dwell))
 
     # Run samples at which the hold starts and ends, both near the end of a dwell's last dump
-    closes = [config.search_offset + hypotheses - 1 + int(starts[dwell + 1]) for dwell in range(2)]
-    next_dump = config.search_offset + int(starts[3])
+    starts = model.epoch_starts(config.code_rate, config.epoch_len, quiet_dwells + 5)
+    closes = [config.search_offset + hypotheses - 1 + int(starts[dwell + 1]) for dwell in range(3)]
     hold = (closes[0] - 100, closes[1] + 40)
-    if hold[1] + 100 > next_dump:
+    if hold[1] + 100 > config.search_offset + int(starts[3]):
         raise CaseError("held: no room between the close of dwell 1 and the next dump")
-    return dict(commands=commands, samples=samples, expect=packets, run=run, hold=hold)
+
+    # The same hold around the scan of dwell 1, which selects, ends before the first collected dump.
+    # Nothing then changes but dwell 2 going unscanned, after the selection, so the plain run holds.
+    hold_select = (closes[1] - 100, closes[2] + 20)
+    if hold_select[1] + 150 > config.search_offset + int(starts[plain.collect_first]):
+        raise CaseError("held: the hold around dwell 1 runs into the first collected dump")
+    engine_plain, _ = engine_for(config, hypotheses)
+    packets_plain = engine_plain.run(samples)
+    return dict(commands=commands, samples=samples, expect=packets, expect2=packets_plain, run=run, hold=hold,
+                hold_select=hold_select)
 
 
 CASES = {
@@ -437,10 +446,11 @@ def write_case(root, name, case, hypotheses):
     write_hex(os.path.join(folder, "samples.hex"), case["samples"], 4)
     write_hex(os.path.join(folder, "expect.hex"), expect, 8)
     if "samples2" in case:
-        expect2 = expect_words(case["expect2"])
         info[6] = len(case["samples2"])
-        info[7] = len(expect2)
         write_hex(os.path.join(folder, "samples2.hex"), case["samples2"], 4)
+    if "expect2" in case:
+        expect2 = expect_words(case["expect2"])
+        info[7] = len(expect2)
         write_hex(os.path.join(folder, "expect2.hex"), expect2, 8)
     if "expect2_late" in case:
         expect2_late = expect_words(case["expect2_late"])
@@ -448,10 +458,13 @@ def write_case(root, name, case, hypotheses):
         write_hex(os.path.join(folder, "expect2_late.hex"), expect2_late, 8)
     if "hold" in case:
         info[9], info[10] = case["hold"]
+        info[11], info[12] = case["hold_select"]
     write_hex(os.path.join(folder, "info.hex"), info, 8)
     summary = "%-10s samples %6d  expect %5d %s" % (name, info[0], info[1], kinds(case["expect"]))
     if "samples2" in case:
         summary += "\n%-10s samples2 %5d  expect2 %4d %s" % ("", info[6], info[7], kinds(case["expect2"]))
+    elif "expect2" in case:
+        summary += "\n%-10s expect2 %5d %s" % ("", info[7], kinds(case["expect2"]))
     return summary
 
 

@@ -1510,7 +1510,9 @@ module e5acq_tb;
   // A STATUS reply that waits for room in the result FIFO from before dwell 0 closes until after
   // dwell 1 has closed. The scan of dwell 0 waits behind it, so dwell 1 must go unscanned and the
   // satellite that appears in dwell 1 must be selected in dwell 2, as the model's run has it.
-  task automatic test_held_reply();
+  // With held = 1 the reply waits one dwell later, across the scan of dwell 1, which selects. That
+  // scan ends before the first collected dump, so the run must go on as if nothing had waited.
+  task automatic test_held_reply(input int held);
     int mark;
     int p_end;
     int hold_start;
@@ -1520,8 +1522,8 @@ module e5acq_tb;
     real epoch_ns;
     bit ready_seen;
     load_case("held");
-    hold_start = int'(info[9]);
-    hold_end = int'(info[10]);
+    hold_start = int'(info[9 + 2 * held]);
+    hold_end = int'(info[10 + 2 * held]);
     watchdog_cycles = longint'(sample_count[0]) * 6 + 200000;
     power_up();
     check_hypotheses();
@@ -1551,14 +1553,15 @@ module e5acq_tb;
           $sformatf("reply held for over an epoch (%0d cycles, epoch %0.0f ns)", held_cycles, epoch_ns));
     for (int i = 0; i < 3; i++) begin
       take_status();
-      check(status_word[1] == 32'h1 && status_word[6] == 0,
-            $sformatf("STATUS %0d in search before dwell 0 closes (%h, %0d dwells)", i, status_word[1], status_word[6]));
+      check(status_word[1] == 32'h1 && status_word[6] == held,
+            $sformatf("STATUS %0d in search before dwell %0d closes (%h, %0d dwells)", i, held, status_word[1],
+                      status_word[6]));
     end
 
     wait_event(0, mark, 40000, p_end);
     stream_on = 1'b0;
     tick(300);
-    compare_packets("held reply", 0, mark, rx_count, EXACT);
+    compare_packets("held reply", held, mark, rx_count, EXACT);
     begin
       int reports [0:2];
       for (int d = 0; d < 3; d++)
@@ -1566,7 +1569,7 @@ module e5acq_tb;
       for (int p = mark; p < rx_count; p++)
         if (rx_type[p] == T_DWELL && rx_word[rx_pos[p]][15:8] < 8'd3)
           reports[rx_word[rx_pos[p]][15:8]] = reports[rx_word[rx_pos[p]][15:8]] + 1;
-      check(reports[0] == hypotheses && reports[1] == 0 && reports[2] == hypotheses,
+      check(reports[0] == hypotheses && reports[1] == hypotheses * held && reports[2] == hypotheses * (1 - held),
             $sformatf("DWELL reports of dwells 0, 1 and 2: %0d, %0d, %0d", reports[0], reports[1], reports[2]));
     end
     get_status();
@@ -1614,7 +1617,8 @@ module e5acq_tb;
       "overflow": test_overflow();
       "commands": test_commands();
       "backpressure": test_backpressure();
-      "held_reply": test_held_reply();
+      "held_reply": test_held_reply(0);
+      "held_select": test_held_reply(1);
       "metrics", "fullscale", "max_epoch", "stale", "candidates": test_case(test_name);
       default: begin
         $display("FAIL unknown test %s", test_name);

@@ -6,7 +6,14 @@ cd "$(dirname "$0")/.."
 build=${BENCH_DIR:-build/bench}
 period=9.30
 tests=(workload core_reset adc_reset overflow commands backpressure held_reply metrics fullscale max_epoch stale candidates)
-[ $# -gt 0 ] && tests=("$@")
+
+# Tests that fail on the design as it stands. They run after the others and are shown, but do not
+# fail the bench, and the sign-off runs only the list above.
+listed=(held_select)
+if [ $# -gt 0 ]; then
+  tests=("$@")
+  listed=()
+fi
 
 mkdir -p $build
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
@@ -32,4 +39,13 @@ for test in "${tests[@]}"; do
   fi
 done
 printf 'total %.1f s, %d failed\n' $(echo "$(date +%s.%N) - $total_start" | bc) $failed
+
+for test in "${listed[@]}"; do
+  $build/obj/Ve5acq_tb +verilator+quiet +test=$test +period_ns=$period > $build/$test.log 2>&1
+  if grep -q 'BENCH FAIL' $build/$test.log || [ "$(grep -v '^- ' $build/$test.log | tail -n 1)" != "BENCH PASS" ]; then
+    printf '%-14s FAIL, listed as failing on the design  (%s)\n' $test $build/$test.log
+  else
+    printf '%-14s pass, but listed as failing: take it off the list\n' $test
+  fi
+done
 [ $failed -eq 0 ]
