@@ -124,6 +124,7 @@ set replacements {
 }
 
 set added {}
+set swapped_insts {}
 set replaced 0
 set swapped 0
 foreach inst [$block getInsts] {
@@ -135,6 +136,7 @@ foreach inst [$block getInsts] {
     $inst swapMaster [$db findMaster sky130_fd_sc_hd__buf_16]
     touch_inst $inst
     lappend added $inst
+    lappend swapped_insts $inst
     incr swapped
     continue
   }
@@ -196,6 +198,54 @@ foreach inst [$block getInsts] {
   set before_master([$inst getName]) [[$inst getMaster] getName]
 }
 global_route -start_incremental
+# Long nets of the swapped buffers
+# On a 1 mm net whose clkbuf_16 became buf_16 the router's timer read 0.42 ns of slew at the load,
+# where sign-off reads 0.59, and repair cannot help because buf_16 is already the largest buffer.
+# Such a net gets a buf_8 halfway along, between the driver and the middle of its loads.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {[string is double -strict $slew] && $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+set split 0
+foreach inst $swapped_insts {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [worst_load_slew $net] < 0.35} {
+    continue
+  }
+  lassign [[$inst findITerm X] getAvgXY] -> driver_x driver_y
+  set load_x 0.0
+  set load_y 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] -> x y
+      set load_x [expr {$load_x + $x}]
+      set load_y [expr {$load_y + $y}]
+      incr loads
+    }
+  }
+  set units [$block getDbUnitsPerMicron]
+  set x [expr {($driver_x + $load_x / $loads) / 2.0 / $units}]
+  set y [expr {($driver_y + $load_y / $loads) / 2.0 / $units}]
+  set name "[$inst getName]_eco_split"
+  insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_8 \
+    -buffer_name $name -net_name ${name}_net -location [list $x $y]
+  incr split
+}
+puts $summary "long nets of swapped buffers split: $split"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin 0.05 -skip_cell_moves -skip_placing_again
