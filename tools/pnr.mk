@@ -25,6 +25,9 @@ $(FLOW_WORK)/views/.stamp: flow/sram_views.sh
 	flow/sram_views.sh $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros $(FLOW_WORK)/views
 	touch $@
 
+# Synthesis names its netlist relative to the checkout
+$(CURDIR)/$(SYNTH_DIR)/e5acq.v: $(SYNTH_DIR)/e5acq.v
+
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
