@@ -63,8 +63,9 @@ check: build/synth/cells.txt
 ci:
 	scripts/ci.sh
 
-# Small layout picture for the README, from the latest placed design
-picture: place-def
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_RESULTS)/3_place.def IMAGE_FILE=doc/images/e5acq_place.png \
-	  IMAGE_RESOLUTION=5 SRAM_VIEW_DIR=$(FLOW_WORK)/views FLOW_HOME=$(FLOW_HOME) \
+# Small layout picture for the README: the routed ECO database with its supply grid, signal wires
+# left out
+picture: eco
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_DEF) IMAGE_FILE=doc/images/e5acq_eco.png \
+	  IMAGE_RESOLUTION=5 HIDE_SIGNALS=1 SRAM_VIEW_DIR=$(FLOW_WORK)/views FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit flow/picture.tcl

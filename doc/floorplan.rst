@@ -10,7 +10,7 @@ north-west corner the detector SRAM with the command decoder and result FIFO
 beside it, and the area over the keep-out the path-metric engine. The flow
 is OpenROAD-flow-scripts with our own hooks in ``flow/``, and the settings
 are in ``flow/config.mk``. ``tools/`` says which program runs each step, and
-``make picture`` draws the placed block.
+``make picture`` draws the routed block after the kit-update ECO.
 
 Outline
 -------

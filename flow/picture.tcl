@@ -26,4 +26,9 @@ set resolution 2.5
 if {[info exists ::env(IMAGE_RESOLUTION)]} {
   set resolution $::env(IMAGE_RESOLUTION)
 }
-save_image -resolution $resolution $::env(IMAGE_FILE)
+# On a routed design the signal wires hide the cells, so only the supply grid is drawn.
+set options {}
+if {[info exists ::env(HIDE_SIGNALS)]} {
+  set options {-display_option {Nets/Signal false} -display_option {Nets/Clock false}}
+}
+save_image -resolution $resolution {*}$options $::env(IMAGE_FILE)
