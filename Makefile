@@ -29,10 +29,13 @@ FINAL_ODB = build/flow/results/sky130hd/e5acq/base/6_final.odb
 ECO_DEF = build/flow/results/sky130hd/e5acq/eco/6_final.def
 ECO_ODB = build/flow/results/sky130hd/e5acq/eco/6_final.odb
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: gds eco
 	status=0; \
-	signoff run signoff/e5acq.toml || status=1; \
-	signoff run signoff/e5acq-eco.toml || status=1; \
+	signoff run signoff/e5acq.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/e5acq-eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
 
