@@ -163,5 +163,30 @@ show it, and the specification does not say so. The RTL is frozen, so
 the others and does not fail the bench. The sign-off takes at most twelve runs
 and does not run it.
 
+ADC reset against a sample read
+-------------------------------
+
+Running ``adc_reset`` with other seeds (``+seed=4`` and ``+seed=6``) fails at
+the fourth or fifth restart, and the bench of commit 791e33d fails the same way
+with ``+seed=4``, ``5`` and ``7``. The restarted run is one sample off the
+model's. When the core sees the ADC reset in the cycle that strobes a word it
+read just before, the sequencer raises ``run_start`` with that strobe, and the
+front end takes the word, which was written before the reset, as sample 0 of
+the new run. The specification has the restarted run begin with the first word
+after the ADC reset. A scratch copy that printed the strobe at each restart
+showed it set at exactly the restarts that fail.
+
+The ``adc_race`` test steps an ADC reset over one ``adc_clk`` period in 25
+steps, each in search with the stream running into it and sent again from its
+start after the twelfth edge, and compares each restarted run's ``DWELL``
+reports with the model's run of the ``held`` stream (``expect2.hex``). Restarts
+4 to 8 fail on the design::
+
+    FAIL cycle 105265: restart 4 DWELL packet 0 at cycle 17604: expected a5010000 00000007 seen a5010000 00000003
+
+It is listed in ``tb/run.sh`` with ``held_select``. The ``adc_reset`` run
+passes with the default seed, which ``tb/run.sh`` and the sign-off use, so it
+does not hit the race.
+
 ``tb/run.sh`` now takes its build folder from ``BENCH_DIR`` (default
 ``build/bench``).

@@ -1577,6 +1577,55 @@ module e5acq_tb;
           $sformatf("idle after the run and nothing dropped (%h, %0d)", status_word[1], status_word[4]));
   endtask
 
+  // ADC resets stepped over one adc_clk period against the core's sample reads, each in search with
+  // the stream running into it and the stream sent again from its start after the twelfth edge.
+  // Every restarted run must begin with that first sample, also when a word written before the
+  // reset is read in the cycle before the core sees it.
+  task automatic test_adc_race();
+    int mark;
+    int boundary [0:31];
+    int events;
+    int steps;
+    int first;
+    load_case("held");
+    steps = 25;
+    watchdog_cycles = 200000 + steps * 8000;
+    power_up();
+    check_hypotheses();
+    configure();
+    start_run(0, mark);
+    for (int step = 0; step < steps; step++) begin
+      while (stream_idx < 300)
+        tick(10);
+      first = rx_count;
+      @(posedge adc_clk);
+      #(step * ADC_PERIOD_NS / steps);
+      adc_rst_n = 1'b0;
+      repeat (2) @(posedge adc_clk);
+      stream_on = 1'b0;
+      #(ADC_PERIOD_NS / 2.0);
+      adc_rst_n = 1'b1;
+      repeat (12) @(posedge adc_clk);
+      start_stream(0);
+      while (count_type(T_DWELL, first, rx_count) < hypotheses && !stream_done())
+        tick(50);
+    end
+    stream_on = 1'b0;
+    tick(300);
+
+    events = 0;
+    boundary[0] = mark;
+    for (int p = mark; p < rx_count; p++)
+      if (rx_type[p] == T_EVENT && rx_word[rx_pos[p]][15:8] == 8'd1 && events < 30) begin
+        events = events + 1;
+        boundary[events] = p + 1;
+      end
+    check(events == steps, $sformatf("one EVENT code 1 for each ADC reset (%0d, %0d)", events, steps));
+    boundary[events + 1] = rx_count + 1;
+    for (int i = 1; i <= events; i++)
+      compare_packets($sformatf("restart %0d", i), 1, boundary[i], boundary[i + 1] - 1, PREFIX);
+  endtask
+
   task automatic test_case(input string name);
     load_case(name);
     watchdog_cycles = longint'(sample_count[0] + sample_count[1]) * 6 + 300000;
@@ -1619,6 +1668,7 @@ module e5acq_tb;
       "backpressure": test_backpressure();
       "held_reply": test_held_reply(0);
       "held_select": test_held_reply(1);
+      "adc_race": test_adc_race();
       "metrics", "fullscale", "max_epoch", "stale", "candidates": test_case(test_name);
       default: begin
         $display("FAIL unknown test %s", test_name);

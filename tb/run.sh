@@ -9,7 +9,7 @@ tests=(workload core_reset adc_reset overflow commands backpressure held_reply m
 
 # Tests that fail on the design as it stands. They run after the others and are shown, but do not
 # fail the bench, and the sign-off runs only the list above.
-listed=(held_select)
+listed=(held_select adc_race)
 if [ $# -gt 0 ]; then
   tests=("$@")
   listed=()
