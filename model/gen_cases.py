@@ -377,7 +377,7 @@ def case_held(hypotheses):
     sky = [satellite(config, rng, hypothesis, (3.0, 3.0), epochs)]
     samples = test_signal.generate(config, total, sky, noise=2.0, seed=802)
     noise_only = test_signal.generate(config, total, [], noise=2.0, seed=803)
-    starts = model.epoch_starts(config.code_rate, config.epoch_len, quiet_dwells + 3)
+    starts = model.epoch_starts(config.code_rate, config.epoch_len, quiet_dwells + 5)
     quiet_end = config.search_offset + int(starts[quiet_dwells])
     samples[:quiet_end] = noise_only[:quiet_end]
 
@@ -397,7 +397,6 @@ def case_held(hypotheses):
         raise CaseError("held: selection in dwell %s, %s when held" % (plain.selecting_dwell, run.selecting_dwell))
 
     # Run samples at which the hold starts and ends, both near the end of a dwell's last dump
-    starts = model.epoch_starts(config.code_rate, config.epoch_len, quiet_dwells + 5)
     closes = [config.search_offset + hypotheses - 1 + int(starts[dwell + 1]) for dwell in range(3)]
     hold = (closes[0] - 100, closes[1] + 40)
     if hold[1] + 100 > config.search_offset + int(starts[3]):
