@@ -16,7 +16,7 @@ Run  Commit          Stage        WNS (ns) TNS (ns)  Hold     Overflow  DRC   Ar
 6    16eeeba         mutants      n/a      n/a       n/a      n/a       n/a   n/a        ``r06_mutants.rst``
 7    8bba328         sign-off     +0.355   0         +0.107   0         0     6.21       ``r07_timing_closure.rst``
 8    34a9763         sign-off     +0.296   0         +0.097   0         0     6.29       ``r08_signoff_frozen.rst``
-9    d80b81e         mutants      n/a      n/a       n/a      n/a       n/a   n/a        ``r09_bench.rst``
+9    f7bc59e         mutants      n/a      n/a       n/a      n/a       n/a   n/a        ``r09_bench.rst``
 ==== =============== ============ ======== ========= ======== ========= ===== ========== ==========================
 
 Run 1's slack is synthesis's own estimate against a target tightened by

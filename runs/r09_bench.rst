@@ -3,17 +3,19 @@ Run 9: testbench against the surviving mutants
 
 The mutant check stood at 24 of 30 against a bar of 26 after run 6. We drew
 the mutants again on commit 791e33d and read the six survivors, strengthened
-the testbench and its cases, and drew them once more on commit d80b81e, the
-last commit that touches the RTL, the testbench, the cases or the model. The
-RTL and the sign-off configuration are unchanged, so the draw is the same. Both
-draws came from::
+the testbench and its cases, and drew them again on commit d80b81e and on
+commit f7bc59e, the last that touches the testbench or the cases (commit
+890507c after it only tidies the case generator, whose output is unchanged).
+The RTL and the sign-off configuration are unchanged, so the draw is the same.
+The draws came from::
 
     signoff run signoff/e5acq.toml --only mutants --out build/signoff-mutA0
     signoff run signoff/e5acq.toml --only mutants --out build/signoff-mutA3
+    signoff run signoff/e5acq.toml --only mutants --out build/signoff-mutA5
 
-The second report reads::
+The last two give the same verdict for every mutant. The last report reads::
 
-    FAIL  mutants      2 of 3 items passed, 514 s
+    FAIL  mutants      2 of 3 items passed, 548 s
             fail pending/all: nothing fails under the pending row e5acq:mutants:all: remove the row
     "86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)"
     "90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)"
@@ -23,11 +25,11 @@ Both bars are met. The check still fails because the row
 be removed.
 
 ================================ ================ ================ ========
-Figure                           Before (791e33d) After (d80b81e)  Bar
+Figure                           Before (791e33d) After (f7bc59e)  Bar
 ================================ ================ ================ ========
 Mutants, all                     24 of 30         26 of 30         26 of 30
 Mutants, control                 17 of 20         18 of 20         14 of 20
-Mutant check wall time           504 s            514 s
+Mutant check wall time           504 s            514 s, 548 s
 Bench runs                       11               12               12
 Core cycles, all runs            2,412,738        2,437,357
 ``--only bench``, runs in all    64 s, 73 s       67 s, 68 s       40 s
