@@ -476,8 +476,13 @@ module detector #(
             end
           end
           SCAN_DONE: begin
-            select_done <= 1'b1;
-            collect_first <= scan_epoch + 16'd2;
+            // Collection starts when the epoch after the selecting dwell ends. A
+            // scan held up past that point selects nothing, or the history
+            // would wait for an epoch that has gone by.
+            if (epoch_number == scan_epoch && !(completes && epoch_complete)) begin
+              select_done <= 1'b1;
+              collect_first <= scan_epoch + 16'd2;
+            end
             scan_state <= SCAN_IDLE;
           end
           default: begin

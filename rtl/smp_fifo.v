@@ -11,7 +11,7 @@ module smp_fifo (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
-    output reg         smp_strobe,
+    output wire        smp_strobe,
     output reg  [15:0] smp_word,
     output reg         smp_gap,
     output wire        adc_in_reset
@@ -150,6 +150,7 @@ module smp_fifo (
     // pointer at zero, because a short core reset can pass unseen by the
     // ADC side's synchronizer.
     reg [2:0] pace;
+    reg       read_done;
 
     wire empty = (read_gray == write_gray_sync);
     wire read = ~read_hold & ~empty & (pace == 3'd0);
@@ -161,7 +162,7 @@ module smp_fifo (
             read_binary <= 5'd0;
             read_gray <= 5'd0;
             pace <= 3'd0;
-            smp_strobe <= 1'b0;
+            read_done <= 1'b0;
         end else begin
             if (adc_in_reset) begin
                 read_hold <= 1'b1;
@@ -183,9 +184,13 @@ module smp_fifo (
                 pace <= pace - 3'd1;
             end
 
-            smp_strobe <= read & ~adc_in_reset;
+            read_done <= read & ~adc_in_reset;
         end
     end
+
+    // A word read in the cycle before the core sees an ADC reset is dropped,
+    // because the restarted run must begin with the first word after the reset.
+    assign smp_strobe = read_done & ~adc_in_reset;
 
     // Read data, one-hot select
     reg [16:0] read_word;
