@@ -263,9 +263,9 @@ Collection starts when the epoch after the selecting dwell ends (see
 Function). A scan that selects candidates but is held up until that epoch has
 ended, or ends in the cycle in which it ends, selects nothing. It still gives
 its ``DWELL`` packets, the run stays in search, and the next dwell that is
-scanned may select. For example, with ``dwell`` = 1 a reply held from early in
-epoch 2 until late in epoch 3 drops the selection of dwell 1 and leaves dwell 2
-unscanned, so dwell 3 is the first that can select.
+scanned may select. For example, with ``dwell`` = 1 a reply held from the close
+of dwell 1 until after the close of dwell 2 drops the selection of dwell 1 and
+leaves dwell 2 unscanned, so dwell 3 is the first that can select.
 
 Packets of one type leave in the order in which they are listed below. The order
 between types is free, except that the ``EVENT`` that ends a run follows every
