@@ -39,8 +39,10 @@ signoff: gds eco
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
 
-signoff-checks: route-check eco-check
+signoff-checks: gds eco
 	status=0; \
+	$(MAKE) route-check || status=1; \
+	$(MAKE) eco-check || status=1; \
 	python3 scripts/check_floorplan.py $(FINAL_DEF) || status=1; \
 	python3 scripts/check_floorplan.py $(ECO_DEF) || status=1; \
 	python3 scripts/banned_cells.py build/flow/results/sky130hd/e5acq/eco/6_final.v --check || status=1; \

@@ -3,6 +3,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
+# The constraints as the repair after routing read them, with the port budgets following the tree
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/6_route_check.txt w]
 
