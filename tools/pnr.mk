@@ -7,7 +7,7 @@ PNR_THREADS ?= 8
 
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/e5acq/base
-FLOW_NETLIST ?= $(CURDIR)/build/synth/e5acq.v
+FLOW_NETLIST ?= build/synth/e5acq.v
 FLOW_SDC ?= $(CURDIR)/constraints/e5acq_flow.sdc
 
 # Synthesis runs outside the flow: its netlist and SDC are copied in, and make is told with -o
@@ -15,7 +15,7 @@ FLOW_SDC ?= $(CURDIR)/constraints/e5acq_flow.sdc
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
-  SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(FLOW_SDC) \
   SRAM_VIEW_DIR=$(FLOW_WORK)/views \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -24,9 +24,6 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(FLOW_WORK)/views/.stamp: flow/sram_views.sh
 	flow/sram_views.sh $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros $(FLOW_WORK)/views
 	touch $@
-
-# Synthesis names its netlist relative to the checkout
-$(CURDIR)/$(SYNTH_DIR)/e5acq.v: $(SYNTH_DIR)/e5acq.v
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
