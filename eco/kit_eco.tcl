@@ -262,6 +262,35 @@ puts $summary "repair: [llength $changed] cells new or resized"
 legalize $changed
 route_touched
 
+# Slew and load again on the routed wires
+# Until it is routed, the net of a new repair buffer is only estimated. One such net took a detour
+# round an SRAM corner, 0.75 mm for 0.2 mm between its pins, and sign-off read 0.535 ns at its load.
+# Each round extracts the routed result and repairs slew and load once more, until none is over.
+for {set round 1} {$round <= 3} {incr round} {
+  extract_corners round$round
+  if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    break
+  }
+  set over [sta::max_slew_violation_count]
+  array unset before_master
+  foreach inst [$block getInsts] {
+    set before_master([$inst getName]) [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before_master($name)] || $before_master($name) ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+      touch_inst $inst
+    }
+  }
+  puts $summary "slew round $round: $over pins over, [llength $changed] cells new or resized"
+  legalize $changed
+  route_touched
+}
+
 # Fill, and the result
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -38,13 +38,55 @@ file delete $reports/5_2_route_repair.txt
 extract_corners before
 report_repair before
 
-# Cells as routed, to find what the repair changes
-set block [ord::get_db_block]
-array set routed_master {}
-foreach inst [$block getInsts] {
-  set routed_master([$inst getName]) [[$inst getMaster] getName]
+# Cells as they stand, to find what a repair changes
+proc record_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
 }
 
+# New and resized cells are legalized with the others locked, and every net on them is routed again
+proc place_and_route_changed {masters tag} {
+  set block [ord::get_db_block]
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 90 "Routed repair, $tag: [llength $changed] cells new or resized, [dict size $nets] nets routed again."
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt -verbose 1
+}
+
+set masters [record_masters]
 global_route -start_incremental
 
 # The SDC's 0.5 ns slew limit is sign-off's, so repair keeps a 10% margin below it.
@@ -53,43 +95,23 @@ repair_design -slew_margin 10 -cap_margin 10
 # so setup repair keeps 0.2 ns in hand for it.
 repair_timing -setup -setup_margin 0.2 -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin 0.05 -skip_cell_moves -skip_placing_again
+place_and_route_changed $masters timing
 
-# New and resized cells may move while they are legalized, the others are locked
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists routed_master($name)] || $routed_master($name) ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Slew and load again on the routed wires
+# Until it is routed, the net of a new repair buffer is only estimated. One such net took a detour
+# round an SRAM corner, 0.75 mm for 0.2 mm between its pins, and broke the slew limit. Each round
+# extracts the routed result and repairs slew and load once more, until none is over.
+for {set round 1} {$round <= 3} {incr round} {
+  extract_corners round$round
+  if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    break
   }
+  report_repair round$round
+  set masters [record_masters]
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  place_and_route_changed $masters "round $round"
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Wires of every net on a changed cell are routed again
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 90 "Routed repair: [llength $changed] cells new or resized, [dict size $nets] nets routed again."
-
-global_route -end_incremental
-detailed_route -output_drc $reports/5_2_route_repair_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_2_route_repair_antennas.log
 
 extract_corners after
