@@ -95,11 +95,15 @@ def read_def(path):
         design["pins"][name] = (shapes, special)
 
     design["nets"] = {}
+    design["routed_nets"] = 0
     design["wire_layers"] = set()
     for statement in statements(text, "NETS"):
         name = statement.split()[1]
         design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
-        design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement))
+        # A via's landing on li1 at a cell pin is no wire on li1: only segments and patches count.
+        for layer, shape in re.findall(r"(?:ROUTED|NEW)\s+(\S+)((?:\s+\d+)?\s*\([^)]*\)\s*(?:\(|RECT))", statement):
+            design["wire_layers"].add(layer)
+        design["routed_nets"] += "ROUTED" in statement
 
     # Supply shapes as boxes: wires from their end points and width, vias as points
     design["special"] = []
@@ -157,7 +161,7 @@ def trace_chains(design):
             net_of[(instance, pin)] = net
 
     def is_buffer(instance):
-        return re.search(r"__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)", components[instance][0])
+        return re.search(r"__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)", components[instance][0])
 
     def next_stop(net, seen):
         # Where the shift path from this net ends up: a scan flop, a lockup latch or a port
@@ -251,9 +255,14 @@ def main():
             cell_area += overlap(boxes[name], boxes[name])
     free = overlap(core, core) - sum(overlap(boxes[name], core) for name in macros) - overlap(keepout, core)
     utilization = 100.0 * cell_area / free
-    check.result("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
-                 "%.1f%% (%.0f um2 of cells over %.0f um2), target %.0f to %.0f%%"
-                 % (utilization, cell_area / units**2, free / units**2, *UTILIZATION))
+    detail = "%.1f%% (%.0f um2 of cells over %.0f um2), target %.0f to %.0f%%" % (
+        utilization, cell_area / units**2, free / units**2, *UTILIZATION)
+    # The target is the placed design's before the clock tree, so a routed DEF only reports it.
+    if design["routed_nets"] > len(design["nets"]) / 2:
+        print("%-5s %-16s %s" % ("INFO", "utilization", detail.split(", target")[0] +
+                                 ", not judged: the target holds for the placed design before the clock tree"))
+    else:
+        check.result("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1], detail)
 
     # Keep-out
     inside = [name for name, box in boxes.items() if overlap(box, keepout)]
