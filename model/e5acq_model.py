@@ -460,11 +460,13 @@ def select_candidates(sums, threshold):
     return passing[:MAX_CANDIDATES]
 
 
-def run_once(config, samples, hypotheses=DEFAULT_HYPOTHESES, unscanned=()):
+def run_once(config, samples, hypotheses=DEFAULT_HYPOTHESES, unscanned=(), late=()):
     """One run from START (or a restart) over the samples it reads; no end event for an unfinished run.
 
     The dwells listed in unscanned closed while the scan of an earlier dwell was held up by a waiting
-    command reply, so they give no DWELL packets and no selection.
+    command reply, so they give no DWELL packets and no selection. The scans of the dwells listed in
+    late were held up until the epoch after their dwell had ended, so they give their DWELL packets
+    but select nothing.
     """
     samples = np.asarray(samples, dtype=np.int64)
     dumps = correlate(config, samples, hypotheses)
@@ -490,7 +492,7 @@ def run_once(config, samples, hypotheses=DEFAULT_HYPOTHESES, unscanned=()):
             for hypothesis in range(hypotheses):
                 run.packets.append(Packet(done, RANK[DWELL], dwell_packet(dwell_index, hypothesis, int(sums[hypothesis]))))
         chosen = select_candidates(sums, config.det_threshold)
-        if chosen:
+        if chosen and dwell_index not in late:
             run.selecting_dwell = dwell_index
             run.candidates = chosen
             run.candidate_sums = [int(sums[k]) for k in chosen]
@@ -644,9 +646,10 @@ class Engine:
                 reply(error_packet(ERR_OPCODE, opcode))
         return replies
 
-    def run(self, samples, gaps=(), abort=False, unscanned=()):
+    def run(self, samples, gaps=(), abort=False, unscanned=(), late=()):
         """A run from START over the samples, restarted at each gap position; abort after the last sample.
-        unscanned lists dwells of the first run that are left unscanned (see run_once)."""
+        unscanned and late list dwells of the first run that are left unscanned or scanned too late to
+        select (see run_once)."""
         config = self.config
         samples = np.asarray(samples, dtype=np.int64)
         self.samples_read += len(samples)
@@ -656,7 +659,9 @@ class Engine:
         packets = []
         runs = []
         for begin, end in zip(edges[:-1], edges[1:]):
-            run = run_once(config, samples[begin:end], self.hypotheses, unscanned if begin == 0 else ())
+            first = begin == 0
+            run = run_once(config, samples[begin:end], self.hypotheses, unscanned if first else (),
+                           late if first else ())
             runs.append(run)
             packets.extend(Packet(packet.time + begin, packet.rank, packet.words) for packet in run.packets)
             self.dwells = len(run.dwell_sums)

@@ -372,8 +372,9 @@ def case_held(hypotheses):
     config = base_config(rng, -1300.0, search_offset=int(rng.integers(200, 400)), dwell=1, windows=1, debug=0x0001)
     epochs = 2 * config.dwell + 2 + 100 + quiet_dwells + 120
 
-    # Noise alone in dwell 0, so that its scan selects nothing, and a satellite from dwell 1 on
-    total = collection_end(config, quiet_dwells + 1)
+    # Noise alone in dwell 0, so that its scan selects nothing, and a satellite from dwell 1 on.
+    # The stream runs long enough for a selection as late as dwell 3.
+    total = collection_end(config, quiet_dwells + 2)
     sky = [satellite(config, rng, hypothesis, (3.0, 3.0), epochs)]
     samples = test_signal.generate(config, total, sky, noise=2.0, seed=802)
     noise_only = test_signal.generate(config, total, [], noise=2.0, seed=803)
@@ -381,36 +382,48 @@ def case_held(hypotheses):
     quiet_end = config.search_offset + int(starts[quiet_dwells])
     samples[:quiet_end] = noise_only[:quiet_end]
 
+    # Threshold that selects the same three hypotheses in dwells 1 to 3
     sums = search_sums(config, samples, hypotheses)
     wanted = [hypothesis - 1, hypothesis, hypothesis + 1]
-    threshold = max(dwell_threshold(sums[1], wanted), dwell_threshold(sums[2], wanted))
+    threshold = max(dwell_threshold(sums[dwell], wanted) for dwell in (1, 2, 3))
     if threshold <= int(sums[0].max()):
         raise CaseError("held: dwell 0 passes the threshold")
+    for dwell in (1, 2, 3):
+        if sorted(model.select_candidates(sums[dwell], threshold)) != wanted:
+            raise CaseError("held: dwell %d does not select %s alone" % (dwell, wanted))
     config = dataclasses.replace(config, det_threshold=threshold)
 
     # A reply held from before dwell 0 closes until after dwell 1 closes leaves dwell 1 unscanned
     engine, commands = engine_for(config, hypotheses)
     packets = engine.run(samples, unscanned=(1,))
     run = engine.runs[-1]
-    plain = model.run_once(config, samples, hypotheses)
-    if plain.selecting_dwell != 1 or run.selecting_dwell != 2 or not run.stream(model.RESULT) or not run.ended:
-        raise CaseError("held: selection in dwell %s, %s when held" % (plain.selecting_dwell, run.selecting_dwell))
 
-    # Run samples at which the hold starts and ends, both near the end of a dwell's last dump
-    closes = [config.search_offset + hypotheses - 1 + int(starts[dwell + 1]) for dwell in range(3)]
+    # Held from before dwell 1 closes until after dwell 2 has closed, the scan of dwell 1 ends after
+    # the epoch that collection would skip, so its selection is dropped and dwell 2 goes unscanned
+    engine_late, _ = engine_for(config, hypotheses)
+    packets_late = engine_late.run(samples, unscanned=(2,), late=(1,))
+    run_late = engine_late.runs[-1]
+
+    engine_plain, _ = engine_for(config, hypotheses)
+    packets_plain = engine_plain.run(samples)
+    plain = engine_plain.runs[-1]
+    for name, selected, dwell in (("plain", plain, 1), ("held", run, 2), ("late", run_late, 3)):
+        if selected.selecting_dwell != dwell or sorted(selected.candidates) != wanted:
+            raise CaseError("held: %s run selects %s in dwell %s" % (name, selected.candidates,
+                                                                     selected.selecting_dwell))
+        if not selected.stream(model.RESULT) or not selected.ended:
+            raise CaseError("held: %s run has no result" % name)
+
+    # Run samples at which the holds start and end, near the close of a dwell
+    closes = [config.search_offset + hypotheses - 1 + int(starts[dwell + 1]) for dwell in range(4)]
     hold = (closes[0] - 100, closes[1] + 40)
     if hold[1] + 100 > config.search_offset + int(starts[3]):
         raise CaseError("held: no room between the close of dwell 1 and the next dump")
-
-    # The same hold around the scan of dwell 1, which selects, ends before the first collected dump.
-    # Nothing then changes but dwell 2 going unscanned, after the selection, so the plain run holds.
     hold_select = (closes[1] - 100, closes[2] + 20)
-    if hold_select[1] + 150 > config.search_offset + int(starts[plain.collect_first]):
-        raise CaseError("held: the hold around dwell 1 runs into the first collected dump")
-    engine_plain, _ = engine_for(config, hypotheses)
-    packets_plain = engine_plain.run(samples)
-    return dict(commands=commands, samples=samples, expect=packets, expect2=packets_plain, run=run, hold=hold,
-                hold_select=hold_select)
+    if hold_select[1] + 150 > closes[3]:
+        raise CaseError("held: the late scan of dwell 1 runs into the close of dwell 3")
+    return dict(commands=commands, samples=samples, expect=packets, expect2=packets_plain,
+                expect3=packets_late, run=run, hold=hold, hold_select=hold_select)
 
 
 CASES = {
@@ -428,7 +441,7 @@ CASES = {
 def write_case(root, name, case, hypotheses):
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
-    for stale_file in ("samples2.hex", "expect2.hex", "expect2_late.hex"):
+    for stale_file in ("samples2.hex", "expect2.hex", "expect2_late.hex", "expect3.hex"):
         path = os.path.join(folder, stale_file)
         if os.path.exists(path):
             os.remove(path)
@@ -458,12 +471,18 @@ def write_case(root, name, case, hypotheses):
     if "hold" in case:
         info[9], info[10] = case["hold"]
         info[11], info[12] = case["hold_select"]
+    if "expect3" in case:
+        expect3 = expect_words(case["expect3"])
+        info[13] = len(expect3)
+        write_hex(os.path.join(folder, "expect3.hex"), expect3, 8)
     write_hex(os.path.join(folder, "info.hex"), info, 8)
     summary = "%-10s samples %6d  expect %5d %s" % (name, info[0], info[1], kinds(case["expect"]))
     if "samples2" in case:
         summary += "\n%-10s samples2 %5d  expect2 %4d %s" % ("", info[6], info[7], kinds(case["expect2"]))
     elif "expect2" in case:
         summary += "\n%-10s expect2 %5d %s" % ("", info[7], kinds(case["expect2"]))
+    if "expect3" in case:
+        summary += "\n%-10s expect3 %5d %s" % ("", info[13], kinds(case["expect3"]))
     return summary
 
 

@@ -288,6 +288,37 @@ def test_unscanned_dwell():
     assert later.collect_first == first.collect_first + config.dwell
 
 
+def test_late_selection():
+    scenario = make_scenario(1, (3.0, 3.0), debug=0x0001)
+    config = scenario.config
+    samples = scenario.samples
+    hypotheses = scenario.hypotheses
+    plain = model.run_once(config, samples, hypotheses)
+    assert plain.selecting_dwell == 0
+
+    # Dwell 0 reports but selects nothing, dwell 1 goes unscanned and dwell 2 selects
+    late = model.run_once(config, samples, hypotheses, unscanned=(1,), late=(0,))
+    every = model.run_once(dataclasses.replace(config, det_threshold=0xFFFFFFFF), samples, hypotheses).dwell_sums
+    dwell_indices = [(words[0] >> 8) & 0xFF for words in late.stream(model.DWELL)]
+    assert dwell_indices == [0] * hypotheses + [2] * hypotheses
+    assert [sums.tolist() for sums in late.dwell_sums] == [every[0].tolist(), every[2].tolist()]
+    assert late.selecting_dwell == 2
+    assert late.candidates == model.select_candidates(every[2], config.det_threshold)
+    assert late.candidates[0] == scenario.hypothesis
+    assert late.collect_first == plain.collect_first + 2 * config.dwell
+
+    # The path metrics start from the later first millisecond
+    result = [words for words in late.stream(model.RESULT) if words[1] & 0x7F == scenario.hypothesis]
+    assert len(result) == 1 and (result[0][1] >> 16) & 0x7F == scenario.expected_phase(late)
+
+    # A late dwell that selects nothing anyway changes nothing
+    quiet = dataclasses.replace(config, det_threshold=0xFFFFFFFF)
+    quiet_late = model.run_once(quiet, samples, hypotheses, late=(0, 1))
+    quiet_plain = model.run_once(quiet, samples, hypotheses)
+    assert quiet_late.stream(model.DWELL) == quiet_plain.stream(model.DWELL)
+    assert len(quiet_late.dwell_sums) > 2 and quiet_late.selecting_dwell is None
+
+
 # Path metrics
 
 def test_data_sign_states_follow_data():
