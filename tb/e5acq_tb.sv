@@ -82,12 +82,13 @@ module e5acq_tb;
   logic [31:0] expect_first [0:EXP_MAX-1];
   logic [31:0] expect_second [0:EXP_MAX-1];
   logic [31:0] expect_late [0:EXP_MAX-1];
+  logic [31:0] expect_third [0:EXP_MAX-1];
   int sample_count [2];
-  int expect_count [3];
+  int expect_count [4];
   int command_count = 0;
   int hypotheses = 0;
-  int exp_pos [3][4][PKT_MAX];
-  int exp_num [3][4];
+  int exp_pos [4][4][PKT_MAX];
+  int exp_num [4][4];
 
   // Received packets
   logic [31:0] rx_word [0:RX_MAX-1];
@@ -267,9 +268,14 @@ module e5acq_tb;
     return kind == T_STATUS || kind == T_READ || kind == T_ERROR;
   endfunction
 
-  // Stream 2 is the second stream's run without its first sample
+  // Stream 2 is the second stream's run without its first sample, stream 3 a third run of the first
   function automatic logic [31:0] exp_word(input int stream, input int index);
-    return (stream == 0) ? expect_first[index] : (stream == 1) ? expect_second[index] : expect_late[index];
+    case (stream)
+      0: return expect_first[index];
+      1: return expect_second[index];
+      2: return expect_late[index];
+      default: return expect_third[index];
+    endcase
   endfunction
 
   function automatic string rx_text(input int p);
@@ -351,8 +357,10 @@ module e5acq_tb;
     sample_count[1] = int'(info[6]);
     expect_count[1] = int'(info[7]);
     expect_count[2] = int'(info[8]);
+    expect_count[3] = int'(info[13]);
     if (sample_count[0] > SMP_MAX || sample_count[1] > SMP_MAX || expect_count[0] > EXP_MAX ||
-        expect_count[1] > EXP_MAX || expect_count[2] > EXP_MAX || command_count > CMD_MAX || sample_count[0] == 0) begin
+        expect_count[1] > EXP_MAX || expect_count[2] > EXP_MAX || expect_count[3] > EXP_MAX ||
+        command_count > CMD_MAX || sample_count[0] == 0) begin
       $display("FAIL case %s: sizes in info.hex out of the bench's range (%0d %0d %0d %0d %0d)", name,
                sample_count[0], expect_count[0], command_count, sample_count[1], expect_count[1]);
       finish_fail();
@@ -368,9 +376,10 @@ module e5acq_tb;
       $readmemh({folder, "expect2.hex"}, expect_second);
     if (expect_count[2] > 0)
       $readmemh({folder, "expect2_late.hex"}, expect_late);
-    index_expected(0);
-    index_expected(1);
-    index_expected(2);
+    if (expect_count[3] > 0)
+      $readmemh({folder, "expect3.hex"}, expect_third);
+    for (int stream = 0; stream < 4; stream++)
+      index_expected(stream);
     $display("case %s: %0d samples, %0d expected words (%0d %s, %0d RESULT, %0d DWELL, %0d TRACE), H %0d, second stream %0d samples, %0d words",
              name, sample_count[0], expect_count[0], exp_num[0][0], "EVENT", exp_num[0][1], exp_num[0][2],
              exp_num[0][3], info[2], sample_count[1], expect_count[1]);
@@ -1510,9 +1519,11 @@ module e5acq_tb;
   // A STATUS reply that waits for room in the result FIFO from before dwell 0 closes until after
   // dwell 1 has closed. The scan of dwell 0 waits behind it, so dwell 1 must go unscanned and the
   // satellite that appears in dwell 1 must be selected in dwell 2, as the model's run has it.
-  // With held = 1 the reply waits one dwell later, across the scan of dwell 1, which selects. That
-  // scan ends before the first collected dump, so the run must go on as if nothing had waited.
+  // With held = 1 the reply waits one dwell later, until after dwell 2 has closed, across the scan
+  // of dwell 1, which selects. That scan ends after the epoch that collection skips, so it must
+  // select nothing, dwell 2 must go unscanned and dwell 3 must select.
   task automatic test_held_reply(input int held);
+    int stream;
     int mark;
     int p_end;
     int hold_start;
@@ -1522,6 +1533,7 @@ module e5acq_tb;
     real epoch_ns;
     bit ready_seen;
     load_case("held");
+    stream = held ? 3 : 0;
     hold_start = int'(info[9 + 2 * held]);
     hold_end = int'(info[10 + 2 * held]);
     watchdog_cycles = longint'(sample_count[0]) * 6 + 200000;
@@ -1561,16 +1573,20 @@ module e5acq_tb;
     wait_event(0, mark, 40000, p_end);
     stream_on = 1'b0;
     tick(300);
-    compare_packets("held reply", held, mark, rx_count, EXACT);
+    compare_packets("held reply", stream, mark, rx_count, EXACT);
+
+    // Dwells 0 and 2 reported when held across dwell 1, dwells 0, 1 and 3 when held across dwell 2
     begin
-      int reports [0:2];
-      for (int d = 0; d < 3; d++)
+      int reports [0:4];
+      for (int d = 0; d < 5; d++)
         reports[d] = 0;
       for (int p = mark; p < rx_count; p++)
-        if (rx_type[p] == T_DWELL && rx_word[rx_pos[p]][15:8] < 8'd3)
-          reports[rx_word[rx_pos[p]][15:8]] = reports[rx_word[rx_pos[p]][15:8]] + 1;
-      check(reports[0] == hypotheses && reports[1] == hypotheses * held && reports[2] == hypotheses * (1 - held),
-            $sformatf("DWELL reports of dwells 0, 1 and 2: %0d, %0d, %0d", reports[0], reports[1], reports[2]));
+        if (rx_type[p] == T_DWELL)
+          reports[(rx_word[rx_pos[p]][15:8] < 8'd4) ? rx_word[rx_pos[p]][15:8] : 4] += 1;
+      check(reports[0] == hypotheses && reports[1] == hypotheses * held && reports[2] == hypotheses * (1 - held) &&
+            reports[3] == hypotheses * held && reports[4] == 0,
+            $sformatf("DWELL reports of dwells 0 to 3 and later: %0d, %0d, %0d, %0d, %0d", reports[0], reports[1],
+                      reports[2], reports[3], reports[4]));
     end
     get_status();
     check(status_word[1][1:0] == 2'd0 && status_word[4] == 0,

@@ -5,11 +5,12 @@ cd "$(dirname "$0")/.."
 
 build=${BENCH_DIR:-build/bench}
 period=9.30
-tests=(workload core_reset adc_reset overflow commands backpressure held_reply metrics fullscale max_epoch stale candidates)
+tests=(workload core_reset adc_reset adc_race overflow commands backpressure held_reply held_select metrics fullscale
+       max_epoch stale candidates)
 
 # Tests that fail on the design as it stands. They run after the others and are shown, but do not
 # fail the bench, and the sign-off runs only the list above.
-listed=(held_select adc_race)
+listed=()
 if [ $# -gt 0 ]; then
   tests=("$@")
   listed=()
