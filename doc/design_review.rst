@@ -120,7 +120,7 @@ First review
      - minor
      - One-hot selects in the RTL and a cap of 0.5% in the frozen netlist.
      - banned-cell count in every synthesis and placement record; the ECO
-       changed 0.38% of the instances (run 12)
+       changed 0.43% of the instances (run 14)
    * - 15
      - The straps below the keep-out cannot be fed at both ends, so the
        metric SRAMs there hang on straps fed from the west only.

@@ -39,8 +39,8 @@ chip grid must join every one of them. The straps below the keep-out are fed
 from the west only.
 
 The static drop inside the block is held to the specification's 3% per rail
-at the typical corner, with 6 mW for each SRAM. Sign-off measured 0.39% at
-220 mW of workload power in run 8. The chip's own grid drop adds to the
+at the typical corner, with 6 mW for each SRAM. Sign-off measured 0.40% at
+228 mW of workload power on the ECO database in run 14. The chip's own grid drop adds to the
 block's, so the chip must hold its share of the 3% on top.
 
 Clocks and resets
@@ -67,7 +67,7 @@ Port budgets
 ------------
 
 The block was closed against these budgets, counted from the mean arrival of
-its clock at the block's registers (about 3.6 ns after the clock pin at ss).
+its clock at the block's registers (about 3.8 ns after the clock pin at ss).
 Every input is taken as driven by a sky130_fd_sc_hd__buf_4 and every output
 as loaded by 10 fF.
 
@@ -88,7 +88,7 @@ Shift mode has ``scan_en`` = 1 and ``test_mode`` = 1, with one 25 MHz tester
 clock on both ``core_clk`` and ``adc_clk``. ``test_mode`` also bypasses the
 reset synchronizers, so that the tester drives the resets from the pins, and
 holds them inactive while shifting. There are eight chains, from
-``scan_in[i]`` to ``scan_out[i]``, of 3,312 or 3,313 cells each (run 11), with lockup
+``scan_in[i]`` to ``scan_out[i]``, of 3,315 or 3,316 cells each (run 14), with lockup
 latches where a chain passes from one clock tree to the other. In functional
 mode both control pins must be held at 0. ``make scan-check`` shifts a pattern
 through every chain of the final netlist.

@@ -114,8 +114,9 @@ of output delay, counted from the mean clock arrival, so each link has one
 register right behind its pins. The sample input has 22 ns of its 48.9 ns
 period outside. The frozen design keeps setup slack at ss for the kit update's
 heavier wires. The plan first put that at 0.3 ns. Measured on the routed
-design, the update costs the worst paths 0.11 to 0.17 ns (run 11), so the repair
-after routing aims at 0.2 ns.
+design, the update cost the worst paths 0.11 to 0.17 ns (run 11), so the repair
+after routing aims at 0.2 ns. On the released layout it costs the worst path
+0.05 ns and the add-compare-select loop 0.08 ns (run 14).
 
 Floorplan
 ---------
@@ -165,7 +166,7 @@ AOI or OAI by the three-input cell of its kind and a two-input gate, each mux4
 by three mux2 and each clkbuf_16 by buf_16, all in place. It then repairs
 against the updated extraction and routes only the touched nets. Pins, their
 order and the outline are held by the sign-off configuration
-``signoff/e5acq-eco.toml``. In run 12 it changed 0.38% of the standard-cell
+``signoff/e5acq-eco.toml``. In run 14 it changed 0.43% of the standard-cell
 instances.
 
 RTL freeze
@@ -175,7 +176,10 @@ The RTL is frozen at commit 7ad3cb0. It holds 15 lanes, which trial synthesis
 found nearest the planned 85,000 cells (``runs/r01_trial_synthesis.rst``), and
 the last changes came from the first placement and the first whole sign-off
 (``runs/r07_timing_closure.rst``). From here on an RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. Two such changes followed, each
+for a failing bench run (``runs/r13_bench_fixes.rst``). A sample word read
+in the cycle before the core sees an ADC reset is now dropped, and a candidate
+scan held up past the epoch after its dwell now selects nothing.
 
 The outline is fixed with it. The frozen netlist placed with the final
 flow settings holds 1,355,280 um2 of standard cells before the clock tree,
@@ -186,7 +190,8 @@ derivation). A trial placement on this outline measured 55.2%.
 
 For the kit update the frozen design kept 127 banned instances (0.09% of its
 138,048 cells; 189 or 0.22% in synthesis) in its final netlist in run 8. After
-the repair stages of runs 10 and 11 it holds 205 (141 logic cells and 64
-clkbuf_16, 0.15%). With the updated rules it keeps +0.039 ns of setup at ss by
-the router's timer (run 11).
+the repair stages of runs 10 and 11 it held 205 (141 logic cells and 64
+clkbuf_16, 0.15%). The released frozen database holds 270 (114 logic cells and
+156 clkbuf_16, 0.19% of 140,000), and with the updated rules it keeps
++0.065 ns of setup at ss by the router's timer (run 14).
 

@@ -102,4 +102,4 @@ one more added cell in the final ECO is the buf_8 of the split net. Moved
 cells (legalized next to a new one) are not counted as changed by either.
 ``scripts/banned_cells.py`` finds no banned cell in the ECO netlist.
 
-Not run here: the rest of sign-off on the ECO database, which run 13 covers.
+Not run here: the rest of sign-off on the ECO database, which run 14 covers.
