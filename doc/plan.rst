@@ -115,8 +115,9 @@ register right behind its pins. The sample input has 22 ns of its 48.9 ns
 period outside. The frozen design keeps setup slack at ss for the kit update's
 heavier wires. The plan first put that at 0.3 ns. Measured on the routed
 design, the update cost the worst paths 0.11 to 0.17 ns (run 11), so the repair
-after routing aims at 0.2 ns. On the released layout it costs the worst path
-0.05 ns and the add-compare-select loop 0.08 ns (run 14).
+after routing aims at 0.2 ns. On the released layout it lowers the worst slack by
+0.05 ns, costs single paths up to 0.15 ns and the add-compare-select loop
+0.08 ns (run 14).
 
 Floorplan
 ---------
