@@ -17,10 +17,17 @@ Run  Commit          Stage        WNS (ns) TNS (ns)  Hold     Overflow  DRC   Ar
 7    8bba328         sign-off     +0.355   0         +0.107   0         0     6.21       ``r07_timing_closure.rst``
 8    34a9763         sign-off     +0.296   0         +0.097   0         0     6.29       ``r08_signoff_frozen.rst``
 9    f7bc59e         mutants      n/a      n/a       n/a      n/a       n/a   n/a        ``r09_bench.rst``
+10   2e4d6e7         sign-off     +0.232   0         +0.131   0         0     6.29       ``r10_antenna_slew.rst``
+11   ea58aba         kit margin   +0.039   0         +0.140   0         0     6.29       ``r11_kit_margin.rst``
+12   2a92907         ECO          +0.082   0         +0.124   0         0     6.29       ``r12_eco.rst``
+14   cfba9f3     release      +0.278   0         +0.124   0         0     6.29       ``r14_release.rst``
 ==== =============== ============ ======== ========= ======== ========= ===== ========== ==========================
 
 Run 1's slack is synthesis's own estimate against a target tightened by
 0.3 ns. Run 4's slack is the router's estimate; runs 5, 7 and 8 are sign-off's
 extracted figures (run 7 on the timing checks alone). Overflow is global
-routing's, DRC is the router's marker count. Run 2 ran on the 20-lane netlist from the working tree before the lane
+routing's, DRC is the router's marker count. Run 10 is sign-off's slack, electrical and antenna checks alone. Run 11's
+slack is the router's timer with the kit update's rules, and run 12's is
+sign-off's on the ECO database. Run 14 gives the frozen design's sign-off
+figures; its ECO database had +0.106 ns setup and +0.124 ns hold. Run 2 ran on the 20-lane netlist from the working tree before the lane
 count was set, so it has no commit of its own.
