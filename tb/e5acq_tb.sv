@@ -15,6 +15,10 @@ module e5acq_tb;
   localparam real SMP_DRIVE_NS = 2.0;
   localparam real ADC_PERIOD_NS = 48.9;
 
+  // Long waits look at the received packets every 16 core cycles. A timed wakeup in every cycle
+  // costs about a sixth of the simulation time.
+  localparam int POLL_CYCLES = 16;
+
   // Packet types and their word counts
   localparam logic [7:0] T_STATUS = 8'hA0;
   localparam logic [7:0] T_READ = 8'hA1;
@@ -738,7 +742,7 @@ module e5acq_tb;
     longint deadline = -1;
     p = -1;
     while (p < 0) begin
-      tick();
+      tick(POLL_CYCLES);
       p = find_event(code, p_first);
       if (deadline < 0 && (stream_done() || !stream_on))
         deadline = cycle + tail;
@@ -794,7 +798,7 @@ module e5acq_tb;
     else begin
       longint deadline = -1;
       while (!have_expected(stream, mark)) begin
-        tick();
+        tick(POLL_CYCLES);
         if (deadline < 0 && stream_done())
           deadline = cycle + 40000;
         if (deadline >= 0 && cycle > deadline) begin
