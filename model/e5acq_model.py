@@ -386,8 +386,9 @@ class PathMetrics:
         data = np.stack([self.data[side][index % self.lengths[side]] for side in range(2)])
         return pilot, data
 
-    def step(self, bytes_now):
-        """One millisecond for every candidate: bytes_now has shape (candidates, 2, 4)."""
+    def terms(self, bytes_now):
+        """Branch terms a, b and c of every candidate, sideband and phase for the next millisecond, and
+        the boundary flags of each sideband and phase."""
         config = self.config
         data_i, data_q, pilot_i, pilot_q = (bytes_now[..., field_index] for field_index in range(4))
         if self.previous is None:
@@ -410,7 +411,11 @@ class PathMetrics:
         b = data_now * data_before * branch_b
         c = pilot_now * data_now * branch_c
         boundary = ((index[None, :] % self.lengths[:, None]) == 0) & (self.millisecond > 0)
+        return a, b, c, boundary
 
+    def step(self, bytes_now):
+        """One millisecond for every candidate: bytes_now has shape (candidates, 2, 4)."""
+        a, b, c, boundary = self.terms(bytes_now)
         plus = self.metrics[..., 0]
         minus = self.metrics[..., 1]
         plus_next = np.where(boundary, np.maximum(plus + b, minus - b), plus + b) + a + c

@@ -35,7 +35,8 @@ def random_pilot(rng):
 
 @dataclass
 class Satellite:
-    """One satellite: code delay in run samples, and per sideband (E5a, E5b) the carrier and data."""
+    """One satellite: code delay in run samples, and per sideband (E5a, E5b) the carrier and data.
+    data_scale sets the data component's amplitude as a share of the pilot's."""
     delay: int
     carrier: tuple = (0, 0)
     phase: tuple = (0.0, 0.0)
@@ -43,6 +44,7 @@ class Satellite:
     first_chip: int = 0
     symbols: tuple = field(default_factory=lambda: (np.ones(1, dtype=np.int64), np.ones(1, dtype=np.int64)))
     pilot: tuple = ((0, 0, 0, 0), (0, 0, 0, 0))
+    data_scale: tuple = (1.0, 1.0)
 
 
 def baseband(satellite, config, total):
@@ -62,7 +64,7 @@ def baseband(satellite, config, total):
         value, length = model.DATA_SECONDARY[side]
         data_secondary = model.secondary_chips(value, length)
         symbols = np.asarray(satellite.symbols[side], dtype=np.int64)
-        data = symbols[secondary_index // length] * data_secondary[secondary_index % length]
+        data = symbols[secondary_index // length] * data_secondary[secondary_index % length] * satellite.data_scale[side]
         pilot = model.pilot_chips(satellite.pilot[side])[secondary_index % model.PILOT_LENGTH]
 
         # Pilot a quarter cycle ahead of the data

@@ -407,6 +407,35 @@ def test_metrics_against_plain_loop():
     assert engine.metrics[0].tolist() == plain_metrics(history, config).tolist()
 
 
+def test_terms_give_each_step():
+    rng = np.random.default_rng(12)
+    config = model.Config(pilot_a=test_signal.random_pilot(rng), pilot_b=test_signal.random_pilot(rng), bm_shift=4)
+    history = rng.integers(-60, 60, (30, 2, 2, 4))
+    engine = model.PathMetrics(config, 2)
+    for millisecond in range(len(history)):
+        a, b, c, boundary = engine.terms(history[millisecond])
+        plus, minus = engine.metrics[..., 0].copy(), engine.metrics[..., 1].copy()
+        engine.step(history[millisecond])
+        assert np.abs(np.stack([a, b, c])).max() <= model.METRIC_STEP_LIMIT
+        plus_next = np.where(boundary, np.maximum(plus + b, minus - b), plus + b) + a + c
+        minus_next = np.where(boundary, np.maximum(minus + b, plus - b), minus + b) + a - c
+        assert (engine.metrics[..., 0] == plus_next).all() and (engine.metrics[..., 1] == minus_next).all()
+
+
+def test_data_scale_changes_data_alone():
+    rng = np.random.default_rng(13)
+    config = model.Config(epoch_len=128, pilot_a=test_signal.random_pilot(rng), pilot_b=test_signal.random_pilot(rng))
+    symbols = (np.resize([1, -1, -1], 40), np.resize([1, 1, -1], 40))
+    full = test_signal.Satellite(delay=40, amplitude=(2.0, 3.0), first_chip=100, symbols=symbols,
+                                 pilot=(config.pilot_a, config.pilot_b))
+    quiet = dataclasses.replace(full, data_scale=(0.5, 0.0))
+    for scale, plain, scaled in zip((0.5, 0.0), test_signal.baseband(full, config, 3000),
+                                    test_signal.baseband(quiet, config, 3000)):
+        assert np.allclose(scaled.real, scale * plain.real)
+        assert np.allclose(scaled.imag, plain.imag)
+        assert np.abs(plain.imag).min() > 0
+
+
 def test_best_ties_go_to_lower_phase_then_plus():
     engine = model.PathMetrics(model.Config(), 1)
     engine.metrics[0, 0, :, :] = -50
