@@ -311,6 +311,23 @@ def case_stale(hypotheses):
                 run=run, value=ABORT_AFTER_STREAM)
 
 
+def close_decisions(config, run, candidate, side, phase):
+    """Symbol boundaries of one phase in window 0 whose add-compare-select is decided by two or less,
+    with a data term b of odd value. The engine's units compare against twice b, so these are the
+    decisions that a wrong low bit of b turns."""
+    engine = model.PathMetrics(config, len(run.candidates))
+    count = 0
+    for millisecond in range(model.WINDOW_MS):
+        bytes_now = run.history[:, millisecond]
+        _, term_b, _, boundary = engine.terms(bytes_now)
+        plus, minus = (int(value) for value in engine.metrics[candidate, side, phase])
+        b = int(term_b[candidate, side, phase])
+        if boundary[side, phase] and b % 2 and min(abs(plus - minus + 2 * b), abs(minus - plus + 2 * b)) <= 2:
+            count += 1
+        engine.step(bytes_now)
+    return count
+
+
 def case_candidates(hypotheses):
     rng = np.random.default_rng(701)
     quiet_dwells = 2
@@ -329,6 +346,11 @@ def case_candidates(hypotheses):
         source = satellite(config, rng, hypothesis, amplitude, epochs)
         source.first_chip = 100 + (phase - collect_first + 1) % 100
         sky.append(source)
+
+    # The satellite at 9, on the unit of phase 5, sends almost no E5b data. Its E5b terms b and c
+    # then stay near zero, and its metrics meet symbol boundaries close to ties.
+    tie_spot = 9
+    sky[spots.index(tie_spot)].data_scale = (1.0, 0.08)
 
     # Noise alone until the epoch of dwell quiet_dwells, so that the first dwells select nothing
     total = collection_end(config, quiet_dwells)
@@ -362,6 +384,9 @@ def case_candidates(hypotheses):
     found = sorted((words[1] >> 16) & 0x7F for words in run.stream(model.RESULT))
     if run.selecting_dwell != quiet_dwells or reported != spots[:-1] or found != sorted(phases[:-1]) or not run.ended:
         raise CaseError("candidates: dwell %s, reported %s at phases %s" % (run.selecting_dwell, reported, found))
+    close = close_decisions(config, run, run.candidates.index(tie_spot), 1, phases[spots.index(tie_spot)])
+    if close < 4:
+        raise CaseError("candidates: %d close E5b decisions on the path of the satellite at %d" % (close, tie_spot))
     return dict(commands=commands, samples=samples, expect=packets, run=run)
 
 
