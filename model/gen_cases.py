@@ -447,8 +447,11 @@ def case_held(hypotheses):
     hold_select = (closes[1] - 100, closes[2] + 20)
     if hold_select[1] + 150 > closes[3]:
         raise CaseError("held: the late scan of dwell 1 runs into the close of dwell 3")
+
+    # First dump of epoch 3, the epoch that collection skips after dwell 1
+    skipped = config.search_offset + int(starts[3])
     return dict(commands=commands, samples=samples, expect=packets, expect2=packets_plain,
-                expect3=packets_late, run=run, hold=hold, hold_select=hold_select)
+                expect3=packets_late, run=run, hold=hold, hold_select=hold_select, skipped=skipped)
 
 
 CASES = {
@@ -496,6 +499,7 @@ def write_case(root, name, case, hypotheses):
     if "hold" in case:
         info[9], info[10] = case["hold"]
         info[11], info[12] = case["hold_select"]
+        info[14] = case["skipped"]
     if "expect3" in case:
         expect3 = expect_words(case["expect3"])
         info[13] = len(expect3)

@@ -1595,6 +1595,66 @@ module e5acq_tb;
     get_status();
     check(status_word[1][1:0] == 2'd0 && status_word[4] == 0,
           $sformatf("idle after the run and nothing dropped (%h, %0d)", status_word[1], status_word[4]));
+    if (!held)
+      scan_into_skipped_epoch();
+  endtask
+
+  function automatic int dwell_reports(input int dwell, input int p_first);
+    int n = 0;
+    for (int p = p_first; p < rx_count; p++)
+      if (rx_type[p] == T_DWELL && int'(rx_word[rx_pos[p]][15:8]) == dwell)
+        n = n + 1;
+    return n;
+  endfunction
+
+  // The scan of dwell 1, which selects, held near its end by a waiting STATUS reply until the
+  // dumps of epoch 3, the epoch that collection skips, have begun. The scan still ends before that
+  // epoch does, so the selection must stand and the run must follow the model's run with no reply
+  // held. A reply must do the holding, because a report that finds the FIFO full is dropped.
+  task automatic scan_into_skipped_epoch();
+    int mark;
+    int p;
+    int first_dump;
+    int scan_end;
+    first_dump = int'(info[14]);
+    start_run(0, mark);
+
+    // Hold with a dozen reports of dwell 1 to go
+    while (dwell_reports(1, mark) < hypotheses - 12 && !stream_done())
+      tick();
+    res_ready = 1'b0;
+    for (int i = 0; i < 3; i++)
+      cmd_send(C_STATUS);
+
+    // Release once a fifth of the dumps of epoch 3 are made
+    while (stream_idx < first_dump + hypotheses / 5)
+      tick();
+    res_ready = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      take_status();
+      check(status_word[1] == 32'h1, $sformatf("STATUS %0d in search while the scan of dwell 1 waits (%h)", i,
+                                               status_word[1]));
+    end
+    while (dwell_reports(1, mark) < hypotheses && !stream_done())
+      tick();
+    scan_end = stream_idx;
+    check(scan_end >= first_dump + 5 && scan_end <= first_dump + hypotheses - 5,
+          $sformatf("scan of dwell 1 ends within the dumps of epoch 3 (sample %0d, dumps from %0d to %0d)", scan_end,
+                    first_dump, first_dump + hypotheses - 1));
+
+    // On past the close of dwell 2, which must not be scanned
+    while (stream_idx < first_dump + hypotheses + 200)
+      tick(POLL_CYCLES);
+    get_status();
+    check(status_word[1][1:0] == 2'd2, $sformatf("collection after the scan held into epoch 3 (%h)", status_word[1]));
+    stream_on = 1'b0;
+    cmd_send(C_ABORT);
+    wait_event(2, mark, 2000, p);
+    tick(50);
+    compare_packets("scan held into epoch 3", 1, mark, (p >= 0) ? p : rx_count, PREFIX);
+    check(count_type(T_DWELL, mark, rx_count) == exp_num[1][2] && status_word[4] == 0,
+          $sformatf("DWELL reports of dwells 0 and 1 alone, none dropped (%0d, %0d dropped)",
+                    count_type(T_DWELL, mark, rx_count), status_word[4]));
   endtask
 
   // ADC resets stepped over one adc_clk period against the core's sample reads, each in search with
