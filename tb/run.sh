@@ -16,8 +16,10 @@ if [ $# -gt 0 ]; then
   listed=()
 fi
 
+# The generated C++ is compiled at -O2 rather than the default -Os, which runs the list about a
+# tenth faster
 mkdir -p $build
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
     --top-module e5acq_tb -f tb/e5acq_tb.f -Mdir $build/obj > $build/build.log 2>&1; then
   grep -m 20 '%Error' $build/build.log
   echo "build failed, see $build/build.log"
