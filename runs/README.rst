@@ -21,7 +21,7 @@ Run  Commit          Stage        WNS (ns) TNS (ns)  Hold     Overflow  DRC   Ar
 11   ea58aba         kit margin   +0.039   0         +0.140   0         0     6.29       ``r11_kit_margin.rst``
 12   2a92907         ECO          +0.082   0         +0.124   0         0     6.29       ``r12_eco.rst``
 13   5ccae09         mutants      n/a      n/a       n/a      n/a       n/a   n/a        ``r13_bench_fixes.rst``
-14   cfba9f3     release      +0.278   0         +0.124   0         0     6.29       ``r14_release.rst``
+14   cfba9f3         release      +0.278   0         +0.124   0         0     6.29       ``r14_release.rst``
 ==== =============== ============ ======== ========= ======== ========= ===== ========== ==========================
 
 Run 1's slack is synthesis's own estimate against a target tightened by
