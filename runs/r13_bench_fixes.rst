@@ -147,5 +147,6 @@ The bar is met without them.
 Not done
 --------
 
-The pending row ``e5acq:mutants:all`` is still in ``signoff/pending``. The
-ECO configuration draws from the same RTL and benches but was not run here.
+The ECO configuration draws from the same RTL and benches but was not run
+here. The pending row ``e5acq:mutants:all`` was removed in commit 62cdc48,
+and run 15 draws the mutants again for both configurations.
