@@ -22,6 +22,7 @@ Run  Commit          Stage        WNS (ns) TNS (ns)  Hold     Overflow  DRC   Ar
 12   2a92907         ECO          +0.082   0         +0.124   0         0     6.29       ``r12_eco.rst``
 13   5ccae09         mutants      n/a      n/a       n/a      n/a       n/a   n/a        ``r13_bench_fixes.rst``
 14   cfba9f3         release      +0.278   0         +0.124   0         0     6.29       ``r14_release.rst``
+15   62cdc48         release      +0.278   0         +0.124   0         0     6.29       ``r15_release.rst``
 ==== =============== ============ ======== ========= ======== ========= ===== ========== ==========================
 
 Run 1's slack is synthesis's own estimate against a target tightened by
@@ -30,5 +31,7 @@ extracted figures (run 7 on the timing checks alone). Overflow is global
 routing's, DRC is the router's marker count. Run 10 is sign-off's slack, electrical and antenna checks alone. Run 11's
 slack is the router's timer with the kit update's rules, and run 12's is
 sign-off's on the ECO database. Run 14 gives the frozen design's sign-off
-figures; its ECO database had +0.106 ns setup and +0.124 ns hold. Run 2 ran on the 20-lane netlist from the working tree before the lane
+figures; its ECO database had +0.106 ns setup and +0.124 ns hold. Run 15 is the release run from a clean
+checkout, with the same layout and figures as run 14, and both sign-offs at
+SIGNOFF PASS. Run 2 ran on the 20-lane netlist from the working tree before the lane
 count was set, so it has no commit of its own.

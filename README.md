@@ -14,7 +14,7 @@ block holds about 85,000 synthesized cells and 13 SRAMs on 2,859 x 2,200 um.
 
 ![Routed ECO database](doc/images/e5acq_eco.png)
 
-*Routed kit-update ECO database of run 14 (`make picture`, signal wires left
+*Routed kit-update ECO database (`make picture`; the layout of runs 14 and 15, signal wires left
 out): the detector SRAM in the north-west corner, history SRAMs in the north
 row and the middle pair, metric SRAMs in the south row and at the middle
 pair's east end, the met4 and met5 supply grid, and the 300 x 300 um keep-out
@@ -22,24 +22,19 @@ at the south-east corner.*
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not yet made. The figures
-come from run 14, whole sign-off runs of both configurations on the layout of
-commit cfba9f3 (the same layout that later commits rebuild), in the working
-checkout and without `--record`:
+Release 1.0 is signed off at commit 62cdc48. Run 15 cloned that commit into
+an empty folder and ran `make signoff SIGNOFF_FLAGS=--release`, which rebuilt
+the frozen database and the kit-update ECO to GDS and ended in
 
-    SIGNOFF FAIL e5acq (not signed off): 28 passed; failed: record; open: mutants
-    SIGNOFF FAIL e5acq-eco (not signed off): 29 passed; failed: mutants, record
+    SIGNOFF PASS e5acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS e5acq-eco: 31 passed; not applicable: rebuilt, levels, faults
 
-Every other check passed on both, DRC, LVS, antenna, electrical, slack, IR
-and gate-level simulation included. The mutant draw of the current RTL
-catches 25 of 30 (83.3%, bar 85%), and `runs/signoff.csv` still holds run
-8's figures, so the record check fails until a whole run with `--record`
-from a clean checkout. The release run (`make signoff
-SIGNOFF_FLAGS="--release --record"` from a clean checkout) has not been run.
-The project's own checks passed on both databases: the routed checks, the
-floorplan check, the scan shift simulation, the four-state reset checks, the
-banned-cell count and the instance change. `runs/README.rst` has the table of
-all runs, and `runs/r14_release.rst` the report excerpts.
+with the release bars on both, and the project's own checks passed on both
+databases: the routed checks, the floorplan check, the scan shift
+simulation, the four-state reset checks, the banned-cell count and the
+instance change. `signoff/pending` is empty. `runs/README.rst` has the table
+of all runs, and `runs/r15_release.rst` and `runs/r14_release.rst` the report
+excerpts and the worst paths.
 
 The frozen design is what `make gds` builds from the RTL. The kit update
 (six cell families banned, met1 to met3 capacitance raised 10%) is taken by an
@@ -49,28 +44,28 @@ describes them for chip integration.
 
 | Target | Limit | Frozen design | Kit-update ECO | Run, commit |
 |---|---|---|---|---|
-| Core clock setup at ss, 5% OCV | 9.30 ns, slack >= 0 | +0.278 ns | +0.106 ns (updated kit) | run 14, cfba9f3 |
-| Add-compare-select loop at ss | 9.30 ns, slack >= 0 | +0.349 ns (router's timer) | +0.279 ns (router's timer, updated kit) | run 14, cfba9f3 |
+| Core clock setup at ss, 5% OCV | 9.30 ns, slack >= 0 | +0.278 ns | +0.106 ns (updated kit) | run 15, 62cdc48 |
+| Add-compare-select loop at ss | 9.30 ns, slack >= 0 | +0.349 ns (router's timer, run 14) | +0.279 ns (router's timer, updated kit, run 15) | runs 14 and 15 |
 | Setup lost to the kit update, same layout | measured | worst slack 0.050 ns lower, up to 0.147 ns on one path, 0.079 ns on the loop (router's timer) | 0.172 ns on sign-off's worst path, with the replaced cells | run 14, cfba9f3 |
-| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.124 ns | +0.124 ns | run 14, cfba9f3 |
-| ADC clock 48.9 ns, sample input 22 ns | slack >= 0 | met | met | run 14, cfba9f3 |
-| Command input 4.2 ns, result output 3.7 ns | slack >= 0, port skew 0.5 ns | met, port skew 0.181 ns | met, port skew 0.186 ns | run 14, cfba9f3 |
-| Shift mode, 25 MHz | slack >= 0 | +1.613 ns setup, +0.124 ns hold | met | run 14, cfba9f3 |
-| Static IR drop per rail | 3% | 0.40% (7.23 mV) | 0.40% (7.25 mV) | run 14, cfba9f3 |
-| Power, workload at tt | reported | 226.5 mW | 228.4 mW | run 14, cfba9f3 |
-| Scan chains balanced | within 10% | 8 chains of 3,315 to 3,316 flops | the same | run 14, cfba9f3 |
-| Die area (outline fixed at RTL freeze) | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | run 14, cfba9f3 |
-| Starting utilization | 55% | 55.4% placed, before the clock tree | | run 14, cfba9f3 |
-| Cells | about 85,000 | 85,285 synthesized (N_LANES = 15) | | run 14, cfba9f3 |
-| Banned cells of the kit update | 0 after the ECO | 270 (114 logic cells and 156 clkbuf_16, 0.19%) | 0 | run 14, cfba9f3 |
-| Standard-cell instances changed by the ECO | at most 10% | | 609 of 140,000 (0.43%) | run 14, cfba9f3 |
-| SRAMs, pins, pin order, outline | unchanged by the ECO | | unchanged | run 14, cfba9f3 |
-| Path-metric window, 8 candidates | 10,000 cycles | 7,497 (bench workload) | | run 14, cfba9f3 |
-| Samples lost in the sustained workload | 0 | 0 (bench workload) | | run 14, cfba9f3 |
-| DRC, LVS, antenna | clean | clean | clean | run 14, cfba9f3 |
-| Slew, capacitance, fanout | within limits | within | within | run 14, cfba9f3 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | | run 14, cfba9f3 |
-| Mutants | 85% of 30, control 14 of 20 | 25 of 30 (83.3%, pending), 20-mutant control not rerun | | run 14, cfba9f3 |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.124 ns | +0.124 ns | run 15, 62cdc48 |
+| ADC clock 48.9 ns, sample input 22 ns | slack >= 0 | met | met | run 15, 62cdc48 |
+| Command input 4.2 ns, result output 3.7 ns | slack >= 0, port skew 0.5 ns | met, port skew 0.181 ns | met, port skew 0.186 ns | run 15, 62cdc48 |
+| Shift mode, 25 MHz | slack >= 0 | +1.613 ns setup, +0.124 ns hold | +1.506 ns setup, +0.124 ns hold | run 15, 62cdc48 |
+| Static IR drop per rail | 3% | 0.40% (7.23 mV) | 0.40% (7.25 mV) | run 15, 62cdc48 |
+| Power, workload at tt | reported | 226.5 mW | 228.4 mW | run 15, 62cdc48 |
+| Scan chains balanced | within 10% | 8 chains of 3,315 to 3,316 flops | the same | run 15, 62cdc48 |
+| Die area (outline fixed at RTL freeze) | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | run 15, 62cdc48 |
+| Starting utilization | 55% | 55.4% placed, before the clock tree | | run 14, cfba9f3 (placed DEF) |
+| Cells | about 85,000 | 85,285 synthesized (N_LANES = 15) | | run 15, 62cdc48 |
+| Banned cells of the kit update | 0 after the ECO | 270 (114 logic cells and 156 clkbuf_16, 0.19%) | 0 | run 15, 62cdc48 |
+| Standard-cell instances changed by the ECO | at most 10% | | 609 of 140,000 (0.43%) | run 15, 62cdc48 |
+| SRAMs, pins, pin order, outline | unchanged by the ECO | | unchanged | run 15, 62cdc48 |
+| Path-metric window, 8 candidates | 10,000 cycles | 7,497 (bench workload) | | run 15, 62cdc48 |
+| Samples lost in the sustained workload | 0 | 0 (bench workload) | | run 15, 62cdc48 |
+| DRC, LVS, antenna | clean | clean | clean | run 15, 62cdc48 |
+| Slew, capacitance, fanout | within limits | within | within | run 15, 62cdc48 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | | run 15, 62cdc48 |
+| Mutants | 85% of 30, control 14 of 20 | 27 of 30 (90%), control 18 of 20 (90%) | the same | run 15, 62cdc48 |
 
 Slack, drop and power are sign-off's extracted figures. Paths through the
 SRAMs are estimates, because their timing views are typical only. The loop and
@@ -123,19 +118,28 @@ Other targets: `make bench` (the testbench runs), `make cases`
 `make eco`, `make handoff` (GDS, netlists, LEF, Liberty and SPEF by corner,
 SDC by mode, from the ECO database), `make kit-margin`, `make clock-report`,
 `make picture`, and `make signoff`, which rebuilds both databases and runs
-both sign-offs and the project's own checks (about 100 minutes;
-`SIGNOFF_FLAGS="--release --record"` for a release). `build/` holds all
+both sign-offs and the project's own checks (about 80 minutes;
+`SIGNOFF_FLAGS=--release` for a release, `--record` to renew
+`runs/signoff.csv`). `build/` holds all
 results and is never committed.
 
 ## Open items
 
-`signoff/pending` lists every item that is still open. In short:
+Nothing is open in `signoff/pending`. Known weaknesses, none of which fails a
+check:
 
-- Mutants: 25 of 30 caught on the current RTL, against 26 needed. Survivors:
-  `u_detector.epoch_number[0]` stuck at 1, a `pm_acs` branch-term bit
-  (`b_term[0]`) stuck at 0, the reset of `u_code_nco.code_chips`, a
-  `pm_acs` sign-compare bit (`delta_plus_two_b[4]`) stuck at 1, and the reset
-  of `u_pm_engine.run_open`.
-- `runs/signoff.csv` holds run 8's figures; a whole run with `--record`
-  from a clean checkout must renew it for both configurations.
-- The release run with `--release` has not been made, so release 1.0 is open.
+- Three mutants of the full draw survive (`code_nco.code_chips` and
+  `pm_engine.run_open` never reset, bit 4 of a `pm_acs` sign compare stuck
+  at 1). `runs/r13_bench_fixes.rst` gives why none of them can change an
+  output, from reasoning and simulation; sign-off's own proofs of them end
+  without a verdict. The two survivors of the control draw were not analyzed.
+- Sign-off's twelve bench runs took 44 s in run 15, over the 40 s guidance
+  for the bench. `tb/run.sh` builds with -O2 and runs its 14 tests in about
+  35 s.
+- `held_select` and `adc_race` run in `tb/run.sh` but not in the sign-off's
+  bench, which takes twelve runs at most, so the mutant draw does not use
+  them.
+- Paths through the SRAMs and the SRAMs' power are estimates, because their
+  views are typical only.
+- The kit loss per path (`make kit-margin`) was last measured in run 14 on the
+  same layout.
