@@ -96,6 +96,9 @@ added, 114 removed and 185 resized, 609 of 140,000 frozen standard cells
 (0.43%). The scan shift simulation passes on all eight chains of both
 netlists (3,315 or 3,316 flops, 256 or 257 bits each, 0 errors), and the
 four-state reset checks pass on the RTL and on both netlists.
+CI (``.ci/run`` with an empty HOME) on a clean clone of commit f7c506c,
+which differs from 62cdc48 in the CI script and records only, passed all 26
+steps in 17 minutes.
 
 Not run here
 ------------
