@@ -123,7 +123,13 @@ both sign-offs and the project's own checks (about 80 minutes;
 `runs/signoff.csv`). `build/` holds all
 results and is never committed.
 
-## Open items
+## Closed and open items
+
+Closed since run 14, which had failed two checks: the mutant draw, now 27 of
+30 with two new bench checks (run 13), and the record, for which
+`runs/signoff.csv` was renewed for both configurations (commit eeb6119).
+Every earlier miss (antenna, slew, kit-update margin, ECO, hand-off) was
+closed in runs 10 to 14, whose records give the cause and fix.
 
 Nothing is open in `signoff/pending`. Known weaknesses, none of which fails a
 check:
