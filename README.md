@@ -128,8 +128,9 @@ results and is never committed.
 Closed since run 14, which had failed two checks: the mutant draw, now 27 of
 30 with two new bench checks (run 13), and the record, for which
 `runs/signoff.csv` was renewed for both configurations (commit eeb6119).
-Every earlier miss (antenna, slew, kit-update margin, ECO, hand-off) was
-closed in runs 10 to 14, whose records give the cause and fix.
+The earlier misses (antenna, slew, the kit-update margin and the ECO) were
+closed in runs 10 to 14, whose records give the cause and fix. The hand-off
+views are built by `make handoff` and are not judged by sign-off.
 
 Nothing is open in `signoff/pending`. Known weaknesses, none of which fails a
 check:
