@@ -1,25 +1,26 @@
-# Hand-off views of the final database for one corner: timing model, SPEF, and with the typical
-# corner the abstract LEF and the netlists
+# Hand-off views of one corner: the timing model, and at the typical corner the netlists and LEF
 
 # Each corner is written in a session of its own: with several corners loaded, the fast view
-# took the slow corner's clock-to-output. The constraints are the functional ones without the
-# driving cells, which the timing model would otherwise count into every arc.
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+# took the slow corner's clock-to-output.
+foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(HANDOFF_ODB)
+
+set corner $::env(HANDOFF_CORNER)
+set views $::env(HANDOFF_DIR)
+
+read_spef $views/e5acq_$corner.spef
+
+# Timing model
+# The constraints are the functional ones without the driving cells, which the model would
+# otherwise count into every arc.
 set ::clock_tree_built 1
-source $::env(HANDOFF_SDC)
+source $::env(HANDOFF_MODEL_SDC)
 set_propagated_clock [all_clocks]
+write_timing_model $views/e5acq_$corner.lib
 
-set corner $::env(CORNERS)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-write_spef $::env(HANDOFF_DIR)/e5acq_$corner.spef
-read_spef $::env(HANDOFF_DIR)/e5acq_$corner.spef
-write_timing_model -scene $corner $::env(HANDOFF_DIR)/e5acq_$corner.lib
-
+# Netlists and abstract, once
 if {$corner eq "typ"} {
-  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/e5acq.lef
-  write_verilog $::env(HANDOFF_DIR)/e5acq.v -remove_cells [find_physical_only_masters]
-  write_verilog -include_pwr_gnd $::env(HANDOFF_DIR)/e5acq_pg.v -remove_cells [find_physical_only_masters]
+    source [file join [file dirname [info script]] handoff_abstract.tcl]
 }
