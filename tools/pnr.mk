@@ -19,7 +19,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SRAM_VIEW_DIR=$(FLOW_WORK)/views \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-inputs floorplan place place-def place-picture route gds route-check route-equiv kit-margin clock-report eco eco-check eco-equiv handoff
+.PHONY: flow-inputs floorplan place place-def place-picture route gds route-check route-equiv kit-margin clock-report eco eco-check eco-equiv handoff handoff-corner handoff-check handoff-check-bad
 
 $(FLOW_WORK)/views/.stamp: flow/sram_views.sh
 	flow/sram_views.sh $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros $(FLOW_WORK)/views
@@ -35,7 +35,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 
 # The flow's own rules see neither its hooks, the SDC nor the netlist, so a change to any of them
 # starts it afresh.
-$(FLOW_WORK)/.scripts: flow/config.mk $(FLOW_SDC) $(FLOW_NETLIST) $(filter-out flow/picture.tcl flow/route_check.tcl flow/handoff.tcl flow/kit_margin.tcl flow/clock_report.tcl,$(wildcard flow/*.tcl))
+$(FLOW_WORK)/.scripts: flow/config.mk $(FLOW_SDC) $(FLOW_NETLIST) $(filter-out flow/picture.tcl flow/route_check.tcl flow/handoff%.tcl flow/kit_margin.tcl flow/clock_report.tcl,$(wildcard flow/*.tcl))
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 	mkdir -p $(FLOW_WORK)
 	touch $@
@@ -156,21 +156,72 @@ eco-check: eco
 eco-equiv: eco
 	$(MAKE) --no-print-directory route-equiv ROUTE_EQUIV=$(FLOW_WORK)/equiv-eco ROUTE_NETLIST=$(ECO_RESULTS)/6_final.v
 
-# Hand-off views of the ECO database: GDS, netlists with and without supplies, SDC by mode, the
-# abstract LEF, and a timing model and SPEF for each corner
+# Hand-off views: GDS, netlists with and without supplies, the abstract LEF, and a timing model,
+# SPEF and SDC by mode for each corner. They come from the ECO database unless HANDOFF_RESULTS
+# names another results folder, with HANDOFF_BUILD the target that builds it.
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_BUILD ?= eco
 HANDOFF = $(CURDIR)/build/handoff
+HANDOFF_WORK = $(CURDIR)/build/handoff-work
+HANDOFF_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+HANDOFF_SRAM_LIBS = $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(m)_TT_1p8V_25C.lib)
+HANDOFF_PNR = $(PNR_EXE) -exit -no_init -no_splash -threads $(PNR_THREADS)
 
-handoff: eco
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	grep -v '^set_driving_cell' constraints/e5acq_func.sdc > $(HANDOFF)/e5acq_model.sdc
-	for corner in slow:max typ:nom fast:min; do \
-	  $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl CORNERS=$${corner%%:*} \
-	    HANDOFF_RULES=$(CURDIR)/$(KIT_DIR)/rules.openrcx.sky130A.$${corner##*:}.calibre \
-	    HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/e5acq_model.sdc > $(HANDOFF)/$${corner%%:*}.log 2>&1 || exit 1; \
-	done
-	rm $(HANDOFF)/e5acq_model.sdc
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/e5acq.gds
-	cp constraints/e5acq_func.sdc $(HANDOFF)/e5acq_func.sdc
-	cp constraints/e5acq_shift.sdc $(HANDOFF)/e5acq_shift.sdc
+handoff: $(HANDOFF_BUILD)
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory -j 3 $(HANDOFF)/e5acq_slow.spef $(HANDOFF)/e5acq_typ.spef $(HANDOFF)/e5acq_fast.spef
+	grep -v '^set_driving_cell' constraints/e5acq_func.sdc > $(HANDOFF_WORK)/e5acq_model.sdc
+	$(MAKE) --no-print-directory handoff-corner CORNER=slow CORNER_LIB=ss_100C_1v60
+	$(MAKE) --no-print-directory handoff-corner CORNER=typ CORNER_LIB=tt_025C_1v80
+	$(MAKE) --no-print-directory handoff-corner CORNER=fast CORNER_LIB=ff_n40C_1v95
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/e5acq.gds
 	ls -l $(HANDOFF)
+
+# SPEF of each corner, extracted from the routed DEF by OpenROAD's extractor as sign-off does it.
+# The router's own extractor gave about 8% more wire capacitance than sign-off's from the same
+# rules, and 0.04 to 0.11 ns less setup slack.
+HANDOFF_RC_slow = max
+HANDOFF_RC_typ = nom
+HANDOFF_RC_fast = min
+HANDOFF_LEFS = $(CURDIR)/$(KIT_DIR)/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(FLOW_WORK)/views/$(m).lef)
+
+$(HANDOFF)/e5acq_%.spef:
+	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_RESULTS)/6_final.def \
+	  HANDOFF_LAYER_RC=$(CURDIR)/$(KIT_DIR)/setRC.tcl \
+	  HANDOFF_RULES=$(CURDIR)/$(KIT_DIR)/rules.openrcx.sky130A.$(HANDOFF_RC_$*).calibre HANDOFF_SPEF=$@ \
+	  openroad -exit -no_init -no_splash -threads 1 flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef_$*.log 2>&1 || \
+	  { tail -n 5 $(HANDOFF_WORK)/spef_$*.log; exit 1; }
+
+# One corner: the timing model in one session, then the SDC of each mode in a session of its own
+HANDOFF_ENV = HANDOFF_LIBS="$(HANDOFF_CELL_LIBS)/sky130_fd_sc_hd__$(CORNER_LIB).lib $(HANDOFF_SRAM_LIBS)" \
+  HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
+
+handoff-corner:
+	$(HANDOFF_ENV) HANDOFF_CORNER=$(CORNER) HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/e5acq_model.sdc \
+	  $(HANDOFF_PNR) flow/handoff.tcl > $(HANDOFF_WORK)/views_$(CORNER).log 2>&1 || \
+	  { tail -n 5 $(HANDOFF_WORK)/views_$(CORNER).log; exit 1; }
+	for mode in func shift; do \
+	  $(HANDOFF_ENV) HANDOFF_SPEF=$(HANDOFF)/e5acq_$(CORNER).spef HANDOFF_CORNER_NAME=$(CORNER_LIB) \
+	    HANDOFF_SOURCE_SDC=constraints/e5acq_$$mode.sdc HANDOFF_OUT=$(HANDOFF)/e5acq_$${mode}_$(CORNER).sdc \
+	    HANDOFF_RECORD=$(HANDOFF_WORK)/ports_$${mode}_$(CORNER).tsv \
+	    $(HANDOFF_PNR) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$${mode}_$(CORNER).log 2>&1 || \
+	    { tail -n 5 $(HANDOFF_WORK)/sdc_$${mode}_$(CORNER).log; exit 1; }; \
+	done
+
+# Checks of the views, after make handoff: timing against sign-off's report of the same
+# database, the model against the netlist, the LEF against the routed DEF
+HANDOFF_REPORT ?= build/signoff/e5acq-eco/report.json
+HANDOFF_CHECK_ARGS = --report $(HANDOFF_REPORT) --def $(HANDOFF_RESULTS)/6_final.def \
+  --source-gds $(HANDOFF_RESULTS)/6_final.gds --source-netlist $(HANDOFF_RESULTS)/6_final.v \
+  --cell-libs $(HANDOFF_CELL_LIBS) $(foreach lib,$(HANDOFF_SRAM_LIBS),--sram-lib $(lib)) \
+  --timer "$(PNR_EXE) -exit -no_init -no_splash -threads 2" --jobs 3
+
+handoff-check:
+	python3 scripts/check_handoff.py --views $(HANDOFF) --records $(HANDOFF_WORK) \
+	  --work $(CURDIR)/build/handoff-check $(HANDOFF_CHECK_ARGS)
+
+handoff-check-bad:
+	tests/handoff_check/run.sh $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_CHECK_ARGS)
