@@ -69,7 +69,8 @@ Port budgets
 The block was closed against these budgets, counted from the mean arrival of
 its clock at the block's registers (about 3.8 ns after the clock pin at ss).
 Every input is taken as driven by a sky130_fd_sc_hd__buf_4 and every output
-as loaded by 10 fF.
+as loaded by 10 fF. The hand-off SDC files give the budgets as numbers for
+each corner (see SDC files below).
 
 ================================ ========== ========================
 Ports                            Clock      Budget outside the block
@@ -101,39 +102,132 @@ What the link partners must guarantee
   a cycle with ``res_valid`` and ``res_ready`` both high.
 * The result link partner must not hold ``res_ready`` low for longer than one
   epoch (1 ms) while a command reply is waiting during a search. A reply
-  held longer leaves the dwell that closes meanwhile unscanned, as
-  ``doc/interface.rst`` says. If that dwell is the one that selects the
-  candidates, the run stays in collection and gives no results (bench run
-  ``held_select``, listed as a known failure). Results that find the result
-  FIFO full are dropped and counted, and command replies are never dropped.
+  held longer leaves the dwell that closes meanwhile unscanned, and a scan
+  held until collection would start selects nothing, so the run stays in
+  search and selects at a later dwell (interface specification, Result FIFO
+  and ordering). The testbench's ``held_reply`` test holds a reply across the
+  scan of dwell 0, into the end of the scan of dwell 1 and across it, and
+  checks each outcome. It is in the bench's main list and passes. Results that find the result FIFO full
+  are dropped and counted, and command replies are never dropped.
 * The sample source keeps to 20.46 Msps on ``adc_clk``. The sustained
   workload of the testbench loses no sample at that rate.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the ECO database if needed and writes into
-``build/handoff/``:
+``make handoff`` writes the views into ``build/handoff/`` in about two
+minutes. They come from the routed database of the kit-update ECO, or from
+the results folder that the make variable ``HANDOFF_RESULTS`` names (with
+``HANDOFF_BUILD`` the target that builds it).
 
-========================== ===============================================================
-File                       Contents
-========================== ===============================================================
-``e5acq.gds``              layout after the kit-update ECO, with the SRAM layouts merged
-``e5acq.lef``              abstract of the block: pins as above, obstructions on met1 to met4
-``e5acq.v``                final netlist, scan chains stitched, without supply pins
-``e5acq_pg.v``             the same netlist with ``VDD`` and ``VSS`` on every cell
-``e5acq_slow.lib``         timing model at ss_100C_1v60, ``_typ`` at tt_025C_1v80, ``_fast`` at
-                           ff_n40C_1v95
-``e5acq_slow.spef``        parasitics extracted with the updated kit's rules for that corner,
-                           ``_typ`` and ``_fast`` likewise
-``e5acq_func.sdc``         functional constraints, and ``e5acq_shift.sdc`` for shift mode
-========================== ===============================================================
+=========================== ==============================================================
+File                        Contents
+=========================== ==============================================================
+``e5acq.gds``               layout with the SRAM layouts merged, the database's own GDS
+``e5acq.lef``               abstract of the block, described below
+``e5acq.v``                 final netlist without supply pins, antenna diodes included
+``e5acq_pg.v``              the same cells with ``VDD`` and ``VSS`` on each
+``e5acq_slow.lib``          timing model of functional mode at ss_100C_1v60, ``_typ`` at
+                            tt_025C_1v80, ``_fast`` at ff_n40C_1v95
+``e5acq_slow.spef``         parasitics of the updated kit at ss with its max rules, ``_typ``
+                            with nom and ``_fast`` with min
+``e5acq_func_slow.sdc``     constraints of functional mode with the port budgets as numbers
+                            for ss, and likewise ``func`` and ``shift`` for each corner
+=========================== ==============================================================
 
-Each timing model and SPEF is written in a session with only its own corner
-loaded, from the functional constraints without the driving cells, so that
-the model's arcs do not contain the port drivers. Timing paths that touch the
-SRAMs rest on their typical-only views and are estimates. The SDC files take
-their port budgets from the sign-off installation's helper
-(``/opt/signoff/sdc.tcl``, procedure ``at_mean_arrival``), which the chip's
-timing run must read as well, or replace by the mean clock arrival given in
-the timing model.
+Paths that touch the SRAMs rest on their typical-only timing views and are
+estimates.
+
+SDC files
+~~~~~~~~~
+
+The SDC files hold the block's own constraints in plain SDC, so that the
+chip's timing run reads them with nothing else. Sign-off counts each port
+budget from one register whose clock arrival is nearest the mean of all
+registers. An input's ``-max`` budget is launched on that register's late
+arrival and its ``-min`` budget on the early one; an output's ``-max`` is
+captured on the early arrival and its ``-min`` on the late one. The hand-off
+files add these arrivals to the budgets, rounded to 1 ps towards less slack,
+and a comment names the register and its arrivals. For example, at ss
+``core_clk`` reaches it 3.604 ns early and 3.983 ns late, so the 4.2 ns
+command input budget is written as ``set_input_delay -max 8.184`` and the
+3.7 ns result output budget as ``set_output_delay -max 0.097``. The arrivals
+differ by more than 2 ns between ss and ff, so each mode has one file for each
+corner. The files also set the clocks propagated, because the budgets count
+from the block's own tree.
+
+Inputs then time exactly as in sign-off. Outputs can come out worse by up to
+the register's early-to-late spread (0.38 ns at ss, 0.14 ns at ff), because
+sign-off also credits the part of the clock path that an output's launching
+register shares with that register, and a plain number can't carry that
+credit. The figures of run 17 are in its run record.
+
+Timing models and SPEF
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each model is written in a session with only its own corner loaded, from the
+functional constraints without the driving cells, so that the arcs do not
+contain the port drivers. The model covers functional mode only, with
+``scan_en`` and ``test_mode`` at 0. Shift mode is timed on the netlist and
+SPEF. The model's arcs carry no derate, so the chip must apply the SDC's 5% early and
+late derates to the block's cell as to any other. The bound of 9.3 ns on the
+reset inputs is not in the model, which gives ``core_rst_n`` and
+``adc_rst_n`` a setup check against their clock instead.
+
+The SPEF files are extracted from the routed DEF by OpenROAD's extractor with
+the updated kit's rules, as sign-off extracts them. The router's own
+extractor gave about 8% more wire capacitance from the same rules and
+0.04 to 0.11 ns less setup slack, so it is not used for them.
+
+LEF
+~~~
+
+The LEF has the die size, every signal pin at its layer and rectangle, and
+``VDD`` and ``VSS`` as all of the block's met5 straps together with the
+feed points at the west and east edges. Met1 to met4 are obstructed over the
+whole die except the keep-out, which the LEF leaves free on every layer. No
+other layer is obstructed: met5 over the block holds the supply straps, which
+the chip sees as pins, and the gaps between them.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` checks the views after ``make handoff``, in about 15
+seconds. ``HANDOFF_REPORT`` names sign-off's report of the same database
+(``report.json`` of a whole run, or of ``--only timing``). Every item must
+pass, and a missing file, an unreadable line or a timing session that fails
+fails the check.
+
+=========== ====================================================== =========================
+Item        Compared                                               Tolerance
+=========== ====================================================== =========================
+files       every view present and not empty                       none
+gds         the database's GDS, which sign-off's DRC and LVS       same bytes
+            judge
+netlist     the database's final netlist, which the equivalence    same statements
+            check proves, plus the antenna diodes; the supply
+            netlist has the same instances
+sdc         only SDC commands, a clock and a number in every       none
+            port delay, no ``source`` and no sign-off helper
+lef         die size, signal pins against the routed DEF, supply   0.5 nm
+            pins over the DEF's feed points, obstructions on met1
+            to met4 only, nothing in the keep-out
+setup, hold netlist, SPEF and SDC of each mode and corner in a     0.010 ns
+            fresh session with only the kit's Liberty and the
+            SRAM views, worst slack against sign-off's
+budgets     slack at every port, the hand-off SDC against the      inputs 0.002 ns, outputs
+            project's SDC on the same netlist and SPEF             the spread below to
+                                                                   0.002 ns above
+model       the model in a wrapper top with the SDC's clocks,      0.025 ns
+            drives, loads, derates and port budgets, against flat
+            timing of the same ports, functional mode
+=========== ====================================================== =========================
+
+``make handoff-check-bad`` runs the check on a copy of the views with a pin
+moved 10 um in the LEF, the sample input budget 0.5 ns longer in one SDC, the
+helper sourced in another, one output 0.3 ns slower in the ff model and the
+supply netlist missing, and passes only if exactly those five items fail.
+
+Not checked: the pin shapes in the GDS, which stand on datatype 16 with their
+labels on 5, the models' power and leakage, and the supply connections of
+``e5acq_pg.v`` beyond its instances.
