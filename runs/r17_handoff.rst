@@ -58,10 +58,11 @@ model agrees with flat timing to 9 ps.
 Results
 -------
 
-``make handoff`` took 1 min 52 s (three extractions side by side on one
-thread each, then nine sessions of the router at 8 threads), ``make
-handoff-check`` 12 s with three sessions at a time on 2 threads each. Every
-item passed:
+``make handoff`` took 1 min 52 s and 2 min 8 s in two runs (three
+extractions side by side on one thread each, then nine sessions of the router
+at 8 threads), and ``make handoff-check`` 12 to 15 s with three sessions at a
+time on 2 threads each. Every item passed, with sign-off's report of the
+timing run above and with that of run 15's whole run:
 
 .. code-block:: text
 

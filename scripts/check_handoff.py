@@ -29,9 +29,9 @@ SIGNOFF = 0.010
 MODEL = 0.025
 
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
+SUPPLY_LAYERS = {"met5"}
 # The keep-out at the south-east corner, in um of the die
 KEEPOUT = (2559.0, 0.0, 2859.0, 300.0)
-SUPPLY_LAYERS = {"met5"}
 
 # Commands that a hand-off SDC may hold
 SDC_COMMANDS = {
