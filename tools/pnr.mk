@@ -35,7 +35,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 
 # The flow's own rules see neither its hooks, the SDC nor the netlist, so a change to any of them
 # starts it afresh.
-$(FLOW_WORK)/.scripts: flow/config.mk $(FLOW_SDC) $(FLOW_NETLIST) $(filter-out flow/picture.tcl flow/route_check.tcl flow/handoff%.tcl flow/kit_margin.tcl flow/clock_report.tcl,$(wildcard flow/*.tcl))
+$(FLOW_WORK)/.scripts: flow/config.mk $(FLOW_SDC) $(FLOW_NETLIST) $(filter-out flow/picture.tcl flow/route_check.tcl flow/handoff%.tcl flow/spare%.tcl flow/kit_margin.tcl flow/clock_report.tcl,$(wildcard flow/*.tcl))
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 	mkdir -p $(FLOW_WORK)
 	touch $@
