@@ -51,12 +51,14 @@ def kind(master):
     return next((name for name, pattern in PHYSICAL.items() if pattern.match(master)), "standard cell")
 
 
-def split(components):
+def split(components, spare_prefix=None):
     """Standard cells as {instance: master}, and the instances of each other kind."""
     cells, others = {}, collections.defaultdict(set)
     for instance, master in components.items():
         group = kind(master)
-        if group == "standard cell":
+        if spare_prefix and group == "standard cell" and instance.startswith(spare_prefix):
+            others["spare"].add(instance)
+        elif group == "standard cell":
             cells[instance] = master
         else:
             others[group].add(instance)
@@ -68,10 +70,13 @@ def main():
     parser.add_argument("frozen_def")
     parser.add_argument("eco_def")
     parser.add_argument("--limit", type=float, metavar="PCT", help="fail when the change is over PCT percent")
+    parser.add_argument("--spare-prefix", metavar="PREFIX",
+                        help="count standard cells whose instance name begins with PREFIX as spare cells, apart")
     args = parser.parse_args()
 
-    frozen, frozen_others = split(read_components(args.frozen_def))
-    eco, eco_others = split(read_components(args.eco_def))
+    eco_components = read_components(args.eco_def)
+    frozen, frozen_others = split(read_components(args.frozen_def), args.spare_prefix)
+    eco, eco_others = split(eco_components, args.spare_prefix)
     added = sorted(set(eco) - set(frozen))
     removed = sorted(set(frozen) - set(eco))
     resized = sorted(name for name in set(frozen) & set(eco) if frozen[name] != eco[name])
@@ -95,13 +100,22 @@ def main():
     print(f"{'changed':24} {changed:>8}")
     print()
     print(f"Instance change: {changed} of {len(frozen)} frozen standard cells, {share:.2f}%")
-    print("The denominator leaves out fill, tap, decap, antenna diodes and SRAM macros. "
-          "A renamed instance counts as one removed and one added.")
+    print("The denominator leaves out fill, tap, decap, antenna diodes and SRAM macros"
+          + (f", and spare cells ({args.spare_prefix}*)" if args.spare_prefix else "")
+          + ". A renamed instance counts as one removed and one added.")
     print()
     print(f"{'counted apart':24} {'frozen':>8} {'ECO':>8} {'added':>8} {'removed':>8}")
-    for group in list(PHYSICAL) + ["SRAM macro"]:
+    for group in list(PHYSICAL) + ["SRAM macro"] + (["spare"] if args.spare_prefix else []):
         before, after = frozen_others[group], eco_others[group]
         print(f"{group:24} {len(before):>8} {len(after):>8} {len(after - before):>8} {len(before - after):>8}")
+
+    # Spare cells by master
+    if args.spare_prefix:
+        masters = collections.Counter(eco_components[name] for name in eco_others["spare"])
+        print()
+        print(f"{'spare cells by master':40} {'ECO':>8}")
+        for master, count in sorted(masters.items()):
+            print(f"{master:40} {count:>8}")
 
     if args.limit is not None and changed * 100 > args.limit * len(frozen):
         print(f"FAIL: instance change {share:.2f}% is over the limit of {args.limit:g}%", file=sys.stderr)

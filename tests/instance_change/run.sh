@@ -1,5 +1,5 @@
 #!/bin/bash
-# Instance change between two small DEFs: exact counts at 10% of 100 cells, and a failure at 11%
+# Instance change between small DEFs: exact counts at 10% of 100 cells, a failure at 11%, and spare cells counted apart
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -53,9 +53,21 @@ awk -v hd=$hd '
     }' $work/frozen.txt > $work/eco.txt
 sed 's/\(cell_3 .*\)_1$/\1_2/' $work/eco.txt > $work/eco_over.txt
 
+# Spare database: the ECO plus one group of six spare cells, which must be counted apart
+{
+    cat $work/eco.txt
+    echo "spare_0_tie ${hd}__conb_1"
+    echo "spare_0_nand2_0 ${hd}__nand2_1"
+    echo "spare_0_nand2_1 ${hd}__nand2_1"
+    echo "spare_0_mux2_0 ${hd}__mux2_1"
+    echo "spare_0_flop_0 ${hd}__dfrtp_1"
+    echo "spare_0_flop_1 ${hd}__dfrtp_1"
+} > $work/spare.txt
+
 write_def $work/frozen.txt $work/frozen.def
 write_def $work/eco.txt $work/eco.def
 write_def $work/eco_over.txt $work/eco_over.def
+write_def $work/spare.txt $work/spare.def
 failed=0
 
 python3 scripts/instance_change.py $work/frozen.def $work/eco.def --limit 10 > $work/eco.log 2>&1
@@ -93,6 +105,39 @@ if [ $status -eq 1 ] && grep -qE "^resized +4$" $work/eco_over.log && grep -q "^
     echo "over the limit: $(grep FAIL $work/eco_over.log)"
 else
     echo "11% of 100 cells must fail --limit 10, got exit $status, see $work/eco_over.log"
+    failed=1
+fi
+
+# With the prefix the spare cells leave the count unchanged; without it they are six more added
+python3 scripts/instance_change.py $work/frozen.def $work/spare.def --limit 10 --spare-prefix spare_ \
+    > $work/spare.log 2>&1
+status=$?
+expected=(
+    "^instances +100 +101$"
+    "^added +4$"
+    "^changed +10$"
+    "^Instance change: 10 of 100 frozen standard cells, 10.00%$"
+    "^spare +0 +6 +6 +0$"
+    "^${hd}__dfrtp_1 +2$"
+    "^${hd}__nand2_1 +2$"
+    "^${hd}__conb_1 +1$"
+)
+for line in "${expected[@]}"; do
+    if ! grep -qE "$line" $work/spare.log; then
+        echo "missing from the spare report: $line"
+        failed=1
+    fi
+done
+if [ $status -ne 0 ]; then
+    echo "spare cells apart, 10% of 100 cells must pass --limit 10, got exit $status"
+    failed=1
+fi
+python3 scripts/instance_change.py $work/frozen.def $work/spare.def --limit 10 > $work/spare_counted.log 2>&1
+status=$?
+if [ $status -eq 1 ] && grep -qE "^added +10$" $work/spare_counted.log && grep -qE "^changed +16$" $work/spare_counted.log; then
+    echo "spare cells counted without the prefix: $(grep FAIL $work/spare_counted.log)"
+else
+    echo "without --spare-prefix the six spares must count as added and fail at 16%, got exit $status"
     failed=1
 fi
 
