@@ -1,0 +1,30 @@
+include = ["signoff/e5acq.limits.toml", "signoff/e5acq.common.toml"]
+name = "e5acq-spare"
+
+[files]
+synth = "build/synth/e5acq.v"
+def = "build/flow/results/sky130hd/e5acq/spare/6_final.def"
+gds = "build/flow/results/sky130hd/e5acq/spare/6_final.gds"
+
+# The updated kit: met1 to met3 capacitance raised 10% in the technology LEF and the extraction
+# rules, in copies that make writes under build/kit
+[platform]
+lef = ["build/kit/sky130_fd_sc_hd.tlef", "$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"]
+
+[[corner]]
+name = "ss_100C_1v60"
+rcx = "build/kit/rules.openrcx.sky130A.max.calibre"
+
+[[corner]]
+name = "tt_025C_1v80"
+rcx = "build/kit/rules.openrcx.sky130A.nom.calibre"
+
+[[corner]]
+name = "ff_n40C_1v95"
+rcx = "build/kit/rules.openrcx.sky130A.min.calibre"
+
+# Spare cells go into free sites of the released ECO database, which keeps every cell in place
+[frozen]
+start = "build/flow/results/sky130hd/e5acq/eco/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "the spare cells take only free sites, so the block keeps its pins, their order, its outline and every placed cell of the released ECO database"
