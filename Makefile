@@ -20,6 +20,7 @@ bench:
 include eco/kit.mk
 include tools/synth.mk
 include tools/pnr.mk
+include tools/spare.mk
 include tests/checks.mk
 
 # Sign-off: the whole command on the frozen layout and on its kit-update ECO, then the project's
