@@ -382,3 +382,166 @@ and expects exactly those to fail.
      - eight chains from ``scan_in[i]`` to ``scan_out[i]`` through buffers and lockup latches, every scan flop in one, the longest at most 10% over the shortest
    * - routing layers
      - flow set to met1 to met4, signal wires and pins on met1 to met4, grid straps on met1, met4 and met5
+
+Spare cells
+-----------
+
+The next change to the block is planned as a metal-only change on the
+kit-update ECO database: a configuration bit held in a register and a
+two-way selection in one control unit, with a few gates around them. Such a
+change can only use cells that are already in the layout, so
+``flow/spare_cells.tcl`` adds groups of unused cells to the released ECO
+database as the flow variant ``spare`` (``make spare``). The change then
+rewires spares and touches no base layer.
+
+Every group holds the cells that a small change of that kind needs, two or
+three of each, and one tie cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell
+     - Per group
+     - Use
+   * - ``dfrtp_1``
+     - 2
+     - a configuration or state bit, with the asynchronous reset that the design's flops have
+   * - ``mux2_1``
+     - 2
+     - the two-way selection
+   * - ``xor2_1``
+     - 2
+     - a compare or an inversion under control
+   * - ``a21oi_1``, ``o21ai_1``
+     - 2 each
+     - a decode or an enable term in one cell
+   * - ``nand2_1``, ``nor2_1``
+     - 3 each
+     - decode and gating
+   * - ``inv_2``, ``buf_2``
+     - 2 each
+     - polarity and drive
+   * - ``conb_1``
+     - 1
+     - ties every input of the group low
+
+None of these is banned by the kit update. A group takes 125 sites (57.5 um
+of row, with the tie cell's padding), about 156 um2.
+
+The count follows from where the groups must be, and is then checked
+against the usual 1% to 2% of the standard cells. The standard cells are
+counted as the instance change counts them, without fill, taps, antenna
+diodes and SRAMs: 140,196 in the ECO database. Groups are placed in two
+passes:
+
+1. A grid of 150 um pitch over the core, starting half a pitch in. A point
+   on an SRAM or the keep-out gets no group. The cells of a group must lie
+   within 30 um of its point, and where they do not fit, the group is tried
+   50 um to each side instead.
+2. The control registers, found by name: every register of ``cmd_dec``,
+   ``seq_ctrl``, ``xcheck`` and ``res_tx``, and the detector's control
+   registers (``scan_state``, ``scan_dwell``, ``scan_epoch``,
+   ``scan_hypothesis``, ``scan_read_valid``, ``dump_count``,
+   ``dwell_index``, ``dwell_position``, ``closing_epoch``,
+   ``closing_index``, ``epoch``, ``epoch_number``, ``cand_count``,
+   ``queue_head``, ``queue_tail``, ``queue_fill``, ``slot_busy``,
+   ``rmw_valid``, ``rmw_first``, ``rmw_half``, ``rmw_closes``,
+   ``power_valid``, ``list_valid`` and ``u_power.read_pending``), 2,702
+   flops in all. Every one of them must
+   have a group centre within 100 um, counted as x plus y distance from the
+   register's centre to the mean of the group's cell centres. The first
+   register without one gets a group at the mean of the uncovered registers
+   around it, and so on until none is left.
+
+In run 18 the grid gave 95 groups (7 points found no room) and the control
+pass 24 more, 119 groups of 21 cells or 2,499 spare cells, 1.78% of the
+standard cells. Half the standard cells have a group within 76 um and 99%
+within 196 um. The farthest, a slew buffer in a gap of the south SRAM row,
+is 591 um away. The spares' 18,314 um2 raise the routed utilization from
+63.2% to 63.9%. A change like the planned one uses one group, so the spares
+serve many such changes, and the control units, where they are most likely,
+have a group within 100 um wherever the change lands.
+
+A group may not stand in the keep-out, within 15 um of an SRAM (which covers
+every port-1 channel and the mouths of the port-0 pins), in a placement
+blockage (the soft parts of the macro gaps) or in a pin field. A pin field
+is the span of an edge's signal pins widened by 20 um at each end and 40 um
+deep, where the port buffers sit and the pin wires escape:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Edge
+     - Span along the edge (um)
+     - Depth (um)
+   * - west
+     - y 1,444.9 to 1,509.4
+     - x 0 to 40
+   * - north
+     - x 590.1 to 693.6
+     - y 2,160 to 2,200
+   * - south
+     - x 271.8 to 327.4
+     - y 0 to 40
+
+Spares only take sites that hold fill. No released cell moves, taps stay,
+and a site of fill is kept between a spare and every released cell. The tie
+cell keeps a free site on each side, as everywhere in this design (npc.2).
+A spare cannot sit under released met1 without that wire moving to clear
+its pins, so each site is chosen by distance plus 8 um for every met1 wire
+or via that crosses it.
+
+Ties and names
+~~~~~~~~~~~~~~
+
+Every input of a group's cells, the flops' ``CLK``, ``D`` and ``RESET_B``
+included, is tied to the ``LO`` pin of the group's ``conb_1``, and every
+output is left open. The instances are named ``spare_<group>_<cell>_<index>``
+(``spare_12_mux2_1_0``), the tie cell ``spare_<group>_tie`` and its net
+``spare_<group>_tie_lo``, so a later change finds a group by name, such as
+every cell matching ``spare_12_*``. The summary report lists each group's
+centre.
+
+The spare flops' clock pins are tied rather than hung on the clock tree.
+On the tree each would load a leaf buffer, which shifts that leaf's latency
+and the hold of the registers beside it, and it would draw clock power for
+nothing. Tied, the released tree is unchanged, and the timer sees a
+constant clock, so the flops add no unclocked register and no unconstrained
+endpoint. With ``RESET_B`` low the flops are held in reset, so their output
+is 0 and never unknown in a four-state simulation. A change that puts a
+spare flop to use connects its clock to the nearest leaf net of the core
+tree and its reset to the unit's reset, and must then check that leaf's
+slew and the hold of its neighbours again.
+
+The spare flops are ``dfrtp_1``, the flop that synthesis uses before scan
+replacement, so they have no scan input and join no chain, and the eight
+chains keep their 3,315 and 3,316 flops. This also means that a spare is
+not tested while it is unused, and stays outside the chains once a change
+uses it. The faults of a spare put to use are covered only as far as the
+functional patterns reach its cone, so the test coverage drops by those
+faults, which a change of a few cells keeps small.
+
+Routing
+~~~~~~~
+
+Only the tie nets are routed, by incremental global and detailed routing.
+The router moves other nets' wires to reach new pins, and marking them
+fixed does not stop it. So while the tie nets are routed, every other net
+with wires within 20 um of a group is made special for the time being, with
+its shapes copied as special wiring that the router leaves alone, and its
+own wiring is put back unchanged afterwards. Nets with met1 over a spare
+cell stay free, because the spare's pins can be reached only if they move.
+The stage then places fill in the sites that are left, extracts at both
+corners with the updated kit's rules and reports slack, slew and load
+before and after, in ``spare_summary.txt`` in the variant's reports.
+
+``scripts/check_spares.py`` holds the spare DEF to these rules against the
+released ECO DEF and reads the stage's figures: released cells unchanged,
+nothing new but fill and ``spare_*``, the group mix without banned or scan
+cells, the ties and open outputs, the excluded areas, the tie padding, the
+100 um reach from every control register, a router marker and antenna count
+of 0, and slack, slew, load and constraints met. ``tests/spare_check/run.sh``
+runs it on a good pair of small DEFs and on one fault of each kind, and
+expects each fault to fail its own check alone.
