@@ -1043,6 +1043,7 @@ module e5acq_tb;
 
     abort_against_adc_reset();
     adc_reset_without_clock();
+    adc_race();
   endtask
 
   // ABORT and an ADC reset close together in a run, from ABORT well ahead to well behind.
@@ -1520,13 +1521,26 @@ module e5acq_tb;
     check(count_type(T_DWELL, mark, rx_count) == exp_num[0][2], "no dwell report dropped");
   endtask
 
+  // Three runs of the held stream: a reply held across the scan of dwell 0, one held near the end of
+  // the scan of dwell 1, and one held across the scan of dwell 1
+  task automatic test_held_reply();
+    load_case("held");
+    watchdog_cycles = longint'(sample_count[0]) * 12 + 200000;
+    power_up();
+    check_hypotheses();
+    configure();
+    held_run(0);
+    scan_into_skipped_epoch();
+    held_run(1);
+  endtask
+
   // A STATUS reply that waits for room in the result FIFO from before dwell 0 closes until after
   // dwell 1 has closed. The scan of dwell 0 waits behind it, so dwell 1 must go unscanned and the
   // satellite that appears in dwell 1 must be selected in dwell 2, as the model's run has it.
   // With held = 1 the reply waits one dwell later, until after dwell 2 has closed, across the scan
   // of dwell 1, which selects. That scan ends after the epoch that collection skips, so it must
   // select nothing, dwell 2 must go unscanned and dwell 3 must select.
-  task automatic test_held_reply(input int held);
+  task automatic held_run(input int held);
     int stream;
     int mark;
     int p_end;
@@ -1536,14 +1550,9 @@ module e5acq_tb;
     longint held_cycles;
     real epoch_ns;
     bit ready_seen;
-    load_case("held");
     stream = held ? 3 : 0;
     hold_start = int'(info[9 + 2 * held]);
     hold_end = int'(info[10 + 2 * held]);
-    watchdog_cycles = longint'(sample_count[0]) * 6 + 200000;
-    power_up();
-    check_hypotheses();
-    configure();
     start_run(0, mark);
 
     // Two STATUS replies fill the FIFO and the third waits. The decoder queues all three words
@@ -1595,8 +1604,6 @@ module e5acq_tb;
     get_status();
     check(status_word[1][1:0] == 2'd0 && status_word[4] == 0,
           $sformatf("idle after the run and nothing dropped (%h, %0d)", status_word[1], status_word[4]));
-    if (!held)
-      scan_into_skipped_epoch();
   endtask
 
   function automatic int dwell_reports(input int dwell, input int p_first);
@@ -1661,7 +1668,7 @@ module e5acq_tb;
   // the stream running into it and the stream sent again from its start after the twelfth edge.
   // Every restarted run must begin with that first sample, also when a word written before the
   // reset is read in the cycle before the core sees it.
-  task automatic test_adc_race();
+  task automatic adc_race();
     int mark;
     int boundary [0:31];
     int events;
@@ -1669,24 +1676,17 @@ module e5acq_tb;
     int first;
     load_case("held");
     steps = 25;
-    watchdog_cycles = 200000 + steps * 8000;
-    power_up();
-    check_hypotheses();
+    watchdog_cycles = cycle + 250000 + steps * 8000;
     configure();
-    start_run(0, mark);
+    report_across_restart();
+    mark = rx_count;
     for (int step = 0; step < steps; step++) begin
       while (stream_idx < 300)
         tick(10);
       first = rx_count;
       @(posedge adc_clk);
       #(step * ADC_PERIOD_NS / steps);
-      adc_rst_n = 1'b0;
-      repeat (2) @(posedge adc_clk);
-      stream_on = 1'b0;
-      #(ADC_PERIOD_NS / 2.0);
-      adc_rst_n = 1'b1;
-      repeat (12) @(posedge adc_clk);
-      start_stream(0);
+      adc_reset_restream();
       while (count_type(T_DWELL, first, rx_count) < hypotheses && !stream_done())
         tick(50);
     end
@@ -1704,6 +1704,85 @@ module e5acq_tb;
     boundary[events + 1] = rx_count + 1;
     for (int i = 1; i <= events; i++)
       compare_packets($sformatf("restart %0d", i), 1, boundary[i], boundary[i + 1] - 1, PREFIX);
+  endtask
+
+  // ADC reset of two adc_clk edges and a half, then the stream again from its start at the twelfth edge
+  task automatic adc_reset_restream();
+    adc_rst_n = 1'b0;
+    repeat (2) @(posedge adc_clk);
+    stream_on = 1'b0;
+    #(ADC_PERIOD_NS / 2.0);
+    adc_rst_n = 1'b1;
+    repeat (12) @(posedge adc_clk);
+    start_stream(0);
+  endtask
+
+  // A DWELL report of dwell 0 waits behind a STATUS reply in the full result FIFO when an ADC reset
+  // restarts the run, and the reply still waits when the restarted run closes its dwell 0. Queued
+  // results are kept over the restart and a waiting report is never dropped, so that report must
+  // leave after the restart's EVENT, and the new scan must wait for it before its first report.
+  task automatic report_across_restart();
+    int mark;
+    int p_event;
+    int held_reports;
+    int seen;
+    int wrong;
+    int position;
+    int dropped_before;
+    get_status();
+    dropped_before = int'(status_word[4]);
+    start_run(0, mark);
+    while (dwell_reports(0, mark) < 10 && !stream_done())
+      tick();
+    res_ready = 1'b0;
+    for (int i = 0; i < 3; i++)
+      cmd_send(C_STATUS);
+    tick(30);
+    @(posedge adc_clk);
+    adc_reset_restream();
+
+    // Release once the restarted run's dwell 0 has closed, 100 samples after word 9
+    while (stream_idx < int'(info[9]) + 140)
+      tick(POLL_CYCLES);
+    res_ready = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      take_status();
+      check(status_word[1] == 32'h1, $sformatf("STATUS %0d in search while a report waits over the restart (%h)",
+                                               i, status_word[1]));
+    end
+    p_event = -1;
+    while ((p_event < 0 || dwell_reports(0, p_event) < hypotheses + 1) && stream_idx < int'(info[10]) + 100) begin
+      tick(POLL_CYCLES);
+      p_event = find_event(1, mark);
+    end
+    check(p_event >= 0, "EVENT code 1 for the ADC reset with a report waiting");
+    if (p_event < 0)
+      return;
+
+    // Reports before the restart, then the waiting one, then dwell 0 of the restarted run
+    held_reports = count_type(T_DWELL, mark, p_event);
+    compare_packets("reports before the restart", 1, mark, p_event, PREFIX);
+    seen = 0;
+    wrong = 0;
+    for (int p = p_event + 1; p < rx_count && seen <= hypotheses; p++)
+      if (rx_type[p] == T_DWELL) begin
+        position = (seen == 0) ? held_reports : seen - 1;
+        if (!packet_equal(p, 1, exp_pos[1][2][position])) begin
+          if (wrong == 0)
+            fail($sformatf("report %0d after the restart at cycle %0d: expected%s seen%s", seen, rx_cycle[p],
+                           exp_text(1, exp_pos[1][2][position]), rx_text(p)));
+          wrong = wrong + 1;
+        end
+        seen = seen + 1;
+      end
+    check(held_reports >= 10 && held_reports < hypotheses,
+          $sformatf("ADC reset in the scan of dwell 0 (%0d reports before it)", held_reports));
+    check(wrong == 0 && seen == hypotheses + 1,
+          $sformatf("waiting report after the restart, then the %0d of the new dwell 0 (%0d seen, %0d wrong)",
+                    hypotheses, seen, wrong));
+    get_status();
+    check(int'(status_word[4]) == dropped_before, $sformatf("nothing dropped over the restart (%0d)",
+                                                           int'(status_word[4]) - dropped_before));
   endtask
 
   task automatic test_case(input string name);
@@ -1746,9 +1825,7 @@ module e5acq_tb;
       "overflow": test_overflow();
       "commands": test_commands();
       "backpressure": test_backpressure();
-      "held_reply": test_held_reply(0);
-      "held_select": test_held_reply(1);
-      "adc_race": test_adc_race();
+      "held_reply": test_held_reply();
       "metrics", "fullscale", "max_epoch", "stale", "candidates": test_case(test_name);
       default: begin
         $display("FAIL unknown test %s", test_name);

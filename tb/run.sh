@@ -5,15 +5,12 @@ cd "$(dirname "$0")/.."
 
 build=${BENCH_DIR:-build/bench}
 period=9.30
-tests=(workload core_reset adc_reset adc_race overflow commands backpressure held_reply held_select metrics fullscale
-       max_epoch stale candidates)
 
-# Tests that fail on the design as it stands. They run after the others and are shown, but do not
-# fail the bench, and the sign-off runs only the list above.
-listed=()
+# The sign-off's runs, in the order of design.json
+tests=(workload core_reset adc_reset overflow commands backpressure held_reply metrics fullscale max_epoch stale
+       candidates)
 if [ $# -gt 0 ]; then
   tests=("$@")
-  listed=()
 fi
 
 # The generated C++ is compiled at -O2 rather than the default -Os, which runs the list about a
@@ -42,13 +39,4 @@ for test in "${tests[@]}"; do
   fi
 done
 printf 'total %.1f s, %d failed\n' $(echo "$(date +%s.%N) - $total_start" | bc) $failed
-
-for test in "${listed[@]}"; do
-  $build/obj/Ve5acq_tb +verilator+quiet +test=$test +period_ns=$period > $build/$test.log 2>&1
-  if grep -q 'BENCH FAIL' $build/$test.log || [ "$(grep -v '^- ' $build/$test.log | tail -n 1)" != "BENCH PASS" ]; then
-    printf '%-14s FAIL, listed as failing on the design  (%s)\n' $test $build/$test.log
-  else
-    printf '%-14s pass, but listed as failing: take it off the list\n' $test
-  fi
-done
 [ $failed -eq 0 ]
