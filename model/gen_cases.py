@@ -25,6 +25,11 @@ FLUSH_SAMPLES = 128
 # info.hex word 4: the testbench sends ABORT once the first stream has been sent
 ABORT_AFTER_STREAM = 1
 
+# Code delay of hypothesis 0 in the restart, metrics and stale cases. The generator idles for this
+# many samples at every start, so a short delay saves simulation time in the runs that send these
+# streams over and over. The workload keeps its random delay of thousands of samples.
+SHORT_OFFSET = 300
+
 
 def load_signal():
     """Load signal.py by path, because its name is also a standard module that pytest imports first."""
@@ -170,7 +175,7 @@ def case_workload(hypotheses):
 
 def case_restart(hypotheses):
     rng = np.random.default_rng(201)
-    config = base_config(rng, 730.0, dwell=1, windows=1, debug=0x0001)
+    config = base_config(rng, 730.0, search_offset=SHORT_OFFSET, dwell=1, windows=1, debug=0x0001)
     epochs = 2 * config.dwell + 2 + 100 + 2
     total = collection_end(config, 0)
     first = [satellite(config, rng, 8, (4.0, 4.0), epochs + 20)]
@@ -204,8 +209,8 @@ def case_restart(hypotheses):
 def case_metrics(hypotheses):
     rng = np.random.default_rng(301)
     true_hypothesis = 31
-    config = base_config(rng, 2400.0, dwell=2, windows=2, bm_shift=8, pm_threshold=0x7FFF,
-                         debug=0x0001)
+    config = base_config(rng, 2400.0, search_offset=SHORT_OFFSET, dwell=2, windows=2, bm_shift=8,
+                         pm_threshold=0x7FFF, debug=0x0001)
     epochs = 2 * config.dwell + 2 + 200 + 2
     total = collection_end(config, 0)
     sky = [satellite(config, rng, true_hypothesis, (4.0, 1.6), epochs + 20)]
@@ -282,7 +287,8 @@ def case_stale(hypotheses):
     rng = np.random.default_rng(601)
     first_hypothesis = 12
     second_hypothesis = 37
-    config = base_config(rng, -320.0, dwell=1, windows=1, debug=0x0003 | (first_hypothesis << 8))
+    config = base_config(rng, -320.0, search_offset=SHORT_OFFSET, dwell=1, windows=1,
+                         debug=0x0003 | (first_hypothesis << 8))
     epochs = 2 * config.dwell + 2 + 100 + 2
     total = collection_end(config, 0)
     first = [satellite(config, rng, first_hypothesis, (4.0, 4.0), epochs + 20)]

@@ -1266,7 +1266,7 @@ module e5acq_tb;
     logic [31:0] written [0:REG_COUNT-1];
     int mark;
     int p;
-    load_case("workload");
+    load_case("restart");
     watchdog_cycles = 400000;
     power_up();
     check_hypotheses();
@@ -1394,7 +1394,7 @@ module e5acq_tb;
 
     // Writes during a run wait for the next START
     if (exp_num[0][2] < hypotheses || config_value(8'h0B) == 32'h0)
-      fail("the workload case must report a dwell");
+      fail("the restart case must report a dwell");
     configure();
     start_run(0, mark);
     cmd_send(C_START);
