@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, each time by people who
-had no part in it and worked only from the requirements and the plan. They
-worked concrete cases through it and reported only faults they could show. The
-table keeps each failing case, the fix that went into the specification
-(``doc/interface.rst``) or the reason for none, and the test or run that covers
-it. Bench runs are named by their ``+test`` value, model tests are in
-``model/test_model.py``, and run records are in ``runs/``.
+The plan was reviewed twice before the RTL was written, each time by reviewers
+who had no part in the plan and worked only from the requirements and the
+plan. They worked concrete cases through it and reported only faults they
+could show. The table keeps each failing case, the fix that went into the
+specification (``doc/interface.rst``) or the reason for none, and the test or
+run that covers it. Bench runs are named by their ``+test`` value, model tests
+are in ``model/test_model.py``, and run records are in ``runs/``.
 
 First review
 ------------
