@@ -1,0 +1,170 @@
+Run 18: spare cells on the kit-update ECO database
+==================================================
+
+``make spare`` copies the released ECO database (``eco/6_final.odb``, as
+``make eco`` rebuilt it in this checkout) into the flow variant ``spare``
+and runs ``flow/spare_cells.tcl`` on it with the updated kit, then the
+flow's final report and GDS merge. The stage took 72 s on 8 threads, GDS
+included. The layout is that of commit b44af26.
+
+Design figures
+--------------
+
+``spare_summary.txt`` (router's timer, updated extraction rules at both
+corners):
+
+.. code-block:: text
+
+   released setup_ss 0.096 hold_ff 0.131 slew_violations 0 cap_violations 0
+   grid pitch 150 um: 95 groups, 164 points on SRAMs or the keep-out, 7 points without room
+   control groups 24, reach 100 um
+   control cmd_dec registers 1576 worst distance 97.0 um at u_cmd_dec.pilot_b\[42\]$_DFF_PP0_
+   control seq_ctrl registers 122 worst distance 95.5 um at u_seq_ctrl.run_window\[4\]$_DFFE_PP0P_
+   control detector registers 152 worst distance 92.3 um at u_detector.closing_epoch\[2\]$_DFFE_PP0P_
+   control xcheck registers 223 worst distance 92.4 um at u_xcheck.words\[158\]$_DFF_P_
+   control res_tx registers 629 worst distance 93.3 um at u_res_tx.slot\[4\].data\[20\]$_DFF_P_
+   control registers beyond 100 um of a group 0
+   standard cells to the nearest group: median 75.5 um, 99% within 196.3 um, worst 591.1 um at load_slew55891
+   spare cells 2499 in 119 groups, 1.78% of 140196 standard cells
+   group mix conb_1 1 dfrtp_1 2 mux2_1 2 xor2_1 2 a21oi_1 2 o21ai_1 2 nand2_1 3 nor2_1 3 buf_2 2 inv_2 2
+   fill cells taken out 3427
+   nets near the groups held 53351, left free 2911
+   tie nets routed 119 of 119, other nets whose wire length changed 564, router markers 0
+   antenna nets 0
+   final setup_ss 0.094 hold_ff 0.131 slew_violations 0 cap_violations 0
+   unconstrained endpoints 0, unclocked register pins 0
+
+=============================== ============== ==============
+Router's timer, updated kit     Released ECO   Spare cells
+=============================== ============== ==============
+Setup at ss                     +0.096 ns      +0.094 ns
+Hold at ff                      +0.131 ns      +0.131 ns
+Pins over the slew limit        0              0
+Pins over the load limit        0              0
+Routed utilization              63.2%          63.9%
+=============================== ============== ==============
+
+Keeping the other wiring
+------------------------
+
+The first try routed the tie nets with a plain incremental global and
+detailed route, on 64 groups of a 250 um grid. The router reached every
+spare pin with no marker, but it moved 570 other nets to do so, each by a
+short local detour. Leaving a site of fill between spares and released
+cells gave 535 on 57 groups, about as many for each group.
+
+The second try made every other net within 20 um of a group special for
+the routing, with its wires copied as special wiring, and put the same
+wires back afterwards. The router then stopped at pin access, with no
+access point for 692 spare pins, ``spare_0_o21ai_1_1/A1`` the first.
+Released met1 runs over most free sites, and a pin under it has no room for
+its via. Placing spares only where each pin had a clear met1 track left room
+for 12 groups, and the router still ended with 13 markers, which the
+extraction refused as layout faults.
+
+The stage now holds every net near a group except those with met1 or a
+met1 via over a spare cell, which must move to clear the spare's pins, and
+chooses each spare's site by distance plus 8 um for every released met1
+wire across it. On about 80 groups that gave 480 moved nets, where a cost
+of 3 um gave 561. The final layout holds 53,351 nets and leaves 2,911 free,
+of which 564 changed. So the rest of the wiring is not kept entirely: the
+nets that cross a spare's pins are routed again near it.
+
+Own checks
+----------
+
+``make spare-check`` ran on the final database:
+
+.. code-block:: text
+
+   PASS  released cells   0 of 172909 non-fill cells moved, resized or removed
+   PASS  new cells        0 new cells that are neither fill nor named spare_*
+   PASS  groups           119 groups, 2499 spare cells
+   PASS  ties             every spare input tied in its group, every output open
+   PASS  places           no spare in the keep-out, an SRAM ring, a blockage or a pin field
+   PASS  tie padding      every tie cell has a free site on each side
+   PASS  control reach    2702 control registers, worst 97.0 um to a group (u_cmd_dec.pilot_b\[42\]$_DFF_PP0_), limit 100 um
+   PASS  routing          119 of 119 tie nets routed, 0 router markers, 0 antenna nets
+   PASS  timing           setup 0.094 ns at ss, hold 0.131 ns at ff, 0 slew and 0 load violations, 0 unconstrained endpoints, 0 register pins without clock
+   all 9 checks passed
+
+The floorplan check passed all 7 checks (chains of 3,315 and 3,316 flops,
+routed utilization 63.9%), and the banned-cell count found 0 in 142,708
+instances. The instance change counts the spares apart:
+
+================================= =============== ===============
+Instance change, spares apart     Against the ECO Against frozen
+================================= =============== ===============
+Standard cells changed            0 of 140,196    609 of 140,000 (0.43%)
+Spare cells added                 2,499           2,499
+Fill added, removed               1,852, 1,667    2,569, 2,392
+================================= =============== ===============
+
+The scan shift simulation passed every chain (26,525 scan flops, lengths
+3,315 to 3,316, 0 errors), and the four-state reset check on the stitched
+netlist passed. ``tests/spare_check/run.sh`` passed the good pair and
+rejected each of its nine faults on its own check, and
+``tests/instance_change/run.sh`` passed with its spare cases.
+
+Sign-off
+--------
+
+Each group ran alone, with its own ``--out``, on the final database:
+
+.. code-block:: text
+
+   signoff validate signoff/e5acq-spare.toml
+   The keys, types and limits are valid. No check was run.
+
+   signoff run signoff/e5acq-spare.toml --only logic --out build/signoff-c-logic
+   PASS  size, structure, crossings, equiv, frozen, rtl
+   figures: cells_added 2499, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 947
+   SIGNOFF PARTIAL e5acq-spare (not signed off): 6 passed
+
+   signoff run signoff/e5acq-spare.toml --only timing,layout --out build/signoff-c-tl
+   PASS  grid, placement, macros, antenna, parasitics, electrical, slack, corners, power,
+         exceptions, constrained, sdc, clocks, routing, ir
+   PASS  slack        setup/func/ss_100C_1v60 0.10293 ns, u_pm_engine.slot[0] -> u_pm_engine.pilot_chips[12]
+                      hold/func/ff_n40C_1v95 0.1241 ns, lane[13] slot_bank[3].sums[87] -> slot_bank[1].sums[87]
+   PASS  electrical   slew/func/ss_100C_1v60: 0 pins over; worst u_detector.u_power.u_macro/addr0[2] 0.3725 ns
+                      capacitance/func/ss_100C_1v60: 0 pins over; worst ...u_history.u_macro/dout0[9] 21.16 fF
+   PASS  routing      0 of 143135 signal nets open, 0 violations, 0 shorts
+   PASS  antenna      0 nets break an antenna rule
+   PASS  ir           drop/VDD 0.40289 % (7.25 mV)
+   SIGNOFF PARTIAL e5acq-spare (not signed off): 15 passed
+
+The frozen check passed without an ``except``, so the fill that the spares
+replaced does not count against ``placement``. Its 947 rerouted nets are
+the 119 tie nets and the nets moved near the spares. Our own count, 564,
+compares wire lengths only. No check of the command failed on the spare cells, so no item went
+to the pending list. The spare flops with tied clock pins add no unclocked
+register and no unconstrained endpoint, and ``constrained`` passed.
+
+For the figures before, ``signoff run signoff/e5acq-eco.toml --only
+slack,electrical --out build/signoff-c-eco`` ran on the released ECO
+database of this checkout (2 passed, setup 0.10585 ns, hold 0.12414 ns).
+
+===================================== ================== ================
+Sign-off, updated kit                 Released ECO       Spare cells
+===================================== ================== ================
+Setup at ss (same worst path)         +0.106 ns          +0.103 ns
+Hold at ff (same worst path)          +0.124 ns          +0.124 ns
+Worst slew at ss, limit 0.5 ns        0.3725 ns          0.3725 ns
+Worst load at ss, limit 27.56 fF      21.16 fF           21.16 fF
+Static drop, VDD                      0.40% (run 15)     0.40% (7.25 mV)
+Power at tt, workload                 228.4 mW (run 15)  228.4 mW
+===================================== ================== ================
+
+The worst setup path, ``u_pm_engine.slot[0]`` to
+``u_pm_engine.pilot_chips[12]``, lost 3 ps, which was not traced further.
+The worst slew and load stay on SRAM pins, unchanged.
+
+Not run
+-------
+
+The whole sign-off of ``e5acq-spare`` (the function group, the decks for
+DRC and LVS, the record), which is left to a release run. The router's
+marker count is 0 and sign-off's routing and antenna checks pass, but
+KLayout's DRC and LVS have not seen this GDS. The project's own
+equivalence run (as ``make eco-equiv`` does for the ECO) was not made on
+the spare netlist, where sign-off's equiv and rtl checks stand.
