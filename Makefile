@@ -23,8 +23,10 @@ include tools/pnr.mk
 include tools/spare.mk
 include tests/checks.mk
 
-# Sign-off: the whole command on the frozen layout and on its kit-update ECO, then the project's
-# own checks. Both runs and all checks go ahead when one fails, and the target fails at the end.
+# Sign-off: the whole command on the frozen layout, on its kit-update ECO and on the spare-cell
+# database, the project's own checks, then the hand-off views from the spare-cell database and
+# their check against that sign-off's report. Every run and check goes ahead when one fails, and
+# the target fails at the end.
 FINAL_DEF = build/flow/results/sky130hd/e5acq/base/6_final.def
 FINAL_ODB = build/flow/results/sky130hd/e5acq/base/6_final.odb
 ECO_DEF = build/flow/results/sky130hd/e5acq/eco/6_final.def
@@ -33,14 +35,18 @@ ECO_ODB = build/flow/results/sky130hd/e5acq/eco/6_final.odb
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: gds eco
+signoff: gds eco spare
 	status=0; \
 	signoff run signoff/e5acq.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/e5acq-eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/e5acq-spare.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-check || status=1; \
+	$(MAKE) handoff-check-bad || status=1; \
 	exit $$status
 
-signoff-checks: gds eco
+signoff-checks: gds eco spare
 	status=0; \
 	$(MAKE) route-check || status=1; \
 	$(MAKE) eco-check || status=1; \
@@ -53,6 +59,7 @@ signoff-checks: gds eco
 	$(MAKE) reset-check || status=1; \
 	$(MAKE) reset-check-netlist SCAN_DB=$(FINAL_ODB) || status=1; \
 	$(MAKE) reset-check-netlist SCAN_DB=$(ECO_ODB) CHECKS_WORK=build/checks-eco || status=1; \
+	$(MAKE) spare-check || status=1; \
 	$(MAKE) check || status=1; \
 	exit $$status
 
@@ -63,15 +70,19 @@ signoff-early: place-def
 check: build/synth/cells.txt
 	signoff validate signoff/e5acq.toml
 	signoff validate signoff/e5acq-eco.toml
+	signoff validate signoff/e5acq-spare.toml
 	python3 scripts/cell_report.py --flat build/synth/e5acq.v --check > /dev/null
 
 # What CI runs on every landing
 ci:
 	scripts/ci.sh
 
-# Small layout picture for the README: the routed ECO database with its supply grid, signal wires
-# left out
-picture: eco
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_DEF) IMAGE_FILE=doc/images/e5acq_eco.png \
-	  IMAGE_RESOLUTION=5 HIDE_SIGNALS=1 SRAM_VIEW_DIR=$(FLOW_WORK)/views FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -no_splash -exit flow/picture.tcl
+# Small layout pictures for the README and the release records, wires left out: the routed
+# kit-update ECO database with its supply grid, and the spare-cell database with each spare group
+# marked by a square
+PICTURE = QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=5 HIDE_SIGNALS=1 SRAM_VIEW_DIR=$(FLOW_WORK)/views \
+  FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit flow/picture.tcl
+
+picture: eco spare
+	DEF_FILE=$(ECO_DEF) IMAGE_FILE=doc/images/e5acq_eco.png $(PICTURE)
+	DEF_FILE=$(SPARE_DEF) IMAGE_FILE=doc/images/e5acq_spare.png HIDE_SUPPLY=1 MARK_SPARES=met2 $(PICTURE)

@@ -22,6 +22,33 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+# Spare cell groups
+# A group's cells cover less than a pixel at this scale, so each group is drawn as a 40 um square
+# of obstruction on the layer that MARK_SPARES names, centred on its cells.
+if {[info exists ::env(MARK_SPARES)]} {
+  set layer [[[ord::get_db] getTech] findLayer $::env(MARK_SPARES)]
+  set half [expr {20 * [$block getDbUnitsPerMicron]}]
+  array set boxes {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_\d+)_} [$inst getName] -> group]} {
+      set box [$inst getBBox]
+      lappend boxes($group) [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  foreach group [array names boxes] {
+    set xs {}
+    set ys {}
+    foreach {x1 y1 x2 y2} $boxes($group) {
+      lappend xs $x1 $x2
+      lappend ys $y1 $y2
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    odb::dbObstruction_create $block $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+  }
+  puts "spare groups marked: [array size boxes]"
+}
+
 set resolution 2.5
 if {[info exists ::env(IMAGE_RESOLUTION)]} {
   set resolution $::env(IMAGE_RESOLUTION)
@@ -30,5 +57,8 @@ if {[info exists ::env(IMAGE_RESOLUTION)]} {
 set options {}
 if {[info exists ::env(HIDE_SIGNALS)]} {
   set options {-display_option {Nets/Signal false} -display_option {Nets/Clock false}}
+  if {[info exists ::env(HIDE_SUPPLY)]} {
+    lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+  }
 }
 save_image -resolution $resolution {*}$options $::env(IMAGE_FILE)
