@@ -6,8 +6,8 @@ The RTL, the sign-off configuration and the mutant draw are those of release
 changed: commit 93bd9f8 adds a check for one control survivor and brings
 ``held_select`` and ``adc_race`` into the sign-off's runs, and commit 5bed0fa
 shortens the cases' idle lead. Commit 2836027 corrects the wording of the
-design review. We drew the mutants before and after the
-change, and ran the final checks on commit d90efac, which holds both::
+design review. We drew the mutants before and after the change, and ran the
+final checks on commit d90efac, which holds both::
 
     signoff run signoff/e5acq.toml --only mutants --out build/signoff-a-mut
     signoff run signoff/e5acq.toml --only mutants --out build/signoff-a-mut2
@@ -136,13 +136,13 @@ samples, about 135,000 cycles. The bench has eleven such windows (two each in
 they make 2.0 million of the 2.36 million cycles. Most of the rest is the
 search ahead of each window and the 25 ``adc_race`` steps (105,000 cycles).
 
-The rest was mostly idle lead. The code generator idles until sample
-``search_offset``, which the generator drew at 4,745 to 5,991 in the
-``restart``, ``metrics`` and ``stale`` cases, and most runs on them waited
-through that lead once or twice. ``commands`` ran the ``workload`` case, whose
-lead is 6,205 samples, twice. These cases now start their codes 300 samples in, and
-``commands`` runs on ``restart``, which takes 348,000 cycles (13%) off the
-bench. The ``workload`` case keeps its lead, so its figures stay
+Before this run, much of the rest was idle lead. The code generator idles
+until sample ``search_offset``, which the generator drew at 4,745 to 5,991 in
+the ``restart``, ``metrics`` and ``stale`` cases, and most runs on them
+waited through that lead once or twice. ``commands`` ran the ``workload``
+case, whose lead is 6,205 samples, twice. These cases now start their codes
+300 samples in, and ``commands`` runs on ``restart``, which takes 348,000
+cycles (13%) off the bench. The ``workload`` case keeps its lead, so its figures stay
 comparable. A side effect is that the three random ADC resets in
 ``adc_reset`` now fall into the code search, where before they all came
 during the idle lead.
