@@ -31,3 +31,19 @@ e5acq-eco,setup_slack_ns,0.105847
 e5acq-eco,synth_cells,85285
 e5acq-eco,timed_endpoints,116024
 e5acq-eco,wire_length_um,6.06753e+06
+e5acq-spare,bench_cycles,313845
+e5acq-spare,bench_pm_window_cycles,7497
+e5acq-spare,bench_smp_dropped,0
+e5acq-spare,cell_area_um2,1.5767e+06
+e5acq-spare,core_area_um2,6.15276e+06
+e5acq-spare,die_area_um2,6.2898e+06
+e5acq-spare,excepted_endpoints,6984
+e5acq-spare,exceptions,16
+e5acq-spare,hold_slack_ns,0.124102
+e5acq-spare,max_delays_ns,9.3
+e5acq-spare,period_ns,9.3
+e5acq-spare,power_mw,228.407
+e5acq-spare,setup_slack_ns,0.102935
+e5acq-spare,synth_cells,85285
+e5acq-spare,timed_endpoints,116024
+e5acq-spare,wire_length_um,6.08537e+06
