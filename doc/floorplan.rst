@@ -437,8 +437,9 @@ passes:
 
 1. A grid of 150 um pitch over the core, starting half a pitch in. A point
    on an SRAM or the keep-out gets no group. The cells of a group must lie
-   within 30 um of its point, and where they do not fit, the group is tried
-   50 um to each side instead.
+   within 60 um of its point (x plus y), on sites where no released met1
+   crosses their tied pins. Where they do not fit, the group is tried 50 um
+   to each side instead.
 2. The control registers, found by name: every register of ``cmd_dec``,
    ``seq_ctrl``, ``xcheck`` and ``res_tx``, and the detector's control
    registers (``scan_state``, ``scan_dwell``, ``scan_epoch``,
@@ -452,15 +453,17 @@ passes:
    have a group centre within 100 um, counted as x plus y distance from the
    register's centre to the mean of the group's cell centres. The first
    register without one gets a group at the mean of the uncovered registers
-   around it, and so on until none is left.
+   around it, and so on until none is left. A cell of such a group that
+   finds no clear site within 60 um may take a site under released met1,
+   the one with the fewest wires across its tied pins.
 
-In run 18 the grid gave 95 groups (7 points found no room) and the control
-pass 24 more, 119 groups of 21 cells or 2,499 spare cells, 1.78% of the
-standard cells. Half the standard cells have a group within 76 um and 99%
-within 196 um. The farthest, a slew buffer in a gap of the south SRAM row,
-is 591 um away. The spares' 18,314 um2 raise the routed utilization from
-63.2% to 63.9%. A change like the planned one uses one group, so the spares
-serve many such changes, and the control units, where they are most likely,
+In the second layout of run 18 the grid gave 69 groups (33 points found no
+clear room) and the control pass 46 more, 115 groups of 21 cells or 2,415
+spare cells, 1.72% of the standard cells. Half the standard cells have a
+group within 79 um and 99% within 277 um. The farthest, a slew buffer, is
+709 um away. The spares' 17,700 um2 raise the routed utilization from 63.2%
+to 63.9%. A change like the planned one uses one group, so the spares serve
+many such changes, and the control units, where they are most likely,
 have a group within 100 um wherever the change lands.
 
 A group may not stand in the keep-out, within 15 um of an SRAM (which covers
@@ -489,9 +492,14 @@ deep, where the port buffers sit and the pin wires escape:
 Spares only take sites that hold fill. No released cell moves, taps stay,
 and a site of fill is kept between a spare and every released cell. The tie
 cell keeps a free site on each side, as everywhere in this design (npc.2).
-A spare cannot sit under released met1 without that wire moving to clear
-its pins, so each site is chosen by distance plus 8 um for every met1 wire
-or via that crosses it.
+A released met1 wire or via over a tied pin of a spare leaves no room for
+the pin's via, and one over the flop's own met1 shorts it, so such a wire
+has to be routed again. A site counts as clear when no released met1 comes
+within 0.2 um of a tied pin or of the cell's met1 (the met1 spacing and an
+mcon's enclosure), counted on the met1 tracks of its row. Released met1
+over the rest of a cell does no harm. Most free sites near the control
+registers lie under met1, which is why control groups may fall back to
+sites that are not clear.
 
 Ties and names
 ~~~~~~~~~~~~~~
@@ -531,8 +539,10 @@ The router moves other nets' wires to reach new pins, and marking them
 fixed does not stop it. So while the tie nets are routed, every other net
 with wires within 20 um of a group is made special for the time being, with
 its shapes copied as special wiring that the router leaves alone, and its
-own wiring is put back unchanged afterwards. Nets with met1 over a spare
-cell stay free, because the spare's pins can be reached only if they move.
+own wiring is put back unchanged afterwards. Nets with met1 over a tied
+pin or the met1 of a spare (as for the site choice) stay free, because they
+must move before the spare can be reached. In the second layout of run 18
+these were 730 nets, of which 258 moved, all over spares of control groups.
 The stage then places fill in the sites that are left, extracts at both
 corners with the updated kit's rules and reports slack, slew and load
 before and after, in ``spare_summary.txt`` in the variant's reports.

@@ -157,6 +157,42 @@ dict for {edge span} $pin_fields {
     [expr {double($low) / $units}] [expr {double($high) / $units}] [expr {$field_depth / $units}]]
 }
 
+# Runs less the given stretches, each end rounded inwards to a site
+proc subtract {runs stretches} {
+  set merged {}
+  foreach stretch [lsort -integer -index 0 $stretches] {
+    lassign $stretch b0 b1
+    if {[llength $merged] && $b0 <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max($b1, [lindex $merged end 1])}]
+    } else {
+      lappend merged [list $b0 $b1]
+    }
+  }
+  set pieces {}
+  foreach run $runs {
+    lassign $run x0 x1 orient
+    set index [expr {[lsearch -bisect -integer -index 1 $merged $x0] + 1}]
+    for {} {$index < [llength $merged]} {incr index} {
+      lassign [lindex $merged $index] b0 b1
+      if {$b0 >= $x1} {
+        break
+      }
+      set end [expr {$x0 + max(0, $b0 - $x0) / $::site_width * $::site_width}]
+      if {$end > $x0} {
+        lappend pieces [list $x0 $end $orient]
+      }
+      set x0 [expr {$x1 - max(0, $x1 - $b1) / $::site_width * $::site_width}]
+      if {$x0 >= $x1} {
+        break
+      }
+    }
+    if {$x0 < $x1} {
+      lappend pieces [list $x0 $x1 $orient]
+    }
+  }
+  return $pieces
+}
+
 # Excluded boxes out of the free runs, each end rounded inwards to a site
 set core [$block getCoreArea]
 set blocked {}
@@ -169,44 +205,21 @@ foreach box $excluded {
   }
 }
 dict for {row_y stretches} $blocked {
-  if {![dict exists $free $row_y]} {
-    continue
+  if {[dict exists $free $row_y]} {
+    dict set free $row_y [subtract [dict get $free $row_y] $stretches]
   }
-  set runs {}
-  foreach run [dict get $free $row_y] {
-    lassign $run x0 x1 orient
-    foreach stretch [lsort -integer -index 0 $stretches] {
-      lassign $stretch b0 b1
-      if {$b1 <= $x0 || $b0 >= $x1} {
-        continue
-      }
-      set end [expr {$x0 + max(0, $b0 - $x0) / $site_width * $site_width}]
-      if {$end > $x0} {
-        lappend runs [list $x0 $end $orient]
-      }
-      set x0 [expr {$x1 - max(0, $x1 - $b1) / $site_width * $site_width}]
-      if {$x0 >= $x1} {
-        break
-      }
-    }
-    if {$x0 < $x1} {
-      lappend runs [list $x0 $x1 $orient]
-    }
-  }
-  dict set free $row_y $runs
 }
 set row_ys [lsort -integer [dict keys $free]]
 
 # Released met1 over the free sites
-# A signal wire on met1 across a spare may have to move to let the tie net reach the spare's
-# pins. So sites are chosen by distance plus 8 um for each met1 wire or via across the cell, which
-# keeps the changed wiring small. Occupied met1 is kept per track as merged stretches.
+# A released met1 wire or via over a spare's tied pin leaves no room for the pin's via, and one
+# over a met1 obstruction of the cell shorts it, so the router would move that wire. Occupied met1
+# is kept per track as merged stretches.
 set met1 [[$db getTech] findLayer met1]
 set track_ys [[$block findTrackGrid $met1] getGridY]
 set track_pitch [expr {[lindex $track_ys 1] - [lindex $track_ys 0]}]
 set track_offset [expr {([lindex $track_ys 0] - [$core yMin]) % $track_pitch}]
 set tracks_per_row [expr {$row_height / $track_pitch}]
-set crossing_cost [expr {8 * $units}]
 set occupied {}
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
@@ -249,26 +262,78 @@ dict for {track stretches} $occupied {
   dict set occupied $track $merged
 }
 
-proc crossings {row_y x0 x1} {
+# Tied pins and met1 obstructions of a master, relative to its place, each widened by the met1
+# spacing and an mcon's enclosure, with the met1 tracks of the row that come that close
+set pin_margin [expr {round(0.2 * $units)}]
+set sensitive {}
+proc sensitive_boxes {master orient} {
+  set key "[$master getName] $orient"
+  if {![dict exists $::sensitive $key]} {
+    set boxes {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL" || ([$mterm getIoType] ne "INPUT" && [$mterm getName] ne "LO")} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend boxes $box
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      if {[[$box getTechLayer] getName] eq "met1"} {
+        lappend boxes $box
+      }
+    }
+    set height [$master getHeight]
+    set entries {}
+    foreach box $boxes {
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      if {$orient eq "MX"} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      set tracks {}
+      for {set track 0} {$track < $::tracks_per_row} {incr track} {
+        set track_y [expr {$::track_offset + $track * $::track_pitch}]
+        if {abs(2 * $track_y - $y0 - $y1) < $y1 - $y0 + 2 * $::pin_margin + $::track_pitch} {
+          lappend tracks $track
+        }
+      }
+      lappend entries [list [expr {[$box xMin] - $::pin_margin}] [expr {[$box xMax] + $::pin_margin}] $tracks \
+        [expr {$y0 - $::pin_margin}] [expr {$y1 + $::pin_margin}]]
+    }
+    dict set ::sensitive $key $entries
+  }
+  return [dict get $::sensitive $key]
+}
+
+# Released met1 stretches across the tied pins and obstructions of a master placed at left
+proc crossings {row_y left master orient} {
   set count 0
   set first [expr {($row_y - [$::core yMin]) / $::row_height * $::tracks_per_row}]
-  for {set track $first} {$track < $first + $::tracks_per_row} {incr track} {
-    if {![dict exists $::occupied $track]} {
-      continue
-    }
-    set stretches [dict get $::occupied $track]
-    set index [lsearch -bisect -integer -index 0 $stretches $x1]
-    while {$index >= 0 && [lindex $stretches $index 1] > $x0} {
-      incr count
-      incr index -1
+  foreach entry [sensitive_boxes $master $orient] {
+    lassign $entry x0 x1 tracks
+    set x0 [expr {$left + $x0}]
+    set x1 [expr {$left + $x1}]
+    foreach track $tracks {
+      if {![dict exists $::occupied [expr {$first + $track}]]} {
+        continue
+      }
+      set stretches [dict get $::occupied [expr {$first + $track}]]
+      set index [lsearch -bisect -integer -index 0 $stretches $x1]
+      while {$index >= 0 && [lindex $stretches $index 1] > $x0} {
+        incr count
+        incr index -1
+      }
     }
   }
   return $count
 }
 
-# Site for a cell of the given width near (x, y), at most reach away, at the least distance plus
-# crossing cost
-proc find_site {x y width reach} {
+# Site for a cell near (x, y), at most reach away, at the least distance with no released met1
+# across its tied pins, or where crossings are allowed, at the least number of them
+proc find_site {x y master width offset reach crossings_allowed} {
   set best {}
   set best_cost inf
   foreach row_y $::row_ys {
@@ -292,7 +357,11 @@ proc find_site {x y width reach} {
         if {$distance > $reach || $distance >= $best_cost} {
           continue
         }
-        set cost [expr {$distance + $::crossing_cost * [crossings $row_y $left [expr {$left + $width}]]}]
+        set count [crossings $row_y [expr {$left + $offset}] $master $orient]
+        if {$count && !$crossings_allowed} {
+          continue
+        }
+        set cost [expr {$distance + 2 * $reach * $count}]
         if {$cost < $best_cost} {
           set best_cost $cost
           set best [list $row_y $left $orient]
@@ -303,25 +372,9 @@ proc find_site {x y width reach} {
   return $best
 }
 
-# Takes sites out of the free run that holds them
+# Takes sites out of the free runs
 proc cut_run {row_y left width} {
-  set runs [dict get $::free $row_y]
-  set index 0
-  foreach run $runs {
-    lassign $run x0 x1 orient
-    if {$x0 <= $left && $left + $width <= $x1} {
-      break
-    }
-    incr index
-  }
-  set pieces {}
-  if {$left > $x0} {
-    lappend pieces [list $x0 $left $orient]
-  }
-  if {$left + $width < $x1} {
-    lappend pieces [list [expr {$left + $width}] $x1 $orient]
-  }
-  dict set ::free $row_y [lreplace $runs $index $index {*}$pieces]
+  dict set ::free $row_y [subtract [dict get $::free $row_y] [list [list $left [expr {$left + $width}]]]]
 }
 
 # Fill cells under the given sites leave the database
@@ -341,15 +394,16 @@ proc take_fill {row_y left width} {
 }
 
 # One group of spares around (x, y), or nothing where no room is close enough. Every cell of a
-# group lies within 30 um of the point, and the tie cell keeps a free site on each side.
+# group lies within reach of the point, and the tie cell keeps a free site on each side.
 set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
-set group_reach [expr {30 * $units}]
+set group_reach [expr {60 * $units}]
+set crossed_cells 0
 set group_count 0
 set group_boxes {}
 set spare_rows {}
 set spare_count 0
 set master_counts {}
-proc build_group {x y kind} {
+proc build_group {x y kind crossings_allowed} {
   set name "spare_$::group_count"
   set cells [list [list tie $::tie_master [expr {[$::tie_master getWidth] + 2 * $::site_width}] $::site_width]]
   foreach {cell count} $::group_cells {
@@ -361,14 +415,21 @@ proc build_group {x y kind} {
 
   set saved $::free
   set placed {}
+  set crossed {}
   foreach cell $cells {
     lassign $cell label master width offset
-    set spot [find_site $x $y $width $::group_reach]
+    set spot [find_site $x $y $master $width $offset $::group_reach 0]
+    if {$spot eq "" && $crossings_allowed} {
+      set spot [find_site $x $y $master $width $offset $::group_reach 1]
+    }
     if {$spot eq ""} {
       set ::free $saved
       return {}
     }
     lassign $spot row_y left orient
+    if {[crossings $row_y [expr {$left + $offset}] $master $orient]} {
+      lappend crossed $label
+    }
     cut_run $row_y $left $width
     lappend placed [list $label $master $row_y $left $width $offset $orient]
   }
@@ -407,6 +468,7 @@ proc build_group {x y kind} {
   set centre_y [expr {round($sum_y / [llength $placed])}]
   puts $::summary [format "group %s %s centre %.1f %.1f cells %d" $name $kind \
     [expr {double($centre_x) / $::units}] [expr {double($centre_y) / $::units}] [llength $placed]]
+  incr ::crossed_cells [llength $crossed]
   incr ::group_count
   return [list $centre_x $centre_y]
 }
@@ -414,8 +476,8 @@ proc build_group {x y kind} {
 global_route -start_incremental
 
 # Grid over the standard-cell area
-# A point on an SRAM or the keep-out gets no group. Where a point has no room within 30 um, the
-# group goes 50 um to one side instead.
+# A point on an SRAM or the keep-out gets no group. Where a point has no room within 60 um clear
+# of released met1 over the spares' tied pins, the group goes 50 um to one side instead.
 set grid_pitch 150
 set pitch [expr {round($grid_pitch * $units)}]
 set offset [expr {50 * $units}]
@@ -447,7 +509,7 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
     set centre {}
     foreach {point_x point_y} [list $x $y [expr {$x + $offset}] $y [expr {$x - $offset}] $y \
         $x [expr {$y + $offset}] $x [expr {$y - $offset}]] {
-      set centre [build_group $point_x $point_y grid]
+      set centre [build_group $point_x $point_y grid 0]
       if {$centre ne ""} {
         break
       }
@@ -524,8 +586,9 @@ while {[llength $uncovered]} {
       incr near
     }
   }
-  # Points to try, nearest the cluster first. A group lands within 30 um of its point, so any
-  # point up to 70 um from the register covers it.
+  # Points to try, nearest the cluster first. A group lands within 60 um of its point, so any
+  # point up to 40 um from the register covers it. Control groups may go under released met1
+  # where no clear site is in reach, at the least number of wires across the tied pins.
   set points {}
   set mean_x [expr {round($sum_x / $near)}]
   set mean_y [expr {round($sum_y / $near)}]
@@ -539,7 +602,7 @@ while {[llength $uncovered]} {
     [expr {$x + $half}] [expr {$y - $half}] [expr {$x - $half}] [expr {$y - $half}]
   set centre {}
   foreach {point_x point_y} $points {
-    set centre [build_group $point_x $point_y control]
+    set centre [build_group $point_x $point_y control 1]
     if {$centre ne ""} {
       break
     }
@@ -611,9 +674,22 @@ dict for {master count} $master_counts {
   puts $summary "spare $master $count"
 }
 puts $summary "fill cells taken out $removed_fill"
+puts $summary "spare cells with released met1 across a tied pin $crossed_cells"
 flush $summary
 
-# Wires as they stand, to show that only the tie nets change
+# Wires as they stand, to show that only the tie nets change. Nets left free are compared
+# shape by shape, the rest by length.
+proc wire_shapes {wire} {
+  set list {}
+  $::shapes begin $wire
+  while {[$::shapes next $::shape]} {
+    set rect [$::shape getBox]
+    set layer [expr {[$::shape isVia] ? "via" : [[$::shape getTechLayer] getName]}]
+    lappend list [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  }
+  return [lsort $list]
+}
+
 set lengths {}
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -625,20 +701,30 @@ foreach net [$block getNets] {
 # The router moves other nets' wires to reach new pins, and wire type FIXED or dont_touch does
 # not stop it. So every other net with a wire near a group is made special for the time being,
 # with its shapes copied as special wires, which the router leaves alone, and its own wire
-# detached. Afterwards the copies go and the same wires return. Only nets with met1 over a
-# spare cell stay free, because the spare's pins can be reached only once they move.
+# detached. Afterwards the copies go and the same wires return. Only nets with met1 over a tied
+# pin or a met1 obstruction of a spare stay free, because they must move for the spare.
+set pin_boxes {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x row_y
+  foreach entry [sensitive_boxes [$inst getMaster] [$inst getOrient]] {
+    lassign $entry x0 x1 - y0 y1
+    dict lappend pin_boxes $row_y [list [expr {$x + $x0}] [expr {$row_y + $y0}] [expr {$x + $x1}] [expr {$row_y + $y1}]]
+  }
+}
 proc over_spare {rect} {
-  set first [expr {max(0, ([$rect yMin] - [$::core yMin]) / $::row_height)}]
-  set last [expr {([$rect yMax] - [$::core yMin]) / $::row_height}]
-  set margin [expr {round(0.3 * $::units)}]
+  set first [expr {max(0, ([$rect yMin] - [$::core yMin]) / $::row_height - 1)}]
+  set last [expr {([$rect yMax] - [$::core yMin]) / $::row_height + 1}]
   for {set row $first} {$row <= $last} {incr row} {
     set row_y [expr {[$::core yMin] + $row * $::row_height}]
-    if {![dict exists $::spare_rows $row_y]} {
+    if {![dict exists $::pin_boxes $row_y]} {
       continue
     }
-    foreach stretch [dict get $::spare_rows $row_y] {
-      lassign $stretch x0 x1
-      if {[$rect xMin] < $x1 + $margin && [$rect xMax] > $x0 - $margin} {
+    foreach box [dict get $::pin_boxes $row_y] {
+      lassign $box x0 y0 x1 y1
+      if {[$rect xMin] < $x1 && [$rect xMax] > $x0 && [$rect yMin] < $y1 && [$rect yMax] > $y0} {
         return 1
       }
     }
@@ -654,6 +740,7 @@ foreach group $group_boxes {
 }
 set held {}
 set freed 0
+set free_shapes {}
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL" || [$net isSpecial] || [string match spare_* [$net getName]]} {
@@ -690,6 +777,7 @@ foreach net [$block getNets] {
   }
   if {$free_net} {
     incr freed
+    dict set free_shapes [$net getName] [wire_shapes $wire]
     continue
   }
   set special [odb::dbSWire_create $net ROUTED]
@@ -736,11 +824,15 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {[string match spare_* $name]} {
     incr tie_routed [expr {[$net getWire] ne "NULL"}]
-  } elseif {[dict exists $lengths $name] && ([$net getWire] eq "NULL" || [[$net getWire] getLength] != [dict get $lengths $name])} {
-    incr rerouted
+  } elseif {[$net getWire] eq "NULL"} {
+    incr rerouted [dict exists $lengths $name]
+  } elseif {[dict exists $free_shapes $name]} {
+    incr rerouted [expr {[wire_shapes [$net getWire]] ne [dict get $free_shapes $name]}]
+  } elseif {[dict exists $lengths $name]} {
+    incr rerouted [expr {[[$net getWire] getLength] != [dict get $lengths $name]}]
   }
 }
-puts $summary "tie nets routed $tie_routed of $group_count, other nets whose wire length changed $rerouted, router markers $markers"
+puts $summary "tie nets routed $tie_routed of $group_count, other nets rerouted $rerouted, router markers $markers"
 
 # Fill, and the result
 filler_placement $::env(FILL_CELLS)

@@ -168,3 +168,111 @@ marker count is 0 and sign-off's routing and antenna checks pass, but
 KLayout's DRC and LVS have not seen this GDS. The project's own
 equivalence run (as ``make eco-equiv`` does for the ECO) was not made on
 the spare netlist, where sign-off's equiv and rtl checks stand.
+
+Second layout: spares clear of the released wiring
+--------------------------------------------------
+
+The first layout moved 828 nets besides the 119 tie nets (sign-off's
+``nets_rerouted`` 947), where the stage's own count, by wire length only,
+saw 564. We then chose the spare sites so that the released wiring does
+not block them, and held every other net. This ran in a flow variant of
+its own (``spare_try``), because a sign-off was reading ``spare`` at the
+time, with the same variables as ``make spare``.
+
+A released met1 wire or via blocks a spare only where it crosses a tied pin
+(no room for the pin's via) or the flop's own met1 obstruction (a short).
+The stage now counts such wires on the met1 tracks of the row, with 0.2 um
+around each pin and obstruction. Grid groups take only sites with none,
+within 60 um of their point instead of 30 um. A cell of a control group
+that finds no clear site within 60 um takes the site with the fewest such
+wires. Only nets with met1 over a tied pin or obstruction stay free, and
+the stage compares those shape by shape after the routing.
+
+Several steps came before that:
+
+* Every spare clear of li1 and met1 over its whole footprint plus one track
+  pitch. At 30 um of group reach the two passes found room for 15 groups,
+  at 60 um for 66 (3 of them near control registers), and both routed with
+  no other net moved and no marker. At 60 um 2,410 control registers
+  stayed beyond 100 um of a group. The free sites clear of met1 lie mostly in the SRAM
+  rings and channels that spares may not take. Around the command decoder
+  and the result link nearly every gap of fill has met1 across it.
+* Control groups under met1 at the fewest wires across the whole cell, with
+  only the nets over the tied pins left free: 943 nets free and 198 changed
+  in length.
+* Counting the wires across the pins by track centre alone, without their
+  width, left 60 spare pins with no access point (``DRT-0073`` on
+  ``spare_0_nand2_1_2/B`` first), so the pin box must take in the wire.
+* Wider groups moved more nets, not fewer: clear sites up to 120 um for
+  every cell gave 426 other nets, up to 180 um for the flops alone 513, and
+  a reach of 40 um 319 (with 98 groups). Longer tie nets pass more of the
+  free nets. We kept 60 um.
+
+``spare_summary.txt`` of the final layout:
+
+.. code-block:: text
+
+   grid pitch 150 um: 69 groups, 164 points on SRAMs or the keep-out, 33 points without room
+   control groups 46, reach 100 um
+   control registers beyond 100 um of a group 0
+   standard cells to the nearest group: median 78.7 um, 99% within 277.0 um, worst 709.2 um at load_slew53781
+   spare cells 2415 in 115 groups, 1.72% of 140196 standard cells
+   spare cells with released met1 across a tied pin 635
+   nets near the groups held 67216, left free 730
+   tie nets routed 115 of 115, other nets rerouted 258, router markers 0
+   antenna nets 0
+   final setup_ss 0.103 hold_ff 0.131 slew_violations 0 cap_violations 0
+
+Every one of the 258 nets is one of the 730 left free over the 635 spares
+in control groups that had no clear site. The flops account for 120 of
+them, because their met1 obstruction takes most of the cell, and the nand2,
+nor2 and buffer spares for 68. No net of a grid group and no held net
+moved. Two nets (``clknet_leaf_1__000837_``, ``net53054``) come out of the
+round trip with the same shapes in another order in the DEF, and sign-off
+does not count them. So the stage does not yet route the tie nets alone.
+That needs clear room for a group within reach of every control register,
+which this database does not have near the control units.
+
+Sign-off on the variant, from a copy of ``signoff/e5acq-spare.toml`` that
+points to it:
+
+.. code-block:: text
+
+   signoff run ... --only frozen,routing --out build/signoff-d-frozen
+   PASS  frozen       4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   figures: cells_added 2415, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 373, router_violations 0
+
+   signoff run ... --only slack,electrical,antenna --out build/signoff-d-timing
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   setup/func/ss_100C_1v60 0.11397 ns, u_pm_engine.slot[0] -> u_pm_engine.pilot_chips[12]
+   hold/func/ff_n40C_1v95 0.12424 ns, lane[13] slot_bank[3].sums[87] -> slot_bank[1].sums[87]
+
+``scripts/check_spares.py`` passed all 9 checks on the variant (115 groups,
+worst control register 99.1 um from a group, at
+``u_res_tx.slot[3].data[1]``), the floorplan check passed its 7, the
+banned-cell count was 0, and the instance change was 0 of 140,196 standard
+cells against the ECO and 609 of 140,000 (0.43%) against the frozen
+database. ``tests/spare_check/run.sh`` passed.
+
+=============================================== ================== ==================
+Spare cells, updated kit                        First layout       Second layout
+=============================================== ================== ==================
+Nets rerouted, sign-off (tie nets)              947 (119)          373 (115)
+Other nets moved                                828                258
+Nets left free while routing                    2,911              730
+Groups, grid and control                        95 and 24          69 and 46
+Spare cells                                     2,499 (1.78%)      2,415 (1.72%)
+Worst control register to a group               97.0 um            99.1 um
+Standard cells to a group, median and 99%       75.5 and 196.3 um  78.7 and 277.0 um
+Router markers, antenna nets                    0, 0               0, 0
+Setup at ss, sign-off (released +0.106 ns)      +0.103 ns          +0.114 ns
+Hold at ff, sign-off                            +0.124 ns          +0.124 ns
+=============================================== ================== ==================
+
+The worst setup path is the same in all three and gained 11 ps against the
+first layout, which was not traced. The whole sign-off, KLayout's DRC and
+LVS, ``make spare`` into its own variant and the scan and reset checks of
+``make spare-check`` were not run on the second layout.
