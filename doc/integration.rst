@@ -3,8 +3,9 @@ Integration notes
 
 ``e5acq`` is a hard block of 2,859 x 2,200 um with 13 SRAMs inside, its own
 power grid on met4 and met5, and signal pins on met2 and met3 at three edges.
-The database that chip integration takes is the one after the kit-update ECO
-(``make handoff``). This page lists what the chip around the block has to
+The database that chip integration takes is the spare-cell database of
+release 1.1, which is the kit-update ECO database with spare cells added in
+free sites (``make handoff``). This page lists what the chip around the block has to
 provide and what it gets back.
 
 Outline and pins
@@ -116,9 +117,11 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` in about two
-minutes. They come from the routed database of the kit-update ECO, or from
-the results folder that the make variable ``HANDOFF_RESULTS`` names (with
-``HANDOFF_BUILD`` the target that builds it).
+minutes. They come from the spare-cell database (flow variant ``spare``), or
+from the results folder that the make variable ``HANDOFF_RESULTS`` names (with
+``HANDOFF_BUILD`` the target that builds it). Release 1.0 handed off the
+kit-update ECO database (``HANDOFF_RESULTS=build/flow/results/sky130hd/e5acq/eco
+HANDOFF_BUILD=eco``).
 
 =========================== ==============================================================
 File                        Contents
@@ -231,3 +234,25 @@ supply netlist missing, and passes only if exactly those five items fail.
 Not checked: the pin shapes in the GDS, which stand on datatype 16 with their
 labels on 5, the models' power and leakage, and the supply connections of
 ``e5acq_pg.v`` beyond its instances.
+
+Spare cells
+-----------
+
+The block carries 115 groups of spare cells (2,415 cells) for metal-only
+changes, placed as described in the layout document (Spare cells). Each group
+holds two ``dfrtp_1``, two ``mux2_1``, two ``xor2_1``, two ``a21oi_1``, two
+``o21ai_1``, three ``nand2_1``, three ``nor2_1``, two ``buf_2``, two ``inv_2``
+and one ``conb_1``, 21 cells within about 60 um of the group's centre. In
+release 1.1, 69 groups stand on a 150 um grid over the standard-cell area and
+46 beside the command decoder, sequencer, detector control, cross-check and
+result link, so that every register of those units has a group within 100 um.
+No group is in the keep-out, the SRAM port channels or the pin fields.
+
+A change finds a group by name: every instance of group 12 matches
+``spare_12_*``, its tie cell is ``spare_12_tie`` and the net that ties the
+group's inputs low is ``spare_12_tie_lo``. ``spare_summary.txt`` in the
+variant's reports lists each group's centre in um, and the README's picture
+marks them. The spare flops have their clock and reset tied low, so they sit
+in reset outside every scan chain. The spares are in the hand-off netlists,
+LEF obstructions and GDS like any other cell, and have no timing arc that
+reaches a port.
