@@ -58,6 +58,11 @@ step banned-cells-rejects make banned-test
 step eco-instance-change python3 scripts/instance_change.py build/flow/results/sky130hd/e5acq/base/6_final.def $eco_def --limit 10
 step instance-change-rejects make instance-change-test
 
+# Spare cells on the ECO database
+step spare make spare
+step spare-checks make spare-check
+step spare-check-rejects make spare-check-bad
+
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "ci: $passed passed, $failed failed"
