@@ -12,7 +12,6 @@ module e5acq_tb;
 
   // Inputs change this long after a clock edge, and outputs are sampled at the falling edge
   localparam real DRIVE_NS = 1.0;
-  localparam real SMP_DRIVE_NS = 2.0;
   localparam real ADC_PERIOD_NS = 48.9;
 
   // Long waits look at the received packets every 16 core cycles. A timed wakeup in every cycle
@@ -166,11 +165,11 @@ module e5acq_tb;
     end
   end
 
-  // Sample stream
+  // Samples change at the falling adc_clk edge. A time step of their own after the rising edge would
+  // cost one more evaluation of the whole design per sample.
   initial begin
     forever begin
-      @(posedge adc_clk);
-      #(SMP_DRIVE_NS);
+      @(negedge adc_clk);
       if (stream_on && stream_idx < stream_len) begin
         smp_valid = 1'b1;
         smp_data = (stream_sel == 0) ? samples_first[stream_idx] : samples_second[stream_idx];
