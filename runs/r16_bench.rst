@@ -215,3 +215,99 @@ by its source counts as a queued result over an ADC restart, as the bench
 takes it, and what ``STATUS`` word 6 counts after a held scan. The
 ``README.md`` still describes the 14-test list and the two scenarios outside
 sign-off, and is not updated here.
+
+Cost per cycle
+--------------
+
+After the cycle count, we looked at what each simulated cycle costs. Commit
+d1f8d8b holds the one change that came of it. We profiled ``tb/run.sh``'s
+build of ``fullscale`` with ``perf`` and the whole of ``stale`` and
+``commands`` with callgrind, which counts instructions and calls exactly and
+so does not depend on the load of the machine. Almost all the time is the
+design's own evaluation. In ``stale`` the simulator's trigger computation,
+active region and NBA region take 30%, 31% and 30% of the instructions, and
+the resumption of timed and event-waiting processes takes 4.7%. The
+testbench's own code (the result monitor, packet assembly, polls and
+comparisons) is under 1%. Because the design has a gated clock for each
+correlator slot, its trigger vector is long, and each time step computes it
+about four times at about 2,300 instructions a pass. What a step costs is
+fixed by the RTL, and what the testbench sets is how many time steps there
+are.
+
+Before the change a core cycle had 2.63 time steps: the two core_clk edges,
+the two adc_clk edges and the sample drive 2 ns after the rising adc_clk edge
+(0.57 per core cycle together), and the poll wakeups 1 ns after a rising core
+edge (one in 16 cycles). The sample drive was the only step that the
+testbench added on every sample. Samples now change at the falling adc_clk
+edge, a step that exists anyway. The design captures them at the next rising
+edge as before, so every run checks the same thing. In the ``core_reset`` and
+``adc_race`` sweeps a sample is on the pins at the rising edge in the same
+way, and the reset positions are the same.
+
+=================================== ================ ================
+Figure                              Before           After
+=================================== ================ ================
+Time steps, ``stale``               411,475          381,725
+Trigger passes, ``stale``           1,577,023        1,517,509
+Instructions, ``stale``             11.72 billion    11.46 billion
+Instructions, ``commands``          1.891 billion    1.851 billion
+Core cycles, twelve runs            2,358,835        2,358,895
+Checks, twelve runs                 515              515
+=================================== ================ ================
+
+The instruction counts fell by 2.2%. The core cycles moved in three runs
+(``core_reset`` +47, ``adc_reset`` +16, ``held_reply`` -3), because a test
+that starts or stops the stream between the rising and the falling edge now
+moves its first or last sample by one ADC period. Every run prints the same
+number of checks (10, 72, 174, 9, 175, 8, 33, 6, 6, 6, 10 and 6 in the order
+of ``design.json``).
+
+We timed the twelve runs of both binaries of each build, taken in turn, on
+the shared machine. The ``tb/run.sh`` columns are its -O2 build (the before
+binary run by the same loop). The sign-off columns are the sign-off's own
+builds from ``build/signoff-a-final`` and ``build/signoff-t-bench``, run with
+the sign-off's command lines:
+
+======= ========= ============ ============ ============ ============
+Round   Load      Bench before Bench after  Sign-off     Sign-off
+                                            before       after
+======= ========= ============ ============ ============ ============
+1       7.8       32.3 s       30.4 s
+2       6.3       31.2 s       31.1 s
+3       7.7       31.7 s       30.7 s
+4       2.4       32.4 s       32.6 s       43.8 s       43.1 s
+5       1.1       31.3 s       29.0 s       49.5 s       41.9 s
+======= ========= ============ ============ ============ ============
+
+The fastest figures are 31.2 s against 29.0 s in ``tb/run.sh``'s loop and
+43.8 s against 41.9 s in the sign-off's builds, but the machine's speed moved by up
+to 6 s between two runs of one binary, so only the instruction counts show the
+gain firmly. ``tb/run.sh`` itself, run twice on the new tree at a load of 0.9,
+took 30.9 s and 30.0 s. The sign-off's own runs of the new bench read::
+
+    signoff run signoff/e5acq.toml --only design,bench,coverage,mutants --out build/signoff-t-final
+    PASS  bench        16 of 16 items passed, 53 s
+            note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     8 of 8 items passed, 64 s
+    PASS  mutants      2 of 2 items passed, 444 s
+    "100 % (at least 90), 1265 of 1265 covered"
+    "100 % (at least 90), 485 of 485 covered"
+    "90 % (at least 85), 27 of 30 caught (1 others proved equivalent)"
+    "95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)"
+
+    signoff run signoff/e5acq.toml --only bench --out build/signoff-t-bench
+    PASS  bench        16 of 16 items passed, 43 s
+
+Two callgrind runs shared the machine during the first bench check. The
+second ran at a load of 3.6 and gave no note, with 39.8 s of simulation in
+its report (45.0 s in ``build/signoff-a-final``). The survivors are the same
+as before (9, 25 and 28 of all, 110 of control).
+
+The other candidates were left alone. Polling without the 1 ns step would
+remove at most 2.5% of the time steps, and those steps change no input, so
+they are the cheapest ones. Fewer event controls in the testbench would save
+part of the 2.3% that the trigger schedulers take. The sign-off's build takes
+about 40% longer per run than ``tb/run.sh``'s, and the bench cannot change
+its options. So the bench now sits at the 40 s guidance on a quiet machine
+and over it on a busy one. A margin needs fewer cycles or a cheaper design
+evaluation, and not a cheaper testbench.
