@@ -26,6 +26,7 @@ Run  Commit          Stage        WNS (ns) TNS (ns)  Hold     Overflow  DRC   Ar
 16   d90efac         mutants      n/a      n/a       n/a      n/a       n/a   n/a        ``r16_bench.rst``
 17   241048c         hand-off     +0.106   0         +0.124   n/a       n/a   6.29       ``r17_handoff.rst``
 18   b549147         spare cells  +0.114   0         +0.124   n/a       0     6.29       ``r18_spare.rst``
+19   51b9362         release      +0.278   0         +0.124   0         0     6.29       ``r19_release.rst``
 ==== =============== ============ ======== ========= ======== ========= ===== ========== ==========================
 
 Run 1's slack is synthesis's own estimate against a target tightened by
@@ -42,4 +43,6 @@ count was set, so it has no commit of its own.
 Run 16 is the testbench and mutant draw for release 1.1. Run 17's slack is
 the hand-off views timed alone, equal to sign-off's on the ECO database
 within 1 ps. Run 18's slack is sign-off's slack check on the second spare-cell
-layout (commit b549147), and its DRC figure the router's marker count.
+layout (commit b549147), and its DRC figure the router's marker count. Run 19 is the release 1.1 run from a clean
+checkout, with the frozen design's figures in the row; its ECO database had
++0.106 ns and its spare-cell database +0.114 ns setup, both +0.124 ns hold.
