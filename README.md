@@ -160,6 +160,15 @@ checks, the hand-off views and their check (about 135 minutes;
 
 ## Closed and open items
 
+Closed by release 1.1 (run 19, commit 51b9362): the two control-draw
+survivors of release 1.0 (one caught by a new bench run, one shown to change
+no output), `held_select` and `adc_race` inside sign-off's bench runs, the
+stale text of the bench script, the integration notes and the design
+review, hand-off SDC files that read no file outside the hand-off folder,
+a scripted check of every hand-off view, and the spare cells with their own
+sign-off configuration and checks, all three databases at SIGNOFF PASS with
+the release bars.
+
 Nothing is open in `signoff/pending`. The parts of release 1.1 that are
 not met in full, and the known weaknesses, none of which fails a check:
 
