@@ -18,6 +18,7 @@ bench:
 	tb/run.sh
 
 include eco/kit.mk
+include eco/ssb.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/spare.mk

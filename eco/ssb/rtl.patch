@@ -1,0 +1,111 @@
+diff --git a/rtl/cmd_dec.v b/rtl/cmd_dec.v
+index d304af6..99f56b1 100644
+--- a/rtl/cmd_dec.v
++++ b/rtl/cmd_dec.v
+@@ -85,11 +85,11 @@ module cmd_dec #(
+         end
+     endfunction
+ 
+-    // Bits [7:2] of debug are not held
++    // Bits [7:4] of debug are not held
+     function [31:0] register_mask;
+         input integer index;
+         begin
+-            register_mask = (index == 11) ? 32'h0000_7F03 : 32'hFFFF_FFFF;
++            register_mask = (index == 11) ? 32'h0000_7F0F : 32'hFFFF_FFFF;
+         end
+     endfunction
+ 
+diff --git a/rtl/detector.v b/rtl/detector.v
+index 3d8ed7c..fb0cacb 100644
+--- a/rtl/detector.v
++++ b/rtl/detector.v
+@@ -14,7 +14,7 @@ module detector #(
+   input collecting,
+   input [6:0] dwell,
+   input [31:0] det_threshold,
+-  // Bits 7 to 2 of debug are not defined
++  // Bits 7 to 2 of debug are not read here
+   /* verilator lint_off UNUSEDSIGNAL */
+   input [14:0] debug,
+   /* verilator lint_on UNUSEDSIGNAL */
+diff --git a/rtl/e5acq.v b/rtl/e5acq.v
+index b2013e9..95b9afd 100644
+--- a/rtl/e5acq.v
++++ b/rtl/e5acq.v
+@@ -453,6 +453,7 @@ module e5acq #(
+         .scan_en       (scan_en),
+         .run_start     (run_start),
+         .pm_threshold  (pm_threshold),
++        .sideband_rule (debug[3:2]),
+         .cand_count    (cand_count),
+         .cand_tags     (cand_tags),
+         .cand_sums     (cand_sums),
+diff --git a/rtl/xcheck.v b/rtl/xcheck.v
+index bc5dc63..152b474 100644
+--- a/rtl/xcheck.v
++++ b/rtl/xcheck.v
+@@ -1,13 +1,16 @@
+ // Sideband agreement and RESULT packets. The engine gives each candidate's E5a
+ // best and then its E5b best, so we hold the E5a best and decide when the E5b
+ // best arrives. A valid candidate is reported once a run, the first time both
+-// sidebands agree on the phase and both metrics reach pm_threshold.
++// sidebands agree on the phase and both metrics reach pm_threshold. Under the
++// single-sideband rules 1 (E5a) and 2 (E5b) the chosen sideband's metric alone
++// decides, and the packet carries that sideband's phase.
+ module xcheck (
+   input clk,
+   input rst_n,
+   input scan_en,
+   input run_start,
+   input [15:0] pm_threshold,
++  input [1:0] sideband_rule,
+   input [3:0] cand_count,
+   input [55:0] cand_tags,
+   input [255:0] cand_sums,
+@@ -49,7 +52,18 @@ module xcheck (
+   reg sign_b;
+   reg [15:0] metric_b;
+ 
+-  wire both_pass = ($signed(metric_a) >= $signed(pm_threshold)) & ($signed(best_metric) >= $signed(pm_threshold));
++  // Sideband rule
++  // Rule 3 is taken as rule 0.
++  wire take_a = sideband_rule == 2'd1;
++  wire take_b = sideband_rule == 2'd2;
++  wire one_side = take_a | take_b;
++
++  // With one sideband the phase check compares the E5b best with itself, so
++  // that only eligibility and the chosen metric remain.
++  wire [6:0] phase_ref = one_side ? best_phase : phase_a;
++  wire pass_a = $signed(metric_a) >= $signed(pm_threshold);
++  wire pass_b = $signed(best_metric) >= $signed(pm_threshold);
++  wire both_pass = (pass_a | take_b) & (pass_b | take_a);
+   wire eligible = ({1'b0, best_cand} < cand_count) & ~reported[best_cand];
+ 
+   always @(posedge clk) begin
+@@ -58,7 +72,7 @@ module xcheck (
+       phase_b <= best_phase;
+       sign_b <= best_sign;
+       metric_b <= best_metric;
+-      agree <= (best_phase == phase_a) & both_pass & eligible;
++      agree <= (best_phase == phase_ref) & both_pass & eligible;
+     end
+   end
+ 
+@@ -118,6 +132,7 @@ module xcheck (
+ 
+   reg [159:0] words;
+   wire packet_clk;
++  wire [6:0] phase_reported = take_a ? phase_a : phase_b;
+ 
+   clk_gate u_packet_gate (
+     .clk(clk),
+@@ -128,7 +143,7 @@ module xcheck (
+ 
+   always @(posedge packet_clk) begin
+     words[31:0] <= {8'hA4, 8'd4, 3'd0, window_index, 5'd0, cand};
+-    words[63:32] <= {6'd0, sign_b, sign_a, 1'b0, phase_b, 9'd0, tag_merged[7]};
++    words[63:32] <= {6'd0, sign_b, sign_a, 1'b0, phase_reported, 9'd0, tag_merged[7]};
+     words[95:64] <= {{16{metric_a[15]}}, metric_a};
+     words[127:96] <= {{16{metric_b[15]}}, metric_b};
+     words[159:128] <= sum_merged[7];
