@@ -1,5 +1,6 @@
 include = ["signoff/e5acq.limits.toml", "signoff/e5acq.common.toml"]
 name = "e5acq-eco"
+design = "design.json"
 
 [files]
 synth = "build/synth/e5acq.v"

@@ -1,5 +1,6 @@
 include = ["signoff/e5acq.limits.toml", "signoff/e5acq.common.toml"]
 name = "e5acq-spare"
+design = "design.json"
 
 [files]
 synth = "build/synth/e5acq.v"
@@ -26,5 +27,6 @@ rcx = "build/kit/rules.openrcx.sky130A.min.calibre"
 # Spare cells go into free sites of the released ECO database, which keeps every cell in place
 [frozen]
 start = "build/flow/results/sky130hd/e5acq/eco/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the spare cells take only free sites, so the block keeps its pins, their order, its outline and every placed cell of the released ECO database"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare*"]
+reason = "the spare cells take only free sites and connect to nothing but their own tie cells, so the block keeps its pins, their order, its outline, every placed cell, its clock tree and its logic as the released ECO database has them. The spare cells themselves (spare*) are new logic by design"

@@ -1,5 +1,4 @@
-# Settings that the frozen design and its kit-update ECO share
-design = "design.json"
+# Settings that every database of the block shares
 
 # About 100,000 cells and 13 SRAMs in one level, so every tool gets twice its usual time
 patience = 2

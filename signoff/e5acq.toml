@@ -1,4 +1,5 @@
 include = ["signoff/e5acq.limits.toml", "signoff/e5acq.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/e5acq.v"
