@@ -86,3 +86,19 @@ synth-equiv: $(SYNTH_DIR)/e5acq.v
 	cd $(SYNTH_REAL) && eqcheck --config equiv/job.yaml > equiv/eqcheck.log 2>&1
 
 comma = ,
+
+# Release 1.2: the patched RTL of eco/ssb.mk, synthesized the same way. The layout change is made
+# by hand in metal, so this netlist is not laid out; sign-off's equivalence compares the changed
+# layout's netlist with it.
+SSB_SYNTH_DIR = $(SSB_DIR)/synth
+SSB_RTL_FILES = $(addprefix $(SSB_SRC)/,$(RTL_FILES))
+
+.PHONY: ssb-synth
+
+ssb-synth: $(SSB_SYNTH_DIR)/e5acq.v
+
+$(SSB_SYNTH_DIR)/e5acq.v: $(SSB_SRC)/.stamp tools/synth.tcl constraints/e5acq_func.sdc $(SYNTH_DIR)/parameters
+	rm -rf $(SSB_SYNTH_DIR)
+	mkdir -p $(SSB_SYNTH_DIR)
+	SYNTH_OUT=$(SSB_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) N_LANES=$(N_LANES) SYNTH_UNITS= \
+	SYNTH_STAGES=$(SSB_SYNTH_DIR)/stages SYNTH_RTL="$(SSB_RTL_FILES)" gatesyn tools/synth.tcl > $(SSB_SYNTH_DIR)/synth.log 2>&1
