@@ -1,0 +1,36 @@
+#!/bin/bash
+# The spare-use check must pass a good change and fail each of five faults, each on its own check
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+work=build/eco-tests/spare_use
+rm -rf $work
+python3 tests/spare_use/make_cases.py $work || exit 1
+lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+failed=0
+
+for case in good "cells" "tie nets" "used spares" "ties" "reach"; do
+    stem=${case// /_}
+    python3 scripts/check_spare_use.py $work/${stem}_spare.def $work/${stem}_changed.def --lef $lef \
+        > $work/$stem.log 2>&1
+    status=$?
+    fails=$(grep -c '^FAIL' $work/$stem.log)
+    if [ "$case" = good ]; then
+        if [ $status -eq 0 ] && grep -q '^all 5 checks passed' $work/$stem.log; then
+            echo "good change passes"
+        else
+            echo "good change must pass, got exit $status:"
+            cat $work/$stem.log
+            failed=1
+        fi
+    elif [ $status -eq 1 ] && [ "$fails" -eq 1 ] && grep -q "^FAIL  $case " $work/$stem.log; then
+        echo "rejected: $(grep '^FAIL' $work/$stem.log)"
+    else
+        echo "$case must fail alone, got exit $status:"
+        cat $work/$stem.log
+        failed=1
+    fi
+done
+
+[ $failed -eq 0 ] && echo "spare-use check test passed"
+exit $failed
