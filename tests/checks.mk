@@ -18,8 +18,11 @@ scan-check: $(CHECKS_WORK)/scan/e5acq.v
 scan-check-bad: $(CHECKS_WORK)/scan/e5acq.v
 	tests/scan/run_bad.sh $< $(CHECKS_WORK)/scan/chains.txt
 
+RESET_RTL ?= rtl
+RESET_WORK ?= build/checks/reset_x
+
 reset-check:
-	tools/reset_x.sh
+	tools/reset_x.sh $(RESET_RTL) $(RESET_WORK)
 
 reset-check-bad:
 	tests/reset_x/run_bad.sh
