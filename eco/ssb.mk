@@ -41,3 +41,10 @@ ssb-check: ssb ssb-src
 # The spare-use check on a good change and on one fault of each kind
 ssb-check-bad:
 	tests/spare_use/run.sh
+
+# The changed layout's netlist against the patched RTL
+.PHONY: ssb-equiv
+
+ssb-equiv: ssb ssb-src
+	$(MAKE) --no-print-directory route-equiv ROUTE_EQUIV=$(FLOW_WORK)/equiv-ssb ROUTE_NETLIST=$(SSB_RESULTS)/6_final.v \
+	  RTL_FILES="$(addprefix $(SSB_SRC)/,$(RTL_FILES))"
