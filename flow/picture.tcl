@@ -49,6 +49,32 @@ if {[info exists ::env(MARK_SPARES)]} {
   puts "spare groups marked: [array size boxes]"
 }
 
+# Spare cells in use
+# A spare whose input left its group's tie net is drawn as a 24 um square on the layer that
+# MARK_USED names, over its group's square.
+if {[info exists ::env(MARK_USED)]} {
+  set layer [[[ord::get_db] getTech] findLayer $::env(MARK_USED)]
+  set half [expr {12 * [$block getDbUnitsPerMicron]}]
+  set used 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && ![string match spare_*_tie_lo [$net getName]]} {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        odb::dbObstruction_create $block $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+        incr used
+        break
+      }
+    }
+  }
+  puts "spare cells in use marked: $used"
+}
+
 set resolution 2.5
 if {[info exists ::env(IMAGE_RESOLUTION)]} {
   set resolution $::env(IMAGE_RESOLUTION)
