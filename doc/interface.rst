@@ -67,7 +67,8 @@ port behind it accepts nothing: ``smp_valid`` is ignored during ADC reset,
     reports empty until both pointers read zero again, and the front end's valid
     flag, the carrier NCOs and the slot sequencing of the correlator bank are
     cleared. An ADC reset during a run counts as a sample gap (below), so the run
-    is restarted. Configuration, counters and queued results are kept.
+    is restarted. Configuration, counters and every packet already made are
+    kept (see Result FIFO and ordering).
 
 After ``adc_rst_n`` rises, the two sides answer each other's reset level
 through their synchronizers before the FIFO takes samples again. Samples from
@@ -95,7 +96,8 @@ core. Each gap is counted in the status (``gaps``). A gap during a run (search o
 collection) abandons it, emits an ``EVENT`` packet with code 1, and restarts the
 search with the same working configuration. The restarted run begins with the
 first sample read after the gap (the word that carries the gap bit, or the first
-word after the ADC reset). Nothing measured before the gap is reported.
+word after the ADC reset). Nothing measured before the gap is reported, apart
+from packets that were already made (see Result FIFO and ordering).
 
 A run begins with the first sample read after the ``START`` command is accepted.
 To give a known start, the testbench stops the sample stream, lets the FIFO
@@ -174,7 +176,7 @@ Address Name              Bits Reset      Range and meaning
 0x08    ``pm_threshold``  16   0x0100     least best path metric, signed 16-bit
 0x09    ``hist_shift``    4    4          right shift from dump values to history bytes; 0 to 12
 0x0A    ``bm_shift``      4    6          right shift from products to branch terms; 0 to 15
-0x0B    ``debug``         15   0          bit 0 dwell reports, bit 1 trace, [14:8] trace hypothesis
+0x0B    ``debug``         15   0          bit 0 dwell reports, bit 1 trace, [3:2] sideband rule, [14:8] trace hypothesis
 0x10    ``seed_ai1``      14   0x3FFF     E5a-I code, register 1 start value
 0x11    ``seed_ai2``      14   0x3FFF     E5a-I code, register 2 start value
 0x12    ``seed_aq1``      14   0x3FFF     E5a-Q code, register 1
@@ -189,6 +191,11 @@ Address Name              Bits Reset      Range and meaning
 ======= ================= ==== ========== =========================================================================================
 
 A start value of zero is legal but gives a constant register output.
+
+The sideband rule in ``debug`` bits [3:2] was added in release 1.2. It selects
+which sidebands must pass before a candidate is reported (see Collection). All
+four values are accepted and read back, and 3 acts as 0. Release 1.1 did not
+hold these bits and read them as 0. The reset value 0 keeps its behaviour.
 
 Result packets
 --------------
@@ -222,13 +229,30 @@ Word Content
 3    ``gaps``: sample gaps since core reset
 4    ``dropped``: packets dropped since core reset because the result FIFO was full
 5    ``cmd_errors``: command errors since core reset
-6    dwells completed in the current or last run
+6    dwells scanned in time in the current or last run (below)
 7    ``pm_cycles``: the most core cycles the path-metric engine took for one window in the current or last run
 ==== =========================================================================================================
 
-Words 6 and 7 are cleared at ``START``. ``pm_cycles`` counts from the cycle after
-a window's last history write to the cycle in which the engine has written
-back its last state pair of that window.
+Words 6 and 7 are cleared at ``START``, but not at a restart after a gap.
+``pm_cycles`` counts from the cycle after a window's last history write to the
+cycle in which the engine has written back its last state pair of that window.
+Words 2 to 7 are copied in the cycle in which the ``STATUS`` header is parsed.
+
+Word 6 counts the dwells whose candidate scan ended in time, whether the scan
+found candidates or not. In time means that the epoch after the dwell has not
+ended yet: the scan of dwell d must end before the cycle in which the last dump
+of epoch ``(d + 1) * dwell + 1`` reaches the detector, and a scan that ends in
+that very cycle is late. This is the same test that decides whether the scan
+may select (see Result FIFO and ordering). A late scan still gives all its
+``DWELL`` packets but is not counted, and a dwell left unscanned is not counted
+either. A scan that ends in time is counted from the second cycle after it
+ends, so a ``STATUS`` sent after the dwell's last ``DWELL`` packet has left the
+block always includes it. If a scan is still running when ``ABORT`` stops the
+run, it runs to its end and gives its ``DWELL`` packets (possibly after the
+``EVENT``), but it is not counted. When no reply is held for over an epoch,
+every dwell of the search is scanned in time. Word 6 is then the number of
+dwells closed in the run so far, the selecting dwell included, and it stays
+the same through collection.
 
 The ``RESULT`` words are:
 
@@ -236,6 +260,7 @@ The ``RESULT`` words are:
 Word Content
 ==== ================================================================================================
 1    [6:0] hypothesis k, [22:16] epoch phase p, [24] E5a data sign, [25] E5b data sign (1 = negative)
+     (p is the E5a best phase under sideband rule 1 and the E5b best phase otherwise)
 2    E5a best path metric, sign-extended from 16 bits
 3    E5b best path metric, sign-extended
 4    dwell sum of the hypothesis in the dwell that selected it
@@ -270,6 +295,26 @@ leaves dwell 2 unscanned, so dwell 3 is the first that can select.
 Packets of one type leave in the order in which they are listed below. The order
 between types is free, except that the ``EVENT`` that ends a run follows every
 ``RESULT`` and ``TRACE`` of that run.
+
+A restart after a sample gap or an ADC reset clears neither the result FIFO
+nor any packet source. A packet that its source has made by the end of the
+cycle in which the core sees the gap stays with the source and is offered as
+usual, and it can still be dropped like any other if it does not fit when its
+turn comes. For ``DWELL`` reports this concerns the one report that the
+detector may hold, usually because a command reply is waiting. The scan stops
+at the restart, so that report is the last one of the old dwell, and its header
+keeps the old dwell index. The hypotheses after it give no ``DWELL`` packets.
+The held report leaves ahead of every ``DWELL`` packet of the new run, because
+a scan makes no report while the detector still holds one (the new run's
+first scan waits for it, with the consequences described above). Against
+command replies and the ``EVENT`` of the restart it keeps its place in the
+priority order: whatever waits beside it when the transmitter next picks a
+packet goes first. For example, suppose ``debug`` bit 0 is set, ``res_ready``
+is held low during the scan of dwell 3 until a ``READ`` reply waits, and
+``adc_rst_n`` is then pulsed. When ``res_ready`` goes high again, the block
+sends the words already in the result FIFO, the ``READ`` reply, ``EVENT`` code
+1, the held ``DWELL`` report of dwell 3, and later the ``DWELL`` reports of the
+new run from dwell 0, hypothesis 0.
 
 Function
 --------
@@ -403,11 +448,40 @@ bits and no clamp or offset is needed. After each window, the best of a
 candidate and sideband is the largest of M+ and M- over all phases, ties to
 the lower phase and then to M+. Its data sign is 0 for M+ and 1 for M-.
 
-A candidate is reported with a ``RESULT`` packet after the first window in
-which the best phases of E5a and E5b are equal and both best metrics are at
-least ``pm_threshold``. It is reported at most once a run. The results of one
-window leave in candidate order. After the last window (``windows``) the run
-ends with ``EVENT`` code 0 and the engine is idle.
+The engine delivers the bests of a window candidate by candidate, E5a first,
+and the candidate is judged in the cycle in which its E5b best arrives, against
+the E5a best of the same candidate and window. The ``RESULT`` packet is loaded
+in the next cycle. A candidate is eligible when its index is below the number
+of candidates and it has not been reported yet in this run. An eligible
+candidate is reported with a ``RESULT`` packet after the first window in which
+it passes, so it is reported at most once a run. A candidate that passes while
+the previous ``RESULT`` is still held is dropped and counted, and it counts as
+reported. The results of one window leave in candidate order. After the last
+window (``windows``) the run ends with ``EVENT`` code 0 and the engine is idle.
+
+What passes depends on the sideband rule in ``debug`` bits [3:2], which was
+added in release 1.2. Metrics are compared signed.
+
+==== ================================================================ =====================
+Rule A candidate passes when                                          Phase p in ``RESULT``
+==== ================================================================ =====================
+0    the best phases of E5a and E5b are equal and both best metrics   E5b (equal to E5a)
+     are at least ``pm_threshold``
+1    the E5a best metric is at least ``pm_threshold``                 E5a
+2    the E5b best metric is at least ``pm_threshold``                 E5b
+3    as rule 0                                                        E5b (equal to E5a)
+==== ================================================================ =====================
+
+Under rules 1 and 2 the phase and metric of the other sideband play no part,
+but the decision still waits for the E5b best. The packet keeps its layout,
+with both data signs and both metrics. Like every register, the rule is copied
+at ``START`` and read from that copy, so a write during a run takes effect at
+the next ``START`` and a restart after a gap keeps it. ``READ`` returns the
+written value, and the core reset clears the register and its copy to 0. With rule 0 the engine
+reports exactly as in release 1.1. For example, with rule 1 a candidate whose
+E5a best metric reaches ``pm_threshold`` in window 0 is reported after window 0
+with the E5a best phase, even if E5b finds another phase or a metric below the
+threshold, and it is not reported again in that run.
 
 Timing of a run
 ^^^^^^^^^^^^^^^
