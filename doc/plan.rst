@@ -196,3 +196,110 @@ clkbuf_16, 0.15%). The released frozen database holds 270 (114 logic cells and
 156 clkbuf_16, 0.19% of 140,000), and with the updated rules it keeps
 +0.065 ns of setup at ss by the router's timer (run 14).
 
+
+Release 1.2: single-sideband reporting
+--------------------------------------
+
+Release 1.2 lets the user report a candidate on one sideband alone. The
+sideband rule in ``debug`` bits [3:2] keeps today's rule at 0 (and 3), and at
+1 or 2 reports a candidate once the E5a or the E5b best metric reaches
+``pm_threshold``, with that sideband's phase in the packet. The interface
+specification (Configuration registers, Collection) defines the outcomes.
+
+The frozen RTL stays as it is, so that releases 1.0 and 1.1 still rebuild.
+The change is a patch in ``eco/ssb`` that ``make ssb-src`` applies to a copy
+of the sources in ``build/ssb/src``:
+
+* ``cmd_dec`` holds debug bits [3:2] in the configuration register and its
+  working copy (mask 0x7F03 becomes 0x7F0F).
+* ``e5acq`` passes the working ``debug[3:2]`` to ``xcheck`` as
+  ``sideband_rule``.
+* ``xcheck`` decodes ``take_a`` (rule 1), ``take_b`` (rule 2) and
+  ``one_side`` (either). The phase check compares ``best_phase`` with
+  ``one_side ? best_phase : phase_a``, so it passes under rules 1 and 2, and
+  the metric check becomes ``(pass_a | take_b) & (pass_b | take_a)``. The
+  packet's phase field takes ``phase_a`` under ``take_a`` and ``phase_b``
+  otherwise. The decision stays in the cycle of the E5b best.
+
+Metal-only mapping
+^^^^^^^^^^^^^^^^^^
+
+The change goes onto the spare-cell database of release 1.1 by rewiring
+only. It adds, removes, moves or resizes no cell. Every net is found by
+query on the instance and pin names below.
+
+================== ======================================================================== =====================
+Part               Netlist change                                                           Spare cells
+================== ======================================================================== =====================
+Register bits      ``u_cmd_dec.config_reg[11].value[2]`` and ``[3]`` already exist as scan  none
+                   flops with D on a tie cell of their own and Q in the ``READ`` select.
+                   Their D moves to command word bits 2 and 3, found as the D nets of
+                   bits 2 and 3 of a full-width gated configuration register.
+Working copy       CLK on the working-register clock leaf of ``u_cmd_dec.debug[0]`` (its     2 ``dfrtp_1``
+                   gate opens at ``START`` and in reset), RESET_B on the reset net of
+                   ``cmd_dec``, D from the two register bits' Q
+Decode             ``take_a`` and ``take_b`` as a NOR of one rule bit and the other's        2 ``inv_2``, 2 ``nor2_1``,
+                   inverse, ``one_side`` as the XOR of the two bits                          1 ``xor2_1``
+Phase check        a mux in front of the comparator's ``phase_a[i]`` input, inputs           7 ``mux2_1``
+                   ``phase_a[i]`` and ``best_phase[i]`` (the D net of ``phase_b[i]``),
+                   select ``one_side``
+Metric check       each comparator output into the NOR that forms ``both_pass`` is gated:   2 ``inv_2``, 2 ``nor2_1``
+                   ``fail_a & ~take_b`` and ``fail_b & ~take_a``, an inverter and a NOR
+                   each
+Packet phase       a mux at the D pin of ``u_xcheck.words[48]`` to ``[54]``, inputs the     7 ``mux2_1``
+                   net now on that pin (from ``phase_b[i]``) and ``phase_a[i]``, select
+                   ``take_a``
+================== ======================================================================== =====================
+
+That is 25 spare cells. A group holds two ``mux2_1``, so the 14 muxes alone
+take seven groups, the nearest ones to ``xcheck``. Only the nets whose
+connections change are routed again (the used groups' tie nets, the changed
+nets and the new ones), on met1 to met4, and every other wire is held.
+
+Two details of the release 1.1 netlist decide how the muxes are wired. Every
+``phase_a[i]`` Q net also drives the scan input of the next flop in its chain,
+directly or behind a repair buffer, and on bits 2, 4 and 5 the comparator
+input itself sits behind such a buffer. Only the comparator pin moves to the
+phase-check mux. If the scan load moved as well, the chain would pass through
+a mux whose select changes during shift, because the working-register gate
+opens with ``scan_en`` and the two new flops then take the configuration bits
+as they shift past. The packet mux takes ``phase_a[i]`` from the flop's Q net,
+never from the phase-check mux, whose output is ``best_phase`` under rules 1
+and 2.
+
+Scan and test
+^^^^^^^^^^^^^
+
+The two working-copy flops are spare ``dfrtp_1``, not scan flops, so the
+chains keep their lengths. Their state can only be set through a ``WRITE`` to
+``debug`` and a ``START``, so the faults behind them are covered only by
+sequential patterns. The two register bits were scan flops before the change
+and stay in their chains.
+
+Timing
+^^^^^^
+
+* Each ``best_phase[i]`` net gains a mux input, and the path from
+  ``best_phase`` through the comparator to ``agree`` gains a ``mux2_1`` on the
+  ``phase_a`` side.
+* The path from ``best_metric`` through the signed compare to ``agree`` gains
+  an inverter and a NOR, and so does the path from ``metric_a``.
+* The packet muxes open new short paths from ``phase_a`` to
+  ``u_xcheck.words[48..54]``. These are hold paths to check at ff, since
+  ``phase_b[6]`` to ``words[54]`` already needed a hold buffer.
+* The new flops load a gated clock leaf, so its slew and the hold of its
+  other flops are checked again (layout document, Spare cells).
+
+The selects change only at ``START`` but are timed as ordinary paths, with no
+exception.
+
+What to review
+^^^^^^^^^^^^^^
+
+A reviewer should check that only the comparator pins of ``phase_a`` move,
+that the packet muxes take the flops' Q nets, and that the metric gating lands
+on the right comparator, because each output is the "below threshold" side of
+its compare. The equivalence check runs against the patched sources and must
+pair the two spare flops with ``debug[2]`` and ``debug[3]``, whose names they
+do not carry. The instance change, the rerouted nets and the slack come from
+the ECO run and go into its run record.
