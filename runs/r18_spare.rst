@@ -276,3 +276,24 @@ The worst setup path is the same in all three and gained 11 ps against the
 first layout, which was not traced. The whole sign-off, KLayout's DRC and
 LVS, ``make spare`` into its own variant and the scan and reset checks of
 ``make spare-check`` were not run on the second layout.
+
+Traced later from run 19's reports of the same second layout: the worst
+setup path is 8 ps better than on the ECO database because its capture clock
+arrives later, not because a data net changed. The launch path is identical
+in both. The capture branch's trunk nets ``clknet_6_5_0_core_clk`` and
+``clknet_7_11_0_core_clk`` keep the same wires in both DEFs, but gained 3.7
+and 3.4 fF of coupling at ss from new tie nets routed beside them
+(``spare_92_tie_lo`` 4.6 fF, ``spare_101_tie_lo`` 2.7 and 1.9 fF,
+``spare_86_tie_lo`` 2.1 fF, ``spare_69_tie_lo`` 2.3 fF, ``spare_70_tie_lo``
+1.7 fF, from the two SPEF files). That slows the four inverters from
+``clkbuf_5_4_0`` to ``clkbuf_8_19_0`` by 9 ps in total, so the clock at
+``u_pm_engine.pilot_chips[12]`` comes 9 ps later.
+
+================================ ============ ============
+Net, ss SPEF of run 19           ECO (pF)     Spare (pF)
+================================ ============ ============
+``clknet_5_4_0_core_clk``        0.10372      0.10455
+``clknet_6_5_0_core_clk``        0.17895      0.18264
+``clknet_7_11_0_core_clk``       0.17864      0.18201
+``clknet_8_19_0_core_clk``       0.03177      0.03179
+================================ ============ ============
