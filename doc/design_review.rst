@@ -175,3 +175,80 @@ Second review
      - Fixed. The first epoch flag after a start or restart only restarts the
        sums, and that dump is discarded.
      - bench ``stale``; model test of a restart
+
+Release 1.2 review
+------------------
+
+The single-sideband change was reviewed by reviewers who had no part in it,
+from the requirements, the specification and the change plan, with the frozen
+RTL and the released spare-cell netlist to check its claims.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 33 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A run under rule 1 is aborted in collection, and the engine goes on
+       with its window. A ``START`` with rule 0 is parsed in the cycle in
+       which a candidate's E5b best arrives. The candidate is judged under
+       rule 1 (E5a passes, E5b at another phase), but the packet mux reads
+       ``take_a`` a cycle later, after the working copy has changed, so the
+       ``RESULT`` carries the E5b phase. Going from rule 2 to rule 1 gives the
+       E5a phase of a candidate judged on E5b.
+     - minor
+     - Select the reported phase in the decision cycle. The seven packet
+       muxes move to the D pins of ``phase_b[0..6]`` (inputs the net now on
+       that pin and ``phase_a[i]``, select ``take_a``), and the phase-check mux
+       takes ``best_phase`` from the net in front of them. ``phase_b`` feeds
+       only the packet and the scan chain. Both flops run on the free core
+       clock (1.28 and 1.27 ns at ff), so the new hold paths no longer end
+       on the packet gate's leaves.
+     - proposed bench step: ``ABORT`` in collection under rule 1, then
+       ``START`` with rule 0 in the cycle of each E5b best of the window,
+       each ``RESULT`` checked against the rule of the aborted run
+   * - R2
+     - A sample gap, or ``ABORT`` and then ``START``, lands within five
+       cycles of the engine capturing the last row of a candidate's E5b
+       group. ``run_start`` clears ``reported`` and stops the engine, but the
+       rows already in its best pipeline still give an E5b best up to five
+       cycles later, and ``cand_count`` keeps its value until the next scan.
+       The new run then reports the old window's candidate (the best of its
+       last row alone, because ``run_open`` was cleared) during its search,
+       and marks that index as reported, so the new run's own candidate with
+       that index is never reported. Release 1.1 has the same fault. Under
+       rules 1 and 2 such a best passes on one sideband.
+     - moderate
+     - Take the decision only while the engine is busy:
+       ``decide <= best_valid & best_side & window_busy & ~run_start``.
+       Every regular best arrives while ``busy`` is 1 (the last one of a
+       window in slot 11, the cycle before it falls), and after ``ABORT`` the
+       engine stays busy to the end of its window, so nothing else changes.
+       In the ECO this is one spare ``nand2_1`` and one ``inv_2`` in front of
+       the D pin of ``decide``.
+     - proposed bench step: ``adc_rst_n`` pulse, and ``ABORT`` then
+       ``START``, swept over the five cycles after a candidate's last E5b row,
+       with no ``RESULT`` before the new run's first window and that
+       candidate reported later
+   * - R3
+     - The working-register gate opens with ``scan_en``, so the two spare
+       ``dfrtp_1`` load ``config_reg[11].value[2]`` and ``[3]`` on every shift
+       clock and keep, in capture, what those bits held before the last
+       shift edge. The plan says their state can only be set by a ``WRITE``
+       and a ``START`` and that their faults need sequential patterns, which
+       its own wiring note contradicts. They are also the only functional
+       flops outside the chains, against full scan.
+     - minor
+     - The plan should say that the two flops follow the debug bits during
+       shift and hold in capture, so that patterns set the rule through
+       those bits, and list them with this reason as the exception to full
+       scan. Coverage must be counted with that model and not with the flops
+       as unknown state.
+     - proposed scan check: after a shift, the rule flops equal the debug
+       bits before the last shift edge, and ``take_a``, ``take_b`` and
+       ``one_side`` are each seen at ``agree`` and ``words[48..54]`` in one
+       capture
