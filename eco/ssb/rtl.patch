@@ -42,7 +42,7 @@ index b2013e9..95b9afd 100644
          .cand_tags     (cand_tags),
          .cand_sums     (cand_sums),
 diff --git a/rtl/xcheck.v b/rtl/xcheck.v
-index bc5dc63..152b474 100644
+index bc5dc63..1c293b1 100644
 --- a/rtl/xcheck.v
 +++ b/rtl/xcheck.v
 @@ -1,13 +1,16 @@
@@ -63,7 +63,17 @@ index bc5dc63..152b474 100644
    input [3:0] cand_count,
    input [55:0] cand_tags,
    input [255:0] cand_sums,
-@@ -49,7 +52,18 @@ module xcheck (
+@@ -41,6 +44,9 @@ module xcheck (
+   end
+ 
+   // Decision on the E5b best
++  // Under rule 1 phase_b takes the E5a phase in the same cycle, so that the
++  // RESULT carries the phase of the rule that decided, even when a START
++  // changes the rule before the packet is loaded.
+   reg [7:0] reported;
+   reg decide;
+   reg agree;
+@@ -49,16 +55,27 @@ module xcheck (
    reg sign_b;
    reg [15:0] metric_b;
  
@@ -83,8 +93,10 @@ index bc5dc63..152b474 100644
    wire eligible = ({1'b0, best_cand} < cand_count) & ~reported[best_cand];
  
    always @(posedge clk) begin
-@@ -58,7 +72,7 @@ module xcheck (
-       phase_b <= best_phase;
+     if (best_valid && best_side) begin
+       cand <= best_cand;
+-      phase_b <= best_phase;
++      phase_b <= take_a ? phase_a : best_phase;
        sign_b <= best_sign;
        metric_b <= best_metric;
 -      agree <= (best_phase == phase_a) & both_pass & eligible;
@@ -92,20 +104,3 @@ index bc5dc63..152b474 100644
      end
    end
  
-@@ -118,6 +132,7 @@ module xcheck (
- 
-   reg [159:0] words;
-   wire packet_clk;
-+  wire [6:0] phase_reported = take_a ? phase_a : phase_b;
- 
-   clk_gate u_packet_gate (
-     .clk(clk),
-@@ -128,7 +143,7 @@ module xcheck (
- 
-   always @(posedge packet_clk) begin
-     words[31:0] <= {8'hA4, 8'd4, 3'd0, window_index, 5'd0, cand};
--    words[63:32] <= {6'd0, sign_b, sign_a, 1'b0, phase_b, 9'd0, tag_merged[7]};
-+    words[63:32] <= {6'd0, sign_b, sign_a, 1'b0, phase_reported, 9'd0, tag_merged[7]};
-     words[95:64] <= {{16{metric_a[15]}}, metric_a};
-     words[127:96] <= {{16{metric_b[15]}}, metric_b};
-     words[159:128] <= sum_merged[7];
