@@ -456,7 +456,11 @@ of candidates and it has not been reported yet in this run. An eligible
 candidate is reported with a ``RESULT`` packet after the first window in which
 it passes, so it is reported at most once a run. A candidate that passes while
 the previous ``RESULT`` is still held is dropped and counted, and it counts as
-reported. The results of one window leave in candidate order. After the last
+reported. The results of one window leave in candidate order. A run start or
+restart clears the reported set but not the engine's output: a best that is
+up to five cycles from delivery when the run starts is still judged, in the
+new run, and if it passes it is reported and its index counts as reported for
+the new run. After the last
 window (``windows``) the run ends with ``EVENT`` code 0 and the engine is idle.
 
 What passes depends on the sideband rule in ``debug`` bits [3:2], which was
@@ -473,7 +477,9 @@ Rule A candidate passes when                                          Phase p in
 ==== ================================================================ =====================
 
 Under rules 1 and 2 the phase and metric of the other sideband play no part,
-but the decision still waits for the E5b best. The packet keeps its layout,
+but the decision still waits for the E5b best. The phase p is taken in the
+same cycle as the decision and under the same rule, so a ``START`` between the
+decision and the packet load changes neither. The packet keeps its layout,
 with both data signs and both metrics. Like every register, the rule is copied
 at ``START`` and read from that copy, so a write during a run takes effect at
 the next ``START`` and a restart after a gap keeps it. ``READ`` returns the

@@ -217,9 +217,12 @@ of the sources in ``build/ssb/src``:
 * ``xcheck`` decodes ``take_a`` (rule 1), ``take_b`` (rule 2) and
   ``one_side`` (either). The phase check compares ``best_phase`` with
   ``one_side ? best_phase : phase_a``, so it passes under rules 1 and 2, and
-  the metric check becomes ``(pass_a | take_b) & (pass_b | take_a)``. The
-  packet's phase field takes ``phase_a`` under ``take_a`` and ``phase_b``
-  otherwise. The decision stays in the cycle of the E5b best.
+  the metric check becomes ``(pass_a | take_b) & (pass_b | take_a)``. In the
+  same cycle ``phase_b`` takes ``phase_a`` under ``take_a`` and
+  ``best_phase`` otherwise, and the packet's phase field is ``phase_b`` as
+  before. The decision and the reported phase are both taken in the cycle of
+  the E5b best, so a ``START`` between that cycle and the packet load cannot
+  split them (first release 1.2 review, R1).
 
 Metal-only mapping
 ^^^^^^^^^^^^^^^^^^
@@ -246,8 +249,8 @@ Phase check        a mux in front of the comparator's ``phase_a[i]`` input, inpu
 Metric check       each comparator output into the NOR that forms ``both_pass`` is gated:   2 ``inv_2``, 2 ``nor2_1``
                    ``fail_a & ~take_b`` and ``fail_b & ~take_a``, an inverter and a NOR
                    each
-Packet phase       a mux at the D pin of ``u_xcheck.words[48]`` to ``[54]``, inputs the     7 ``mux2_1``
-                   net now on that pin (from ``phase_b[i]``) and ``phase_a[i]``, select
+Reported phase     a mux at the D pin of ``u_xcheck.phase_b[0]`` to ``[6]``, inputs the     7 ``mux2_1``
+                   net now on that pin (``best_phase[i]``) and ``phase_a[i]``, select
                    ``take_a``
 ================== ======================================================================== =====================
 
@@ -263,18 +266,29 @@ input itself sits behind such a buffer. Only the comparator pin moves to the
 phase-check mux. If the scan load moved as well, the chain would pass through
 a mux whose select changes during shift, because the working-register gate
 opens with ``scan_en`` and the two new flops then take the configuration bits
-as they shift past. The packet mux takes ``phase_a[i]`` from the flop's Q net,
-never from the phase-check mux, whose output is ``best_phase`` under rules 1
-and 2.
+as they shift past. The reported-phase mux takes ``phase_a[i]`` from the
+flop's Q net, never from the phase-check mux, whose output is ``best_phase``
+under rules 1 and 2.
 
 Scan and test
 ^^^^^^^^^^^^^
 
 The two working-copy flops are spare ``dfrtp_1``, not scan flops, so the
-chains keep their lengths. Their state can only be set through a ``WRITE`` to
-``debug`` and a ``START``, so the faults behind them are covered only by
-sequential patterns. The two register bits were scan flops before the change
-and stay in their chains.
+chains keep their lengths, and they are the block's only functional flops
+outside a chain. The full-scan rule gives way here because a metal-only
+change has no scan flop to spare. Their clock leaf comes from the
+working-register gate, which opens with ``scan_en``, so during shift they
+reload on every clock from ``config_reg[11].value[2]`` and ``[3]``, which are
+scan flops. After a load they hold the two bits' values from one shift clock
+before the end, a known function of the pattern, and in capture they keep
+them unless the captured command is a ``START``. The decode, both muxes and
+the metric gating are therefore controlled from the chains and observed at
+``agree`` and ``phase_b``, which are scan flops. What is lost is the direct
+observation of the two flops' D and Q and of the clock and reset pins, which
+are seen only through a second capture clock. The project has no ATPG, so the
+coverage lost is not measured; by count it is at most the faults of 2 flops
+among the block's 26,500 registers. The two register bits were scan flops
+before the change and stay in their chains (first release 1.2 review, R3).
 
 Timing
 ^^^^^^
@@ -284,9 +298,9 @@ Timing
   ``phase_a`` side.
 * The path from ``best_metric`` through the signed compare to ``agree`` gains
   an inverter and a NOR, and so does the path from ``metric_a``.
-* The packet muxes open new short paths from ``phase_a`` to
-  ``u_xcheck.words[48..54]``. These are hold paths to check at ff, since
-  ``phase_b[6]`` to ``words[54]`` already needed a hold buffer.
+* The reported-phase muxes put a ``mux2_1`` between ``best_phase`` and
+  ``u_xcheck.phase_b[0..6]`` and open short paths from ``phase_a`` to
+  ``phase_b``, which are hold paths to check at ff.
 * The new flops load a gated clock leaf, so its slew and the hold of its
   other flops are checked again (layout document, Spare cells).
 
@@ -297,7 +311,7 @@ What to review
 ^^^^^^^^^^^^^^
 
 A reviewer should check that only the comparator pins of ``phase_a`` move,
-that the packet muxes take the flops' Q nets, and that the metric gating lands
+that the reported-phase muxes take the flops' Q nets, and that the metric gating lands
 on the right comparator, because each output is the "below threshold" side of
 its compare. The equivalence check runs against the patched sources and must
 pair the two spare flops with ``debug[2]`` and ``debug[3]``, whose names they
