@@ -8,11 +8,13 @@ all: gds
 cases:
 	python3 model/gen_cases.py
 
-# The committed cases must be what the generator writes
+# The committed cases must be what the generator writes. The release 1.2 case comes from the
+# patched generator, which must also write every other case unchanged.
 cases-check:
 	rm -rf build/cases-check
 	python3 model/gen_cases.py --output build/cases-check > /dev/null
-	diff -r -x README.rst build/cases-check tests/cases
+	diff -r -x README.rst -x sideband build/cases-check tests/cases
+	$(MAKE) --no-print-directory ssb-cases-check
 
 bench:
 	tb/run.sh

@@ -48,3 +48,19 @@ ssb-check-bad:
 ssb-equiv: ssb ssb-src
 	$(MAKE) --no-print-directory route-equiv ROUTE_EQUIV=$(FLOW_WORK)/equiv-ssb ROUTE_NETLIST=$(SSB_RESULTS)/6_final.v \
 	  RTL_FILES="$(addprefix $(SSB_SRC)/,$(RTL_FILES))"
+
+# The patched testbench, built from the patched copy and run from here on tests/cases as make bench
+# does. SSB_BENCH_SRC can name another copy, for example the patched testbench beside the frozen RTL.
+SSB_BENCH_SRC ?= $(SSB_SRC)
+SSB_BENCH_DIR ?= $(SSB_DIR)/bench
+
+.PHONY: ssb-bench ssb-cases-check
+
+ssb-bench: ssb-src
+	BENCH_DIR=$(SSB_BENCH_DIR) $(SSB_BENCH_SRC)/tb/run.sh
+
+# The patched generator must write every committed case, the release 1.2 ones included
+ssb-cases-check: ssb-src
+	rm -rf $(SSB_DIR)/cases-check
+	python3 $(SSB_SRC)/model/gen_cases.py --output $(SSB_DIR)/cases-check > /dev/null
+	diff -r -x README.rst $(SSB_DIR)/cases-check tests/cases
