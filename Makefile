@@ -24,6 +24,7 @@ include eco/ssb.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/spare.mk
+include tools/ssb.mk
 include tests/checks.mk
 
 # Sign-off: the whole command on the frozen layout, on its kit-update ECO and on the spare-cell
