@@ -64,3 +64,9 @@ ssb-cases-check: ssb-src
 	rm -rf $(SSB_DIR)/cases-check
 	python3 $(SSB_SRC)/model/gen_cases.py --output $(SSB_DIR)/cases-check > /dev/null
 	diff -r -x README.rst $(SSB_DIR)/cases-check tests/cases
+
+# Each sideband check of the patched testbench on a bad case file or a faulty RTL copy
+.PHONY: ssb-bench-bad
+
+ssb-bench-bad: ssb-bench
+	tests/ssb_bench/run_bad.sh
