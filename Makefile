@@ -27,10 +27,11 @@ include tools/spare.mk
 include tools/ssb.mk
 include tests/checks.mk
 
-# Sign-off: the whole command on the frozen layout, on its kit-update ECO and on the spare-cell
-# database, the project's own checks, then the hand-off views from the spare-cell database and
-# their check against that sign-off's report. Every run and check goes ahead when one fails, and
-# the target fails at the end.
+# Sign-off: the whole command on the frozen layout, its kit-update ECO, the spare-cell database and
+# the release 1.2 database, the project's own checks, then the hand-off views from the release 1.2
+# database and their check against that sign-off's report. The four sign-offs run two at a time,
+# each into its own folder with its log in build/signoff-logs. Every run and check goes ahead when
+# one fails, and the target fails at the end.
 FINAL_DEF = build/flow/results/sky130hd/e5acq/base/6_final.def
 FINAL_ODB = build/flow/results/sky130hd/e5acq/base/6_final.odb
 ECO_DEF = build/flow/results/sky130hd/e5acq/eco/6_final.def
@@ -38,19 +39,26 @@ ECO_ODB = build/flow/results/sky130hd/e5acq/eco/6_final.odb
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
+SIGNOFF_PAIRS = "e5acq e5acq-ssb" "e5acq-eco e5acq-spare"
 
-signoff: gds eco spare
+signoff: gds eco spare ssb ssb-src ssb-synth
 	status=0; \
-	signoff run signoff/e5acq.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/e5acq-eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/e5acq-spare.toml $(SIGNOFF_FLAGS) || status=1; \
+	mkdir -p build/signoff-logs; \
+	for pair in $(SIGNOFF_PAIRS); do \
+	  pids=""; \
+	  for name in $$pair; do \
+	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) > build/signoff-logs/$$name.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for name in $$pair; do tail -n 3 build/signoff-logs/$$name.log; done; \
+	done; \
 	$(MAKE) signoff-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-check || status=1; \
 	$(MAKE) handoff-check-bad || status=1; \
 	exit $$status
 
-signoff-checks: gds eco spare
+signoff-checks: gds eco spare ssb
 	status=0; \
 	$(MAKE) route-check || status=1; \
 	$(MAKE) eco-check || status=1; \
@@ -64,6 +72,8 @@ signoff-checks: gds eco spare
 	$(MAKE) reset-check-netlist SCAN_DB=$(FINAL_ODB) || status=1; \
 	$(MAKE) reset-check-netlist SCAN_DB=$(ECO_ODB) CHECKS_WORK=build/checks-eco || status=1; \
 	$(MAKE) spare-check || status=1; \
+	$(MAKE) ssb-check || status=1; \
+	$(MAKE) ssb-equiv || status=1; \
 	$(MAKE) check || status=1; \
 	exit $$status
 
@@ -75,6 +85,7 @@ check: build/synth/cells.txt
 	signoff validate signoff/e5acq.toml
 	signoff validate signoff/e5acq-eco.toml
 	signoff validate signoff/e5acq-spare.toml
+	signoff validate signoff/e5acq-ssb.toml
 	python3 scripts/cell_report.py --flat build/synth/e5acq.v --check > /dev/null
 
 # What CI runs on every landing
@@ -82,11 +93,12 @@ ci:
 	scripts/ci.sh
 
 # Small layout pictures for the README and the release records, wires left out: the routed
-# kit-update ECO database with its supply grid, and the spare-cell database with each spare group
-# marked by a square
+# kit-update ECO database with its supply grid, the spare-cell database with each spare group
+# marked by a square, and the release 1.2 database with the spares in use marked as well
 PICTURE = QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=5 HIDE_SIGNALS=1 SRAM_VIEW_DIR=$(FLOW_WORK)/views \
   FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit flow/picture.tcl
 
-picture: eco spare
+picture: eco spare ssb
 	DEF_FILE=$(ECO_DEF) IMAGE_FILE=doc/images/e5acq_eco.png $(PICTURE)
 	DEF_FILE=$(SPARE_DEF) IMAGE_FILE=doc/images/e5acq_spare.png HIDE_SUPPLY=1 MARK_SPARES=met2 $(PICTURE)
+	DEF_FILE=$(SSB_DEF) IMAGE_FILE=doc/images/e5acq_ssb.png HIDE_SUPPLY=1 MARK_SPARES=met2 MARK_USED=met4 $(PICTURE)
