@@ -63,6 +63,16 @@ step spare make spare
 step spare-checks make spare-check
 step spare-check-rejects make spare-check-bad
 
+# Release 1.2: the patched sources, their testbench under sign-off, and the metal-only change on
+# the spare-cell database with its checks and its proof against the patched RTL
+step ssb-sources make ssb-src
+step ssb-function signoff run signoff/e5acq-ssb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-ssb
+step ssb-bench-rejects make ssb-bench-bad
+step ssb make ssb
+step ssb-checks make ssb-check
+step ssb-check-rejects make ssb-check-bad
+step ssb-equivalence make ssb-equiv
+
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "ci: $passed passed, $failed failed"
