@@ -49,10 +49,6 @@ proc endpoint_summary {tag pins} {
   flush $::summary
 }
 
-# Spare-cell database with the updated extraction
-extract_corners before
-timing_summary before
-
 # Registers by name, without the suffix that synthesis gives their instances
 set registers {}
 foreach inst [$block getInsts] {
@@ -314,7 +310,9 @@ for {set i 0} {$i < 7} {incr i} {
   dict set reported $i [list [$phase_b findITerm D] $best_phase [pin_net $phase_a Q]]
 }
 
-# Slack at the pins that change, before the edit
+# Spare-cell database with the updated extraction, and the slack at the pins that change
+extract_corners before
+timing_summary before
 set watched [list [pin_name [$agree findITerm D]]]
 dict for {i item} $reported {
   lappend watched [pin_name [lindex $item 0]]
