@@ -210,10 +210,15 @@ The frozen RTL stays as it is, so that releases 1.0 and 1.1 still rebuild.
 The change is a patch in ``eco/ssb`` that ``make ssb-src`` applies to a copy
 of the sources in ``build/ssb/src``:
 
-* ``cmd_dec`` holds debug bits [3:2] in the configuration register and its
-  working copy (mask 0x7F03 becomes 0x7F0F).
-* ``e5acq`` passes the working ``debug[3:2]`` to ``xcheck`` as
-  ``sideband_rule``.
+* ``cmd_dec`` holds debug bits [3:2] in the configuration register (mask
+  0x7F03 becomes 0x7F0F) and passes them out as ``sideband_config``, with
+  ``working_load``, the enable of its working-register clock gate
+  (``START`` or reset).
+* ``xcheck`` keeps the working copy, ``sideband_rule``, in two flops on the
+  free core clock that load ``sideband_config`` when ``working_load`` is
+  high and clear on the core reset. Keeping the copy next to the decision
+  keeps the selects' paths short, where a copy in ``cmd_dec`` would sit about
+  700 um away on the working-register clock.
 * ``xcheck`` decodes ``take_a`` (rule 1), ``take_b`` (rule 2) and
   ``one_side`` (either). The phase check compares ``best_phase`` with
   ``one_side ? best_phase : phase_a``, so it passes under rules 1 and 2, and
@@ -238,9 +243,9 @@ Register bits      ``u_cmd_dec.config_reg[11].value[2]`` and ``[3]`` already exi
                    flops with D on a tie cell of their own and Q in the ``READ`` select.
                    Their D moves to command word bits 2 and 3, found as the D nets of
                    bits 2 and 3 of a full-width gated configuration register.
-Working copy       CLK on the working-register clock leaf of ``u_cmd_dec.debug[0]`` (its     2 ``dfrtp_1``
-                   gate opens at ``START`` and in reset), RESET_B on the reset net of
-                   ``cmd_dec``, D from the two register bits' Q
+Working copy       CLK on the core clock leaf of ``u_xcheck.decide``, RESET_B on its reset  2 ``dfrtp_1``,
+                   net, D from a mux of the flop's own Q and the register bit's Q, select   2 ``mux2_1``
+                   the net on the GATE pin of ``u_cmd_dec.u_working_gate``
 Decode             ``take_a`` and ``take_b`` as a NOR of one rule bit and the other's        2 ``inv_2``, 2 ``nor2_1``,
                    inverse, ``one_side`` as the XOR of the two bits                          1 ``xor2_1``
 Phase check        a mux in front of the comparator's ``phase_a[i]`` input, inputs           7 ``mux2_1``
@@ -254,8 +259,10 @@ Reported phase     a mux at the D pin of ``u_xcheck.phase_b[0]`` to ``[6]``, inp
                    ``take_a``
 ================== ======================================================================== =====================
 
-That is 25 spare cells. A group holds two ``mux2_1``, so the 14 muxes alone
-take seven groups, the nearest ones to ``xcheck``. Only the nets whose
+That is 27 logic cells, and the long nets from ``cmd_dec`` and the select
+nets need repeaters from the spare ``buf_2`` and ``inv_2`` on top. A group
+holds two ``mux2_1``, so the 16 muxes alone take eight groups, the nearest
+ones to the logic that each mux serves. Only the nets whose
 connections change are routed again (the used groups' tie nets, the changed
 nets and the new ones), on met1 to met4, and every other wire is held.
 
@@ -264,9 +271,8 @@ Two details of the release 1.1 netlist decide how the muxes are wired. Every
 directly or behind a repair buffer, and on bits 2, 4 and 5 the comparator
 input itself sits behind such a buffer. Only the comparator pin moves to the
 phase-check mux. If the scan load moved as well, the chain would pass through
-a mux whose select changes during shift, because the working-register gate
-opens with ``scan_en`` and the two new flops then take the configuration bits
-as they shift past. The reported-phase mux takes ``phase_a[i]`` from the
+a mux whose select comes from two flops outside the chains. The reported-phase
+mux takes ``phase_a[i]`` from the
 flop's Q net, never from the phase-check mux, whose output is ``best_phase``
 under rules 1 and 2.
 
@@ -276,18 +282,16 @@ Scan and test
 The two working-copy flops are spare ``dfrtp_1``, not scan flops, so the
 chains keep their lengths, and they are the block's only functional flops
 outside a chain. The full-scan rule gives way here because a metal-only
-change has no scan flop to spare. Their clock leaf comes from the
-working-register gate, which opens with ``scan_en``, so during shift they
-reload on every clock from ``config_reg[11].value[2]`` and ``[3]``, which are
-scan flops. After a load they hold the two bits' values from one shift clock
-before the end, a known function of the pattern, and in capture they keep
-them unless the captured command is a ``START``. The decode, both muxes and
-the metric gating are therefore controlled from the chains and observed at
-``agree`` and ``phase_b``, which are scan flops. What is lost is the direct
-observation of the two flops' D and Q and of the clock and reset pins, which
-are seen only through a second capture clock. The project has no ATPG, so the
+change has no scan flop to spare. They run on the free core clock and load
+``config_reg[11].value[2]`` and ``[3]``, which are scan flops, whenever
+``working_load`` is high. That enable is a function of scan flops too
+(``START`` decoded from the command queue, or reset), so a pattern that sets
+it in one capture clock sets the rule for the next, and the decode, both
+muxes and the metric gating are then observed at ``agree`` and ``phase_b``,
+which are scan flops. What is lost is direct control and observation of the
+two flops, which needs two capture clocks. The project has no ATPG, so the
 coverage lost is not measured; by count it is at most the faults of 2 flops
-among the block's 26,500 registers. The two register bits were scan flops
+and their 2 muxes among the block's 26,500 registers. The two register bits were scan flops
 before the change and stay in their chains (first release 1.2 review, R3).
 
 Timing
@@ -301,8 +305,11 @@ Timing
 * The reported-phase muxes put a ``mux2_1`` between ``best_phase`` and
   ``u_xcheck.phase_b[0..6]`` and open short paths from ``phase_a`` to
   ``phase_b``, which are hold paths to check at ff.
-* The new flops load a gated clock leaf, so its slew and the hold of its
-  other flops are checked again (layout document, Spare cells).
+* The new flops load the core clock leaf of ``u_xcheck.decide``, so its slew
+  and the hold of its other flops are checked again.
+* The configuration bits and ``working_load`` travel about 1.1 mm and 0.7 mm
+  from ``cmd_dec`` to the rule flops' muxes, through repeaters, with a whole
+  cycle for it.
 
 The selects change only at ``START`` but are timed as ordinary paths, with no
 exception.
