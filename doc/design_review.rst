@@ -252,3 +252,86 @@ RTL and the released spare-cell netlist to check its claims.
        bits before the last shift edge, and ``take_a``, ``take_b`` and
        ``one_side`` are each seen at ``agree`` and ``words[48..54]`` in one
        capture
+   * - R4
+     - The plan says the two register bits have D on a tie cell of their
+       own. Bit 2 does, but the ``conb_1`` that ties
+       ``config_reg[11].value[3]`` also drives the D pin of
+       ``config_reg[11].value[5]``, which is in the ``READ`` select. If the
+       change drives that tie net from command word bit 3, or removes the
+       tie cell as unused, bit 5 follows bit 3. A ``WRITE`` of 0x0008 to
+       0x0B then reads back 0x0028, where unlisted bits must read 0.
+     - moderate
+     - Move only the D pin of ``value[3]`` and leave the tie cell and its
+       net on ``value[5]``. The plan should name the shared tie so that the
+       query picks the pin and not the net.
+     - proposed bench step: ``WRITE`` of 0x0004, 0x0008 and 0x002C to 0x0B,
+       each followed by a ``READ``; equivalence of the changed netlist with
+       the patched RTL
+   * - R5
+     - The fix of R2 is in neither document. The mapping lists 27 cells and
+       none of them gates the D pin of ``decide`` with ``window_busy``, and
+       the specification (Collection) now says that a best arriving up to
+       five cycles after a run start is judged in the new run and its index
+       counts as reported. When ``ABORT`` and then ``START`` start a run
+       within five cycles after the engine takes candidate 2's last E5b row,
+       the old window's candidate 2 is reported during the new search and
+       the new run's own candidate 2 is never reported. Under rules 1 and 2 one sideband is enough for this.
+       The bench step proposed for R2 expects no such ``RESULT``, so it
+       fails against the specification as written.
+     - moderate
+     - Take the R2 gate (one spare ``nand2_1`` and one ``inv_2`` in front of
+       ``decide``) into the mapping, which then has 29 cells, and remove the
+       sentence on the engine's output from the Collection section.
+     - the bench step proposed for R2, run on the patched RTL and on the
+       changed netlist
+   * - R6
+     - The revised select is the net on the working gate's GATE pin, which
+       does not contain ``scan_en`` (that enters on SCE). In shift the rule
+       flops therefore load the debug bits only in the shift cycles in which
+       the shifted queue, parser and sequencer flops happen to decode a
+       ``START``, and hold otherwise. A load that keeps ``queue_count`` at
+       0 leaves them as they were before the shift. The scan check proposed
+       for R3 (the flops equal the debug bits before the last shift edge)
+       fails on this wiring. In a one-capture pattern their state is then
+       unknown, so ``take_a``, ``take_b`` and ``one_side`` are unknown, and
+       the faults of the 5 decode cells, the 14 mux select pins, the 4
+       gating cells and the stuck-at-0 faults of both "below threshold"
+       compare outputs are lost as well, not only those of 2 flops and 2
+       muxes.
+     - minor
+     - State the shift behaviour in the plan. Count coverage with the two
+       flops unknown in one-capture patterns, and add patterns with two
+       capture clocks, the first with ``start_ok`` set (or ``core_rst_n``
+       low in test mode for rule 0), the second observing ``agree`` and
+       ``phase_b``.
+     - proposed scan check: a shift with ``queue_count`` held at 0 leaves
+       the flops unchanged, and a two-capture pattern for each of rules 1
+       and 2 gives the expected ``agree`` and ``phase_b``
+   * - R7
+     - The phase-check mux takes ``best_phase[i]`` as "the D net of
+       ``phase_b[i]``". Once the reported-phase mux is on that pin, the D net
+       is that mux's output, ``take_a ? phase_a : best_phase``. A phase-check
+       mux wired to it compares ``best_phase`` with ``phase_a`` under rule
+       1, so a candidate whose E5a best passes at phase 17 while the E5b
+       best is at phase 40 is not reported.
+     - minor
+     - Find each ``best_phase[i]`` net by query before any mux is placed,
+       and name it by its driver in the plan. On bit 2 it is one net on the
+       D pins of ``phase_a[2]`` and ``phase_b[2]`` and on the comparator.
+     - proposed bench step: rule 1 with the E5b best at another phase than
+       the E5a best; equivalence of the changed netlist with the patched
+       RTL
+   * - R8
+     - The plan asks the equivalence check to pair the two spare flops with
+       ``debug[2]`` and ``debug[3]``, but after the revision the working copy
+       is ``sideband_rule`` in ``xcheck``. A pairing by those names matches
+       the command decoder's working register, or nothing, instead of the
+       flops that feed the decode.
+     - minor
+     - Pair the spare flops with ``u_xcheck.sideband_rule[0]`` and ``[1]``
+       (debug bits 2 and 3) and correct the plan.
+     - equivalence of the changed netlist with the patched RTL, with the
+       pairing listed in its report
+
+Rows R4 to R8 came from a second pass over the plan as revised after rows R1
+to R3.
