@@ -284,14 +284,18 @@ chains keep their lengths, and they are the block's only functional flops
 outside a chain. The full-scan rule gives way here because a metal-only
 change has no scan flop to spare. They run on the free core clock and load
 ``config_reg[11].value[2]`` and ``[3]``, which are scan flops, whenever
-``working_load`` is high. That enable is a function of scan flops too
-(``START`` decoded from the command queue, or reset), so a pattern that sets
-it in one capture clock sets the rule for the next, and the decode, both
-muxes and the metric gating are then observed at ``agree`` and ``phase_b``,
-which are scan flops. What is lost is direct control and observation of the
-two flops, which needs two capture clocks. The project has no ATPG, so the
-coverage lost is not measured; by count it is at most the faults of 2 flops
-and their 2 muxes among the block's 26,500 registers. The two register bits were scan flops
+``working_load`` is high. That enable is a decode of scan flops (a ``START``
+at the head of the command queue, or reset) and does not include
+``scan_en``, so during shift the two flops load only when the shifted state
+happens to decode a ``START``, and otherwise keep their value. In a pattern
+with a single capture clock they are unknown, so the faults of the decode,
+the select pins of all 16 muxes, the metric gating and the stuck-at-0 faults
+of the two compare outputs are found only by patterns with two capture
+clocks, the first of which decodes a ``START``. Everything else is observed
+at ``agree`` and ``phase_b``, which are scan flops. The project has no ATPG,
+so the coverage lost is not measured; by count the cells concerned are the
+27 logic cells of the change and their repeaters, against about 140,000
+standard cells (second release 1.2 review, R6). The two register bits were scan flops
 before the change and stay in their chains (first release 1.2 review, R3).
 
 Timing
@@ -321,6 +325,9 @@ A reviewer should check that only the comparator pins of ``phase_a`` move,
 that the reported-phase muxes take the flops' Q nets, and that the metric gating lands
 on the right comparator, because each output is the "below threshold" side of
 its compare. The equivalence check runs against the patched sources and must
-pair the two spare flops with ``debug[2]`` and ``debug[3]``, whose names they
-do not carry. The instance change, the rerouted nets and the slack come from
+pair the two spare flops with ``u_xcheck.sideband_rule[0]`` and ``[1]``, whose
+names they do not carry. It also shows that only the D pins of the two debug
+register bits moved, because bit 3's tie net also ties ``value[5]``, which
+must stay low (second review, R4), and that the phase-check mux takes
+``best_phase`` from the net in front of the reported-phase mux (R7). The instance change, the rerouted nets and the slack come from
 the ECO run and go into its run record.
