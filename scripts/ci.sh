@@ -25,10 +25,52 @@ step() {
   fi
 }
 
+# Checks that need no layout run beside the flow; their results are counted at the end
+background=""
+run_background() {
+  local name=$1
+  shift
+  echo "== $name (beside the flow): $*"
+  (
+    start=$(date +%s)
+    if "$@" > $logs/$name.log 2>&1; then
+      echo "pass $(( $(date +%s) - start ))" > $logs/$name.result
+    else
+      echo "FAIL $(( $(date +%s) - start ))" > $logs/$name.result
+    fi
+  ) &
+  background="$background $name"
+}
+
+collect_background() {
+  wait
+  local name result seconds
+  for name in $background; do
+    read -r result seconds < $logs/$name.result || result=FAIL
+    echo "== $name (beside the flow)"
+    if [ "$result" = pass ]; then
+      passed=$((passed + 1))
+      echo "   pass ($seconds s)"
+    else
+      failed=$((failed + 1))
+      failures="$failures $name"
+      echo "   FAIL (${seconds:-?} s), last lines of $logs/$name.log:"
+      tail -n 15 $logs/$name.log | sed 's/^/   | /'
+    fi
+  done
+  background=""
+}
+
 placed=build/flow/results/sky130hd/e5acq/base/3_place.def
 
 step model-tests python3 -m pytest -q model/test_model.py
 step cases-current make cases-check
+
+# Release 1.2's patched sources, with sign-off's function checks on them and the patched
+# testbench's bad inputs beside the flow
+step ssb-sources make ssb-src
+run_background ssb-function signoff run signoff/e5acq-ssb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-ssb
+run_background ssb-bench-rejects make ssb-bench-bad
 step function signoff run signoff/e5acq.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 step synthesis make synth
 step placement make place-def
@@ -63,15 +105,14 @@ step spare make spare
 step spare-checks make spare-check
 step spare-check-rejects make spare-check-bad
 
-# Release 1.2: the patched sources, their testbench under sign-off, and the metal-only change on
-# the spare-cell database with its checks and its proof against the patched RTL
-step ssb-sources make ssb-src
-step ssb-function signoff run signoff/e5acq-ssb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-ssb
-step ssb-bench-rejects make ssb-bench-bad
+# Release 1.2: the metal-only change on the spare-cell database, its checks and its proof against
+# the patched RTL
 step ssb make ssb
 step ssb-checks make ssb-check
 step ssb-check-rejects make ssb-check-bad
 step ssb-equivalence make ssb-equiv
+
+collect_background
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"
