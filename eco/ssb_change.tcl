@@ -218,19 +218,30 @@ foreach bit {2 3} {
   dict set config_q $bit [pin_net $flop Q]
 }
 
-# Working-register clock and reset of the command decoder
+# Clock, reset and load enable of the rule flops
+# The rule flops sit by the decision, on the core clock leaf and the reset of the decide register.
+# Their load enable is the one of the working registers' clock gate.
+set decide [register u_xcheck.decide]
+set core_clock [pin_net $decide CLK]
+set core_reset [pin_net $decide RESET_B]
+if {[[lindex [source_of $core_clock] 0] getBTerms] eq ""} {
+  utl::error FLW 207 "The decide register's clock does not come from a clock port through buffers."
+}
 set working [register "u_cmd_dec.debug\[0\]"]
-set working_clock [pin_net $working CLK]
-set net $working_clock
+set net [pin_net $working CLK]
 while {[set iterm [driver $net]] ne "" && [repeats [$iterm getInst]]} {
   set net [lindex [input_nets [$iterm getInst]] 0]
 }
 if {$iterm eq "" || [string map {\\ {}} [[$iterm getInst] getName]] ne "u_cmd_dec.u_working_gate.u_cell"} {
-  utl::error FLW 207 "The working registers' clock does not come from their clock gate."
+  utl::error FLW 208 "The working registers' clock does not come from their clock gate."
 }
-set core_reset [pin_net $working RESET_B]
-if {![same_signal $core_reset [pin_net [register "u_cmd_dec.config_reg\[11\].value\[2\]"] RESET_B]]} {
-  utl::error FLW 208 "Working and configuration registers of the command decoder have different resets."
+set working_gate [$iterm getInst]
+if {[source_of [pin_net $working_gate CLK]] ne [source_of $core_clock]} {
+  utl::error FLW 218 "The working registers' clock gate and the decide register have different clocks."
+}
+set working_load [pin_net $working_gate GATE]
+if {[driver $working_load] eq ""} {
+  utl::error FLW 221 "The working registers' clock gate has no driven enable."
 }
 
 # Metric check at the agree register
@@ -377,16 +388,19 @@ proc nearest_net {target nets} {
 }
 
 # Takes the free spare of a kind nearest to what it will connect: the sum of its distances to the
-# nets it joins and the pins it takes over. A net with no pins yet counts nothing.
+# nets it joins and the pins it takes over. A net with no pins yet counts nothing. A bound
+# {target distance} keeps the spare within that distance of a net or pin.
 set used {}
 set changed_nets {}
-set added_pins {}
-proc take_spare {spare_kind targets} {
+proc take_spare {spare_kind targets {bound {}}} {
   set best ""
   set best_cost inf
   foreach spare [dict get $::spares $spare_kind] {
     lassign $spare inst group x y
     if {[dict exists $::used [$inst getName]]} {
+      continue
+    }
+    if {[llength $bound] && [reach $x $y [lindex $bound 0]] > [lindex $bound 1]} {
       continue
     }
     set cost 0
@@ -426,9 +440,6 @@ proc hook {inst pin net} {
   set iterm [$inst findITerm $pin]
   $iterm connect $net
   dict set ::changed_nets [$net getName] $net
-  if {[$iterm isInputSignal]} {
-    dict lappend ::added_pins [$net getName] $iterm
-  }
 }
 
 proc move {iterm net} {
@@ -436,12 +447,13 @@ proc move {iterm net} {
   $iterm disconnect
   $iterm connect $net
   dict set ::changed_nets [$net getName] $net
-  dict lappend ::added_pins [$net getName] $iterm
 }
 
+set new_nets {}
 proc new_net {name} {
   set net [odb::dbNet_create $::block $name]
   dict set ::changed_nets [$net getName] $net
+  dict set ::new_nets [$net getName] 1
   return $net
 }
 
@@ -455,7 +467,7 @@ foreach bit {2 3} {
 
 # Nets of the rule and its decode
 foreach bit {2 3} {
-  set rule($bit) [new_net "u_cmd_dec.debug\\\[$bit\\\]"]
+  set rule($bit) [new_net "u_xcheck.sideband_rule\\\[[expr {$bit - 2}]\\\]"]
 }
 set take_a [new_net u_xcheck.take_a]
 set take_b [new_net u_xcheck.take_b]
@@ -463,20 +475,66 @@ set one_side [new_net u_xcheck.one_side]
 set rule_low_n [new_net u_xcheck.rule_low_n]
 set rule_high_n [new_net u_xcheck.rule_high_n]
 
-# Metric gating: fail_a & ~take_b and fail_b & ~take_a
+# Cells are taken first and their inputs joined afterwards, net by net, so that each net's
+# repeaters can serve all of its new pins. Pins that the new cells take over move last, while
+# the nets they leave still show where those nets run.
+set inputs {}
+set moves {}
+set far_moves {}
+proc feed {inst pin net} {
+  dict lappend ::inputs [$net getName] [$inst findITerm $pin]
+  dict set ::changed_nets [$net getName] $net
+}
+
+# Working copy of the sideband rule
+# Plain reset flops, so the scan chains keep their lengths. The working registers' enable settles
+# late in the cycle (about 5.6 ns after the clock at ss), and its repeaters cost some 0.3 ns per
+# 100 um, so the flops go to the spares nearest the decision within 500 um of that enable's
+# driver. That is the east half of the cross-check, beside half of the phase comparator.
+set enable_driver [driver $working_load]
+set rule_bound [list $enable_driver [expr {500 * $units}]]
+foreach bit {2 3} {
+  set flop [take_spare dfrtp_1 [list [$agree findITerm D]] $rule_bound]
+  set rule_flop($bit) $flop
+  hook $flop CLK $core_clock
+  hook $flop RESET_B $core_reset
+  hook $flop Q $rule($bit)
+}
+
+# Rule decode beside the flops: take_a = rule 1, take_b = rule 2, one_side = either
+set beside [list [$rule_flop(2) findITerm Q] [$rule_flop(3) findITerm Q]]
+set gate [take_spare inv_2 $beside]
+hook $gate Y $rule_low_n
+feed $gate A $rule(2)
+set gate [take_spare inv_2 $beside]
+hook $gate Y $rule_high_n
+feed $gate A $rule(3)
+set gate [take_spare nor2_1 $beside]
+hook $gate Y $take_a
+feed $gate A $rule_low_n
+feed $gate B $rule(3)
+set gate [take_spare nor2_1 $beside]
+hook $gate Y $take_b
+feed $gate A $rule(2)
+feed $gate B $rule_high_n
+set gate [take_spare xor2_1 $beside]
+hook $gate X $one_side
+feed $gate A $rule(2)
+feed $gate B $rule(3)
+
+# Metric gating beside the comparator nor: fail_a & ~take_b and fail_b & ~take_a
 foreach {side mask} [list a $take_b b $take_a] {
   lassign [dict get $fail $side] iterm fail_net
   set fail_n [new_net u_xcheck.fail_${side}_n]
   set gated [new_net u_xcheck.fail_${side}_gated]
-  set nor [take_spare nor2_1 [list $iterm $fail_net]]
-  set gating($side) $nor
-  hook $nor A $fail_n
-  hook $nor B $mask
+  set nor [take_spare nor2_1 [list $iterm]]
   hook $nor Y $gated
-  move $iterm $gated
-  set inv [take_spare inv_2 [list $fail_net $fail_n]]
-  hook $inv A $fail_net
+  hook $nor A $fail_n
+  feed $nor B $mask
+  set inv [take_spare inv_2 [list [$nor findITerm A]]]
   hook $inv Y $fail_n
+  feed $inv A $fail_net
+  lappend moves [list $iterm $gated]
 }
 
 # Phase check: the comparator sees best_phase under a single-sideband rule
@@ -489,300 +547,324 @@ for {set i 0} {$i < 7} {incr i} {
       lappend copies $net
     }
   }
-  set best_phase [nearest_net [centre $iterm] $copies]
   set phase_ref [new_net "u_xcheck.phase_ref\\\[$i\\\]"]
-  set mux [take_spare mux2_1 [list $iterm $phase_net $best_phase]]
-  hook $mux A0 $phase_net
-  hook $mux A1 $best_phase
-  hook $mux S $one_side
+  set mux [take_spare mux2_1 [list $iterm]]
   hook $mux X $phase_ref
-  move $iterm $phase_ref
+  feed $mux A0 $phase_net
+  feed $mux A1 [nearest_net [centre $iterm] $copies]
+  feed $mux S $one_side
+  lappend moves [list $iterm $phase_ref]
 }
 
 # Reported phase: phase_b takes phase_a under rule 1, best_phase otherwise
-# The mux sits by the phase_b flop, and repeaters bring phase_a from the far side of the
-# cross-check.
 for {set i 0} {$i < 7} {incr i} {
   lassign [dict get $reported $i] iterm best_phase phase_q
   set phase_next [new_net "u_xcheck.phase_b_next\\\[$i\\\]"]
-  set mux [take_spare mux2_1 [list $iterm $best_phase]]
-  hook $mux A0 $best_phase
-  hook $mux A1 $phase_q
-  hook $mux S $take_a
+  set mux [take_spare mux2_1 [list $iterm]]
   hook $mux X $phase_next
-  move $iterm $phase_next
+  feed $mux A0 $best_phase
+  feed $mux A1 $phase_q
+  feed $mux S $take_a
+  lappend far_moves [list $iterm $phase_next]
 }
 
-# Rule decode: take_a = rule 1, take_b = rule 2, one_side = either
-# take_a and take_b are decoded beside the metric gating that they feed, before the flops, so that
-# the flops' long nets end there. one_side is decoded beside each group of phase muxes, because
-# the comparator's bits lie in two groups some 400 um apart.
-set gate [take_spare nor2_1 [list [$gating(b) findITerm B]]]
-hook $gate A $rule_low_n
-hook $gate B $rule(3)
-hook $gate Y $take_a
-set gate [take_spare nor2_1 [list [$gating(a) findITerm B]]]
-hook $gate A $rule(2)
-hook $gate B $rule_high_n
-hook $gate Y $take_b
-set gate [take_spare inv_2 [list $rule_low_n]]
-hook $gate A $rule(2)
-hook $gate Y $rule_low_n
-set gate [take_spare inv_2 [list $rule_high_n]]
-hook $gate A $rule(3)
-hook $gate Y $rule_high_n
-
-set groups {}
-foreach iterm [signal_pins $one_side] {
-  lassign [centre $iterm] x y
-  set index [lsearch -exact [lmap group $groups {
-    lassign [centre [lindex $group 0]] gx gy
-    expr {abs($gx - $x) + abs($gy - $y) <= 150 * $units}
-  }] 1]
-  if {$index < 0} {
-    lappend groups [list $iterm]
-  } else {
-    lset groups $index end+1 $iterm
-  }
+# Load muxes of the rule flops
+# Each flop holds its value unless the working registers load. These muxes are taken after the
+# phase muxes, whose paths are shorter.
+foreach bit {2 3} {
+  set flop $rule_flop($bit)
+  set next [new_net "u_xcheck.sideband_rule_next\\\[[expr {$bit - 2}]\\\]"]
+  set mux [take_spare mux2_1 [list [$flop findITerm D]]]
+  hook $mux X $next
+  hook $flop D $next
+  feed $mux A0 $rule($bit)
+  feed $mux A1 [dict get $config_q $bit]
+  feed $mux S $working_load
 }
-set index 0
-foreach group $groups {
-  set net $one_side
-  if {$index} {
-    set net [new_net u_xcheck.one_side_$index]
-    foreach iterm $group {
-      move $iterm $net
+
+# Repeaters
+# The slew limit (0.45 ns at ss) lets a spare drive little wire: about 150 um from a buf_2 or
+# inv_2 on these congested layers. A new pin joins its net directly where the driver can take
+# the wire. Otherwise a weak driver first gets a repeater beside it, and each far cluster of pins
+# is reached by a chain of free buf_2 spares (or inv_2 pairs of one group) about every 130 um
+# along the way. The late working-register enable takes lone inverters, the quicker stage.
+set hop_step [expr {130 * $units}]
+set hop_limit [expr {190 * $units}]
+set cluster_size [expr {40 * $units}]
+set relay_count 0
+set repeaters 0
+set long_hops 0
+set quick_nets [dict create [$working_load getName] 1]
+
+proc distance {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
+# Wire a driver can take, by kind and strength
+proc drive_reach {iterm} {
+  set inst [$iterm getInst]
+  regexp {_(\d+)$} [[$inst getMaster] getName] -> strength
+  if {[string match spare_* [$inst getName]]} {
+    switch -- [kind $inst] {
+      buf - inv {return [expr {150 * $::units}]}
+      mux2 - dfrtp {return [expr {60 * $::units}]}
+      default {return [expr {30 * $::units}]}
     }
   }
-  set gate [take_spare xor2_1 [signal_pins $net]]
-  hook $gate A $rule(2)
-  hook $gate B $rule(3)
-  hook $gate X $net
-  incr index
+  # Old loads stay on an old driver, which only a strong cell can share
+  expr {($strength >= 4 ? 120 : 40) * $::units}
 }
 
-# Working copy of the sideband rule
-# Plain reset flops, so the scan chains keep their lengths.
-foreach bit {2 3} {
-  set flop [take_spare dfrtp_1 [list [dict get $config_q $bit] $working_clock $core_reset]]
-  hook $flop D [dict get $config_q $bit]
-  hook $flop CLK $working_clock
-  hook $flop RESET_B $core_reset
-  hook $flop Q $rule($bit)
-}
-
-# Repeaters on long connections
-# The design's slew limit (0.45 ns at ss) lets a spare drive little wire, and the working copy
-# sits about 1 mm from the cross-check. Each driver gets a length of wire it can take (by kind
-# and strength, less for a net that had loads before), and new pins beyond it are reached through
-# free buf_2 and inv_2 spares, hop by hop, with an even count of inverters on every path.
-set relay_step [expr {190 * $units}]
-set relay_pin [expr {10 * $units}]
-set relay_count 0
-set long_hops 0
-
-# Wire a driver can take, by kind and drive strength
-proc drive_reach {inst} {
-  regexp {_(\d+)$} [[$inst getMaster] getName] -> strength
-  switch -- [kind $inst] {
-    buf - inv - clkbuf - clkinv - bufinv {set per_unit 95}
-    nor2 - nand2 {set per_unit 55}
-    xor2 - xnor2 {set per_unit 15}
-    default {set per_unit 110}
+proc free_repeaters {kinds} {
+  set found {}
+  foreach spare_kind $kinds {
+    foreach spare [dict get $::spares $spare_kind] {
+      lassign $spare inst group x y
+      if {![dict exists $::used [$inst getName]]} {
+        lappend found [list $spare_kind $inst [list $x $y]]
+      }
+    }
   }
-  return [expr {min(400, $per_unit * $strength) * $::units}]
+  return $found
 }
 
-proc relay {net} {
-  set driver [driver $net]
-  set added [lmap iterm [dict get $::added_pins [$net getName]] {
-    if {[$iterm getNet] ne $net || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+# The other free inverter of a spare's group
+proc pair_of {inst} {
+  regexp {^spare_(\d+)_} [$inst getName] -> group
+  foreach spare [dict get $::spares inv_2] {
+    lassign $spare other other_group
+    if {$other_group eq $group && $other ne $inst && ![dict exists $::used [$other getName]]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+proc add_repeater {spare_kind inst source {partner ""}} {
+  claim $spare_kind $inst
+  incr ::repeaters
+  hook $inst A $source
+  set net [new_net "ssb_relay_[incr ::relay_count]"]
+  hook $inst [expr {$spare_kind eq "buf_2" ? "X" : "Y"}] $net
+  if {$partner ne ""} {
+    return [add_repeater $spare_kind $partner $net]
+  }
+  return $net
+}
+
+# Repeater nearest a place, among those that keep the chain's sense: {kind inst place partner}.
+# With a limit, only those within it of the tap and nearer the target by 50 um.
+proc pick_repeater {place tap target lone {limit inf}} {
+  set best ""
+  set cost inf
+  set kinds [expr {$lone eq "inverter" ? {inv_2} : {buf_2 inv_2}}]
+  foreach repeater [free_repeaters $kinds] {
+    lassign $repeater spare_kind inst point
+    set partner ""
+    if {$spare_kind eq "inv_2" && $lone eq "no"} {
+      set partner [pair_of $inst]
+      if {$partner eq ""} {
+        continue
+      }
+    }
+    if {$limit ne "inf" && ([distance $tap $point] > $limit ||
+        [distance $point $target] + 50 * $::units > [distance $tap $target])} {
       continue
     }
-    set iterm
-  }]
-  if {$driver eq "" || ![llength $added]} {
+    set this [expr {[distance $point $place] + ($spare_kind eq "inv_2" && $lone eq "no") * 15 * $::units}]
+    if {$this < $cost} {
+      set cost $this
+      set best [list $spare_kind $inst $point $partner]
+    }
+  }
+  return $best
+}
+
+# Point a step from one point toward another
+proc step_toward {from to length} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set whole [distance $from $to]
+  if {$whole <= $length} {
+    return $to
+  }
+  set share [expr {double($length) / $whole}]
+  list [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]
+}
+
+# Chain of repeaters from a tap {net point} toward a target point. Returns the taps it adds,
+# the last one first, leaving out the inverted ones between lone inverters.
+proc chain {net tap target quick} {
+  lassign $tap source point
+  set added {}
+  set inverted 0
+  while {[distance $point $target] > 120 * $::units || $inverted} {
+    set lone [expr {$inverted ? "inverter" : $quick ? "any" : "no"}]
+    set place [step_toward $point $target $::hop_step]
+    set choice [pick_repeater $place $point $target $lone $::hop_limit]
+    if {$choice eq "" && $inverted} {
+      set choice [pick_repeater $target $point $target inverter]
+    }
+    if {$choice eq ""} {
+      incr ::long_hops
+      set choice [pick_repeater $place $point $target $lone [expr {2 * $::hop_limit}]]
+    }
+    if {$choice eq "" && $inverted} {
+      utl::error FLW 220 "No free inverter is left for [$net getName]."
+    }
+    if {$choice eq ""} {
+      break
+    }
+    lassign $choice spare_kind inst place partner
+    set source [add_repeater $spare_kind $inst $source $partner]
+    set point $place
+    set inverted [expr {$inverted ^ ($spare_kind eq "inv_2" && $partner eq "")}]
+    if {!$inverted} {
+      set added [linsert $added 0 [list $source $point]]
+    }
+  }
+  return $added
+}
+
+# Joins new pins to a net through repeaters where needed
+proc spread {net sinks} {
+  set driver [driver $net]
+  set reach [drive_reach $driver]
+  set quick [dict exists $::quick_nets [$net getName]]
+  set old_pins [signal_pins $net]
+
+  # Pins within a short reach of each other join as one cluster
+  set clusters {}
+  foreach iterm $sinks {
+    set index 0
+    foreach cluster $clusters {
+      if {[distance [centre [lindex $cluster 0]] [centre $iterm]] <= $::cluster_size} {
+        break
+      }
+      incr index
+    }
+    if {$index == [llength $clusters]} {
+      lappend clusters [list $iterm]
+    } else {
+      lset clusters $index end+1 $iterm
+    }
+  }
+
+  # Clusters the driver reaches join it directly, nearest first, as long as the wire lasts
+  set far {}
+  set wire 0
+  foreach cluster [lsort -command [list by_distance $net] $clusters] {
+    set point [centre [lindex $cluster 0]]
+    set length [reach {*}$point $net]
+    if {$wire + $length <= $reach} {
+      incr wire $length
+      foreach iterm $cluster {
+        $iterm connect $net
+      }
+    } else {
+      lappend far $cluster
+    }
+  }
+  if {![llength $far]} {
     return
   }
 
-  # Places the net can be joined, {net point inversions}, and the wire each driver can still take.
-  # Every pin joined becomes a place to join, so that the wire is counted as a spanning tree.
-  set budget [dict create $net [drive_reach [$driver getInst]]]
-  set old [lmap iterm [signal_pins $net] {
-    if {$iterm in $added} {
-      continue
+  # The rest hang from repeaters. A weak driver first takes one beside it.
+  set hub_pin [nearest_pin $old_pins [centre [lindex $far 0 0]]]
+  set taps {}
+  if {$reach < 100 * $::units} {
+    set choice [pick_repeater [centre $hub_pin] [centre $hub_pin] [centre [lindex $far 0 0]] \
+      [expr {$quick ? "any" : "no"}]]
+    if {$choice ne ""} {
+      lassign $choice spare_kind inst place partner
+      set output [add_repeater $spare_kind $inst $net $partner]
+      if {$spare_kind eq "inv_2" && $partner eq ""} {
+        set choice [pick_repeater $place $place $place inverter]
+        lassign $choice spare_kind inst place partner
+        set output [add_repeater $spare_kind $inst $output]
+      }
+      lappend taps [list $output $place]
     }
-    set iterm
-  }]
-  if {[llength $old] > 1} {
-    dict set budget $net [expr {max(80 * $::units, [dict get $budget $net] / 2)}]
   }
-  set taps [lmap iterm $old {list $net [centre $iterm] 0}]
-
-  # Each pin, nearest first, joins the nearest tap of its polarity whose driver can take the
-  # wire, or else gets a repeater from the tap that falls least short of it
-  set far $added
-  while {[llength $far]} {
-    set join ""
-    set nearest ""
-    foreach iterm $far {
-      lassign [centre $iterm] x y
-      foreach tap $taps {
-        lassign $tap source point inversions
-        set distance [reach $x $y $point]
-        set short [expr {$distance - [dict get $budget $source]}]
-        if {$nearest eq "" || $short < [lindex $nearest 3]} {
-          set nearest [list $iterm $tap $distance $short]
-        }
-        if {!$inversions && $distance + $::relay_pin <= [dict get $budget $source] &&
-            ($join eq "" || $distance < [lindex $join 2])} {
-          set join [list $iterm $tap $distance]
-        }
-      }
+  if {![llength $taps]} {
+    lappend taps [list $net [centre $hub_pin]]
+  }
+  foreach cluster $far {
+    set point [centre [lindex $cluster 0]]
+    set tap [lindex [lsort -command [list tap_order $point] $taps] 0]
+    set added [chain $net $tap $point $quick]
+    if {[llength $added]} {
+      set tap [lindex $added 0]
+      lappend taps {*}$added
     }
-    if {$join ne ""} {
-      lassign $join iterm tap distance
-      set source [lindex $tap 0]
-      dict incr budget $source [expr {-($distance + $::relay_pin)}]
-      if {$source ne $net} {
-        move $iterm $source
-      }
-      lappend taps [list $source [centre $iterm] 0]
-      set far [lsearch -all -inline -not -exact $far $iterm]
-      continue
+    foreach iterm $cluster {
+      $iterm connect [lindex $tap 0]
     }
-
-    # One repeater from that tap: of the free buf_2 and inv_2 within what the tap's driver can
-    # take, the one that leaves the pin nearest, or else the nearest one that gains any ground.
-    # An inverter alone serves where only the polarity is wrong. A weak driver takes a repeater
-    # beside it even where that gains nothing.
-    lassign $nearest iterm tap distance
-    lassign $tap source origin inversions
-    lassign [centre $iterm] x y
-    set left [dict get $budget $source]
-    set kinds [expr {$distance + $::relay_pin <= $left ? {inv_2} : {buf_2 inv_2}}]
-    set weak [expr {$source eq $net && [drive_reach [$driver getInst]] < $::relay_step / 2}]
-    set best ""
-    foreach within {1 0} {
-      set best_cost inf
-      foreach spare_kind $kinds {
-        foreach spare [dict get $::spares $spare_kind] {
-          lassign $spare repeater - rx ry
-          if {[dict exists $::used [$repeater getName]]} {
-            continue
-          }
-          set hop [reach $rx $ry $origin]
-          set ahead [reach $rx $ry [list $x $y]]
-          if {$within ? $hop + $::relay_pin > $left : !$inversions && $ahead >= $distance} {
-            continue
-          }
-          # An inverter is the quicker stage
-          set cost [expr {$within ? $ahead + $hop / 100.0 + ($spare_kind eq "buf_2") * $::relay_step / 5 :
-            $inversions ? $ahead : $hop}]
-          if {$cost < $best_cost} {
-            set best_cost $cost
-            set best [list $spare_kind $repeater $hop $ahead]
-          }
-        }
-      }
-      if {$best ne "" && ($inversions || $weak || [lindex $best 3] + 20 * $::units <= $distance)} {
-        break
-      }
-    }
-    if {$best eq "" || (!$inversions && !$weak && [lindex $best 3] >= $distance)} {
-      if {$inversions} {
-        utl::error FLW 220 "No free inverter is left near [pin_name $iterm]."
-      }
-      # No repeater helps: the pin joins as it is
-      incr ::long_hops
-      move $iterm $source
-      set far [lsearch -all -inline -not -exact $far $iterm]
-      continue
-    }
-    lassign $best spare_kind repeater hop
-    if {$hop + $::relay_pin > $left} {
-      incr ::long_hops
-    }
-    claim $spare_kind $repeater
-    dict incr budget $source [expr {-($hop + $::relay_pin)}]
-    hook $repeater A $source
-    lappend taps [list $source [centre [$repeater findITerm A]] $inversions]
-    set output [expr {$spare_kind eq "inv_2" ? "Y" : "X"}]
-    set source [new_net "ssb_relay_[incr ::relay_count]"]
-    hook $repeater $output $source
-    dict set budget $source $::relay_step
-    lappend taps [list $source [centre [$repeater findITerm $output]] \
-      [expr {($inversions + ($spare_kind eq "inv_2")) % 2}]]
   }
 }
 
-# Changed nets with a pin over a slew or load limit, by the placement estimate
-proc limit_breakers {} {
-  estimate_parasitics -placement
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set nets {}
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)/(\w+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin]} {
-      continue
-    }
-    set inst [$::block findInst $inst_name]
-    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
-      continue
-    }
-    if {[dict exists $::changed_nets [$net getName]] && [dict exists $::added_pins [$net getName]]} {
-      dict set nets [$net getName] $net
-    }
-  }
-  return [dict values $nets]
+proc by_distance {net first second} {
+  expr {[reach {*}[centre [lindex $first 0]] $net] - [reach {*}[centre [lindex $second 0]] $net]}
 }
 
-# The working copy's long nets first, so that they find the repeaters along the way, then the
-# nets of the weakest drivers, so that the repeaters beside them are still free
-set order [lsort -integer -index 1 [lmap name [dict keys $added_pins] {
-  set driver [driver [dict get $changed_nets $name]]
-  list $name [expr {$name in [list [$rule(2) getName] [$rule(3) getName]] ? -1 :
-    $driver eq "" ? 0 : [drive_reach [$driver getInst]]}]
-}]]
-foreach item $order {
-  relay [dict get $changed_nets [lindex $item 0]]
+proc tap_order {point first second} {
+  expr {[distance [lindex $first 1] $point] - [distance [lindex $second 1] $point]}
 }
 
-# Drivers the estimate still finds over a limit hand their new pins to a buf_2 beside them
-for {set round 0} {$round < 3} {incr round} {
-  set split 0
-  foreach net [limit_breakers] {
-    set driver [driver $net]
-    set spare ""
-    set best [expr {60 * $units}]
-    foreach candidate [dict get $spares buf_2] {
-      lassign $candidate repeater - rx ry
-      if {![dict exists $used [$repeater getName]] && [reach $rx $ry [centre $driver]] < $best} {
-        set best [reach $rx $ry [centre $driver]]
-        set spare $repeater
-      }
+proc nearest_pin {pins point} {
+  set best ""
+  foreach iterm $pins {
+    if {$best eq "" || [distance [centre $iterm] $point] < [distance [centre $best] $point]} {
+      set best $iterm
     }
-    set moving [lmap iterm [dict get $added_pins [$net getName]] {
-      if {[$iterm getNet] ne $net || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        continue
-      }
-      set iterm
-    }]
-    if {$spare eq "" || ![llength $moving]} {
-      continue
-    }
-    claim buf_2 $spare
-    hook $spare A $net
-    set source [new_net "ssb_relay_[incr relay_count]"]
-    hook $spare X $source
-    foreach iterm $moving {
-      move $iterm $source
-    }
-    incr split
   }
-  if {!$split} {
-    break
+  return $best
+}
+
+# The nets of the new cells first, weakest driver first, so that each takes the repeaters beside
+# it. Then the working registers' enable, which arrives late, then the rest by the reach they need.
+set order {}
+dict for {name sinks} $inputs {
+  set net [dict get $changed_nets $name]
+  set far 0
+  foreach iterm $sinks {
+    set far [expr {max($far, [reach {*}[centre $iterm] $net])}]
+  }
+  set rank [expr {[dict exists $new_nets $name] ? 3e9 - [drive_reach [driver $net]] :
+    $net eq $working_load ? 2e9 : $far}]
+  lappend order [list $name $rank]
+}
+foreach item [lsort -real -decreasing -index 1 $order] {
+  set name [lindex $item 0]
+  spread [dict get $changed_nets $name] [dict get $inputs $name]
+}
+
+# Pins the new cells take over
+# The reported phase's muxes may sit some way from phase_b, whose D has slack to spare, so they
+# reach it through repeaters where needed. The others are beside their pins and join directly.
+foreach item $moves {
+  move {*}$item
+}
+foreach item $far_moves {
+  lassign $item iterm net
+  dict set changed_nets [[$iterm getNet] getName] [$iterm getNet]
+  $iterm disconnect
+  spread $net [list $iterm]
+}
+
+# Every new pin must see its net's signal, through repeaters of even inversion
+set joined $far_moves
+dict for {name sinks} $inputs {
+  foreach iterm $sinks {
+    lappend joined [list $iterm [dict get $changed_nets $name]]
+  }
+}
+foreach item $joined {
+  lassign $item iterm net
+  if {[$iterm getNet] eq "NULL" || ![same_signal [$iterm getNet] $net]} {
+    utl::error FLW 224 "[pin_name $iterm] does not see [$net getName]."
   }
 }
 
@@ -807,7 +889,7 @@ foreach name [lsort -dictionary [dict keys $used]] {
     [expr {double($x) / $units}] [expr {double($y) / $units}] [expr {double($farthest) / $units}]]
 }
 puts $summary "spares used [dict size $used]: [join [lmap {kind count} $counts {list $kind $count}] {, }]"
-puts $summary "repeaters $relay_count, pins joined beyond reach $long_hops"
+puts $summary "repeaters $repeaters, hops beyond a driver's reach $long_hops"
 
 # Nets to route
 # Only nets whose connections changed are routed again. Their old wires go, and a net left with
