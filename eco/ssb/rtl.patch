@@ -1,17 +1,8 @@
 diff --git a/rtl/cmd_dec.v b/rtl/cmd_dec.v
-index d304af6..8626813 100644
+index d304af6..99f56b1 100644
 --- a/rtl/cmd_dec.v
 +++ b/rtl/cmd_dec.v
-@@ -31,6 +31,8 @@ module cmd_dec #(
-     output reg  [3:0]   hist_shift,
-     output reg  [3:0]   bm_shift,
-     output reg  [14:0]  debug,
-+    output wire [1:0]   sideband_config,
-+    output wire         working_load,
-     output reg  [111:0] seeds,
-     output reg  [99:0]  pilot_a,
-     output reg  [99:0]  pilot_b,
-@@ -85,11 +87,11 @@ module cmd_dec #(
+@@ -85,11 +85,11 @@ module cmd_dec #(
          end
      endfunction
  
@@ -25,22 +16,6 @@ index d304af6..8626813 100644
          end
      endfunction
  
-@@ -458,9 +460,14 @@ module cmd_dec #(
-     // Working registers
-     wire working_clk;
- 
-+    // The cross-check keeps its own working copy of the sideband rule, loaded
-+    // with this gate's enable.
-+    assign working_load = start_ok | in_reset;
-+    assign sideband_config = config_reg[11].value[3:2];
-+
-     clk_gate u_working_gate (
-         .clk         (clk),
--        .enable      (start_ok | in_reset),
-+        .enable      (working_load),
-         .test_enable (scan_en),
-         .gclk        (working_clk)
-     );
 diff --git a/rtl/detector.v b/rtl/detector.v
 index 3d8ed7c..fb0cacb 100644
 --- a/rtl/detector.v
@@ -55,41 +30,22 @@ index 3d8ed7c..fb0cacb 100644
    input [14:0] debug,
    /* verilator lint_on UNUSEDSIGNAL */
 diff --git a/rtl/e5acq.v b/rtl/e5acq.v
-index b2013e9..240112b 100644
+index b2013e9..f859267 100644
 --- a/rtl/e5acq.v
 +++ b/rtl/e5acq.v
-@@ -128,6 +128,8 @@ module e5acq #(
-     wire [3:0]   hist_shift;
-     wire [3:0]   bm_shift;
-     wire [14:0]  debug;
-+    wire [1:0]   sideband_config;
-+    wire         working_load;
-     wire [111:0] seeds;
-     wire [99:0]  pilot_a;
-     wire [99:0]  pilot_b;
-@@ -453,6 +455,8 @@ module e5acq #(
+@@ -453,6 +453,7 @@ module e5acq #(
          .scan_en       (scan_en),
          .run_start     (run_start),
          .pm_threshold  (pm_threshold),
-+        .sideband_config (sideband_config),
-+        .working_load  (working_load),
++        .sideband_working (debug[3:2]),
          .cand_count    (cand_count),
          .cand_tags     (cand_tags),
          .cand_sums     (cand_sums),
-@@ -551,6 +555,8 @@ module e5acq #(
-         .hist_shift     (hist_shift),
-         .bm_shift       (bm_shift),
-         .debug          (debug),
-+        .sideband_config (sideband_config),
-+        .working_load   (working_load),
-         .seeds          (seeds),
-         .pilot_a        (pilot_a),
-         .pilot_b        (pilot_b),
 diff --git a/rtl/xcheck.v b/rtl/xcheck.v
-index bc5dc63..533ccf5 100644
+index bc5dc63..991cafb 100644
 --- a/rtl/xcheck.v
 +++ b/rtl/xcheck.v
-@@ -1,13 +1,17 @@
+@@ -1,13 +1,16 @@
  // Sideband agreement and RESULT packets. The engine gives each candidate's E5a
  // best and then its E5b best, so we hold the E5a best and decide when the E5b
  // best arrives. A valid candidate is reported once a run, the first time both
@@ -103,12 +59,11 @@ index bc5dc63..533ccf5 100644
    input scan_en,
    input run_start,
    input [15:0] pm_threshold,
-+  input [1:0] sideband_config,
-+  input working_load,
++  input [1:0] sideband_working,
    input [3:0] cand_count,
    input [55:0] cand_tags,
    input [255:0] cand_sums,
-@@ -41,6 +45,9 @@ module xcheck (
+@@ -41,6 +44,9 @@ module xcheck (
    end
  
    // Decision on the E5b best
@@ -118,21 +73,21 @@ index bc5dc63..533ccf5 100644
    reg [7:0] reported;
    reg decide;
    reg agree;
-@@ -49,16 +56,40 @@ module xcheck (
+@@ -49,16 +55,40 @@ module xcheck (
    reg sign_b;
    reg [15:0] metric_b;
  
 -  wire both_pass = ($signed(metric_a) >= $signed(pm_threshold)) & ($signed(best_metric) >= $signed(pm_threshold));
-+  // Working copy of the sideband rule, loaded at START with the other
-+  // working registers. It is held here, next to the decision, so that the
-+  // rule's paths stay short.
++  // The working copy of the sideband rule lives in the command decoder, far
++  // from here, so we take it through one register. The decision sees a new
++  // rule from the second cycle after START.
 +  reg [1:0] sideband_rule;
 +
 +  always @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      sideband_rule <= 2'd0;
-+    end else if (working_load) begin
-+      sideband_rule <= sideband_config;
++    end else begin
++      sideband_rule <= sideband_working;
 +    end
 +  end
 +

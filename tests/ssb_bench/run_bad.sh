@@ -75,7 +75,7 @@ rtl_copy() {
 
 rtl_copy frozen_rtl frozen
 rtl_copy reset_keeps_rule cmd_dec.v 's/(if \(!rst_n\)\s*value <= )(RESET\[WIDTH-1:0\];)/$1(i == 11) ? value : $2/'
-rtl_copy rule_at_write xcheck.v 's/else if \(working_load\)(\s*begin\s*sideband_rule <= sideband_config;)/else$1/'
+rtl_copy rule_at_write e5acq.v 's/\.sideband_working \(debug\[3:2\]\)/.sideband_working (u_cmd_dec.config_reg[11].value[3:2])/'
 wait
 
 # Each must fail with the given lines in its log
