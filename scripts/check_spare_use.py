@@ -13,6 +13,7 @@ from check_spares import read_inputs
 
 SPARE = re.compile(r"spare_(\d+)_")
 TIE = re.compile(r"spare_(\d+)_tie_lo$")
+REPEATER = re.compile(r"__(?:buf|inv|clkbuf|clkinv)_\d+$")
 
 
 def connections(design):
@@ -108,36 +109,59 @@ def main():
     check.result("ties", not untied, "%d unused spares; inputs off their tie net: %s" %
                  (len(kept), ", ".join(untied[:8]) or "none"))
 
-    # Distance from each used spare to the logic it serves: the middle of the other cells' pins on
-    # its nets, by the cells' places
+    # Distance from each used spare to the logic it serves: the nearest released cell reached
+    # through its nets, across other spares. Repeaters (buffers, inverters, and gates with all
+    # inputs joined) carry a signal across the distance, so only the other spares are held to the
+    # reach; repeaters are listed with theirs.
     terms = collections.defaultdict(list)
     for net, net_terms in after["nets"].items():
         terms[net] = [instance for instance, pin in net_terms if instance != "PIN"]
+
+    def repeater(name):
+        master = after["components"][name][0]
+        if REPEATER.search(master):
+            return True
+        nets = {pins_after[name].get(pin) for pin in inputs.get(master, [])}
+        return len(nets) == 1 and len(inputs.get(master, [])) > 1
+
+    used_set = set(used)
     rows = []
     far = []
     for name in used:
         x, y = centre(after["components"][name], units)
+        seen = {name}
+        frontier = [name]
         served = set()
-        for net in pins_after[name].values():
-            served.update(instance for instance in terms[net] if instance != name and not SPARE.match(instance))
-        if served:
-            places = [centre(after["components"][instance], units) for instance in served]
-            middle_x = (min(p[0] for p in places) + max(p[0] for p in places)) / 2
-            middle_y = (min(p[1] for p in places) + max(p[1] for p in places)) / 2
-            distance = abs(x - middle_x) + abs(y - middle_y)
-        else:
-            distance = float("inf")
-        if distance > args.reach:
+        while frontier and not served:
+            following = []
+            for instance in frontier:
+                for net in pins_after[instance].values():
+                    for other in terms[net]:
+                        if other in seen:
+                            continue
+                        seen.add(other)
+                        if other in used_set:
+                            following.append(other)
+                        elif not SPARE.match(other):
+                            served.add(other)
+            frontier = following
+        distance = min((abs(x - px) + abs(y - py) for px, py in
+                        (centre(after["components"][instance], units) for instance in served)),
+                       default=float("inf"))
+        kind = "repeater" if repeater(name) else "logic"
+        if kind == "logic" and distance > args.reach:
             far.append(name)
-        rows.append((name, after["components"][name][0].replace("sky130_fd_sc_hd__", ""),
+        rows.append((name, after["components"][name][0].replace("sky130_fd_sc_hd__", ""), kind,
                      SPARE.match(name).group(1), x, y, distance))
-    print("%-28s %-8s %5s %9s %9s %9s" % ("spare", "cell", "group", "x um", "y um", "to logic"))
+    print("%-28s %-8s %-8s %5s %9s %9s %9s" % ("spare", "cell", "role", "group", "x um", "y um", "to logic"))
     for row in rows:
-        print("%-28s %-8s %5s %9.1f %9.1f %9.1f" % row)
-    groups = sorted({row[2] for row in rows}, key=int)
-    check.result("reach", not far, "%d used spares from %d groups, farthest %.1f um (limit %.0f): %s" %
-                 (len(rows), len(groups), max((row[5] for row in rows), default=0.0), args.reach,
-                  ", ".join(far) or "none beyond"))
+        print("%-28s %-8s %-8s %5s %9.1f %9.1f %9.1f" % row)
+    groups = sorted({row[3] for row in rows}, key=int)
+    logic = [row for row in rows if row[2] == "logic"]
+    check.result("reach", not far, "%d used spares from %d groups, %d of them repeaters; logic spares at most "
+                 "%.1f um from the logic they serve (limit %.0f): %s" %
+                 (len(rows), len(groups), len(rows) - len(logic), max((row[6] for row in logic), default=0.0),
+                  args.reach, ", ".join(far) or "none beyond"))
 
     # Other cells whose pins were reconnected, and nets whose pins changed
     rewired = [name for name in common if not SPARE.match(name) and pins_before[name] != pins_after[name]]

@@ -10,8 +10,8 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 600000 100000 ) ;
 """
 
-# Two released cells, one spare group, and a net between the cells that the change splits with an
-# inverter pair made of the group's inverter and nand2
+# Two released cells, one spare group, and a net between the cells into which the change puts the
+# group's inverter and a nand2 that also takes the data input
 CELLS = {
     "u_source": ("sky130_fd_sc_hd__dfrtp_1", 10000),
     "u_sink": ("sky130_fd_sc_hd__inv_2", 40000),
@@ -35,9 +35,9 @@ SPARE_NETS = {
 CHANGED_NETS = {
     "clk": SPARE_NETS["clk"],
     "reset": SPARE_NETS["reset"],
-    "data": SPARE_NETS["data"],
+    "data": SPARE_NETS["data"] + [("spare_0_nand2_1_0", "B")],
     "link": [("u_source", "Q"), ("spare_0_inv_2_0", "A")],
-    "link_inverted": [("spare_0_inv_2_0", "Y"), ("spare_0_nand2_1_0", "A"), ("spare_0_nand2_1_0", "B")],
+    "link_inverted": [("spare_0_inv_2_0", "Y"), ("spare_0_nand2_1_0", "A")],
     "link_again": [("spare_0_nand2_1_0", "Y"), ("u_sink", "A")],
     "out": SPARE_NETS["out"],
     "spare_0_tie_lo": [("spare_0_tie", "LO"), ("spare_0_mux2_1_0", "A0"), ("spare_0_mux2_1_0", "A1"),
@@ -80,7 +80,7 @@ def main():
 
     # A used nand2 keeps one input on the tie net
     nets = dict(CHANGED_NETS)
-    nets["link_inverted"] = [("spare_0_inv_2_0", "Y"), ("spare_0_nand2_1_0", "A")]
+    nets["data"] = SPARE_NETS["data"]
     nets["spare_0_tie_lo"] = CHANGED_NETS["spare_0_tie_lo"] + [("spare_0_nand2_1_0", "B")]
     cases["used spares"] = (CELLS, SPARE_NETS, CELLS, nets)
 
@@ -93,7 +93,7 @@ def main():
     nets["data"] = CHANGED_NETS["data"] + [("spare_0_mux2_1_0", "S")]
     cases["ties"] = (CELLS, spare_nets, CELLS, nets)
 
-    # The inverter pair sits 400 um from the cells it serves
+    # The inverter and the nand2 sit 400 um from the cells they serve
     far = moved(moved(CELLS, "spare_0_inv_2_0", 432000), "spare_0_nand2_1_0", 434000)
     cases["reach"] = (far, SPARE_NETS, far, CHANGED_NETS)
 
