@@ -201,16 +201,12 @@ RTL and the released spare-cell netlist to check its claims.
        ``RESULT`` carries the E5b phase. Going from rule 2 to rule 1 gives the
        E5a phase of a candidate judged on E5b.
      - minor
-     - Select the reported phase in the decision cycle. The seven packet
-       muxes move to the D pins of ``phase_b[0..6]`` (inputs the net now on
-       that pin and ``phase_a[i]``, select ``take_a``), and the phase-check mux
-       takes ``best_phase`` from the net in front of them. ``phase_b`` feeds
-       only the packet and the scan chain. Both flops run on the free core
-       clock (1.28 and 1.27 ns at ff), so the new hold paths no longer end
-       on the packet gate's leaves.
-     - proposed bench step: ``ABORT`` in collection under rule 1, then
-       ``START`` with rule 0 in the cycle of each E5b best of the window,
-       each ``RESULT`` checked against the rule of the aborted run
+     - Fixed as proposed: ``phase_b`` takes ``take_a ? phase_a : best_phase``
+       in the decision cycle, and the reported-phase muxes sit at the D pins of
+       ``phase_b[0..6]``.
+     - equivalence of the changed netlist with the patched RTL (``make ssb-
+       equiv``, sign-off's ``equiv`` and ``rtl``); the proposed bench sweep was
+       not written
    * - R2
      - A sample gap, or ``ABORT`` and then ``START``, lands within five
        cycles of the engine capturing the last row of a candidate's E5b
@@ -223,17 +219,10 @@ RTL and the released spare-cell netlist to check its claims.
        that index is never reported. Release 1.1 has the same fault. Under
        rules 1 and 2 such a best passes on one sideband.
      - moderate
-     - Take the decision only while the engine is busy:
-       ``decide <= best_valid & best_side & window_busy & ~run_start``.
-       Every regular best arrives while ``busy`` is 1 (the last one of a
-       window in slot 11, the cycle before it falls), and after ``ABORT`` the
-       engine stays busy to the end of its window, so nothing else changes.
-       In the ECO this is one spare ``nand2_1`` and one ``inv_2`` in front of
-       the D pin of ``decide``.
-     - proposed bench step: ``adc_rst_n`` pulse, and ``ABORT`` then
-       ``START``, swept over the five cycles after a candidate's last E5b row,
-       with no ``RESULT`` before the new run's first window and that
-       candidate reported later
+     - Not fixed. With the rule at 0 the block must report exactly as release
+       1.1, which has the same behaviour, so the interface specification
+       (Collection) now states it.
+     - not covered by a bench step; open
    * - R3
      - The working-register gate opens with ``scan_en``, so the two spare
        ``dfrtp_1`` load ``config_reg[11].value[2]`` and ``[3]`` on every shift
@@ -243,15 +232,11 @@ RTL and the released spare-cell netlist to check its claims.
        its own wiring note contradicts. They are also the only functional
        flops outside the chains, against full scan.
      - minor
-     - The plan should say that the two flops follow the debug bits during
-       shift and hold in capture, so that patterns set the rule through
-       those bits, and list them with this reason as the exception to full
-       scan. Coverage must be counted with that model and not with the flops
-       as unknown state.
-     - proposed scan check: after a shift, the rule flops equal the debug
-       bits before the last shift edge, and ``take_a``, ``take_b`` and
-       ``one_side`` are each seen at ``agree`` and ``words[48..54]`` in one
-       capture
+     - The plan's Scan and test section now gives the flops' behaviour in shift
+       and capture and lists them as the exception to full scan. The working
+       copy has moved since (R6 gives the final behaviour).
+     - ``make ssb-check`` scan shift (chains and lengths unchanged); the
+       proposed check of the flops after shift was not written
    * - R4
      - The plan says the two register bits have D on a tie cell of their
        own. Bit 2 does, but the ``conb_1`` that ties
@@ -261,12 +246,11 @@ RTL and the released spare-cell netlist to check its claims.
        tie cell as unused, bit 5 follows bit 3. A ``WRITE`` of 0x0008 to
        0x0B then reads back 0x0028, where unlisted bits must read 0.
      - moderate
-     - Move only the D pin of ``value[3]`` and leave the tie cell and its
-       net on ``value[5]``. The plan should name the shared tie so that the
-       query picks the pin and not the net.
-     - proposed bench step: ``WRITE`` of 0x0004, 0x0008 and 0x002C to 0x0B,
-       each followed by a ``READ``; equivalence of the changed netlist with
-       the patched RTL
+     - Only the D pin of ``value[3]`` moves; the tie cell and its net stay on
+       ``value[5]``. The layout stage moves pins, never nets.
+     - bench ``commands`` (random ``WRITE`` and ``READ`` of 0x0B with bits
+       [7:4] reading 0); equivalence of the changed netlist with the patched
+       RTL
    * - R5
      - The fix of R2 is in neither document. The mapping lists 27 cells and
        none of them gates the D pin of ``decide`` with ``window_busy``, and
@@ -279,11 +263,9 @@ RTL and the released spare-cell netlist to check its claims.
        The bench step proposed for R2 expects no such ``RESULT``, so it
        fails against the specification as written.
      - moderate
-     - Take the R2 gate (one spare ``nand2_1`` and one ``inv_2`` in front of
-       ``decide``) into the mapping, which then has 29 cells, and remove the
-       sentence on the engine's output from the Collection section.
-     - the bench step proposed for R2, run on the patched RTL and on the
-       changed netlist
+     - Not fixed, for the reason of R2. The specification keeps the sentence,
+       because it states what the design does.
+     - not covered by a bench step; open
    * - R6
      - The revised select is the net on the working gate's GATE pin, which
        does not contain ``scan_en`` (that enters on SCE). In shift the rule
@@ -299,14 +281,12 @@ RTL and the released spare-cell netlist to check its claims.
        compare outputs are lost as well, not only those of 2 flops and 2
        muxes.
      - minor
-     - State the shift behaviour in the plan. Count coverage with the two
-       flops unknown in one-capture patterns, and add patterns with two
-       capture clocks, the first with ``start_ok`` set (or ``core_rst_n``
-       low in test mode for rule 0), the second observing ``agree`` and
-       ``phase_b``.
-     - proposed scan check: a shift with ``queue_count`` held at 0 leaves
-       the flops unchanged, and a two-capture pattern for each of rules 1
-       and 2 gives the expected ``agree`` and ``phase_b``
+     - The plan states the shift behaviour. Coverage is not counted, because
+       the project has no ATPG. The working copy then moved back to the command
+       decoder's working clock with a pipeline register in the cross-check,
+       whose flops load every cycle and so follow the chains' state.
+     - not covered; the proposed scan check and the two-capture patterns were
+       not written
    * - R7
      - The phase-check mux takes ``best_phase[i]`` as "the D net of
        ``phase_b[i]``". Once the reported-phase mux is on that pin, the D net
@@ -315,12 +295,9 @@ RTL and the released spare-cell netlist to check its claims.
        1, so a candidate whose E5a best passes at phase 17 while the E5b
        best is at phase 40 is not reported.
      - minor
-     - Find each ``best_phase[i]`` net by query before any mux is placed,
-       and name it by its driver in the plan. On bit 2 it is one net on the
-       D pins of ``phase_a[2]`` and ``phase_b[2]`` and on the comparator.
-     - proposed bench step: rule 1 with the E5b best at another phase than
-       the E5a best; equivalence of the changed netlist with the patched
-       RTL
+     - The layout stage finds every ``best_phase[i]`` net before it places a
+       mux and checks the structure it relies on.
+     - equivalence of the changed netlist with the patched RTL
    * - R8
      - The plan asks the equivalence check to pair the two spare flops with
        ``debug[2]`` and ``debug[3]``, but after the revision the working copy
@@ -328,10 +305,9 @@ RTL and the released spare-cell netlist to check its claims.
        the command decoder's working register, or nothing, instead of the
        flops that feed the decode.
      - minor
-     - Pair the spare flops with ``u_xcheck.sideband_rule[0]`` and ``[1]``
-       (debug bits 2 and 3) and correct the plan.
-     - equivalence of the changed netlist with the patched RTL, with the
-       pairing listed in its report
+     - The plan now names ``u_xcheck.sideband_rule``; the equivalence checks
+       pair registers by function, not by name.
+     - equivalence of the changed netlist with the patched RTL
 
 Rows R4 to R8 came from a second pass over the plan as revised after rows R1
 to R3.

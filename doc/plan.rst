@@ -210,15 +210,15 @@ The frozen RTL stays as it is, so that releases 1.0 and 1.1 still rebuild.
 The change is a patch in ``eco/ssb`` that ``make ssb-src`` applies to a copy
 of the sources in ``build/ssb/src``:
 
-* ``cmd_dec`` holds debug bits [3:2] in the configuration register (mask
-  0x7F03 becomes 0x7F0F) and passes them out as ``sideband_config``, with
-  ``working_load``, the enable of its working-register clock gate
-  (``START`` or reset).
-* ``xcheck`` keeps the working copy, ``sideband_rule``, in two flops on the
-  free core clock that load ``sideband_config`` when ``working_load`` is
-  high and clear on the core reset. Keeping the copy next to the decision
-  keeps the selects' paths short, where a copy in ``cmd_dec`` would sit about
-  700 um away on the working-register clock.
+* ``cmd_dec`` holds debug bits [3:2] in the configuration register and in
+  its working copy (mask 0x7F03 becomes 0x7F0F), like every other register.
+* ``e5acq`` passes the working ``debug[3:2]`` to ``xcheck`` as
+  ``sideband_working``.
+* ``xcheck`` takes it through one register, ``sideband_rule``, on the free
+  core clock with its own reset, so the decision sees a new rule from the
+  second cycle after ``START``. The command decoder sits about 700 um from
+  the cross-check, and the register gives that hop a whole cycle, so that
+  the selects start next to the logic they drive.
 * ``xcheck`` decodes ``take_a`` (rule 1), ``take_b`` (rule 2) and
   ``one_side`` (either). The phase check compares ``best_phase`` with
   ``one_side ? best_phase : phase_a``, so it passes under rules 1 and 2, and
@@ -243,14 +243,17 @@ Register bits      ``u_cmd_dec.config_reg[11].value[2]`` and ``[3]`` already exi
                    flops with D on a tie cell of their own and Q in the ``READ`` select.
                    Their D moves to command word bits 2 and 3, found as the D nets of
                    bits 2 and 3 of a full-width gated configuration register.
-Working copy       CLK on the core clock leaf of ``u_xcheck.decide``, RESET_B on its reset  2 ``dfrtp_1``,
-                   net, D from a mux of the flop's own Q and the register bit's Q, select   2 ``mux2_1``
-                   the net on the GATE pin of ``u_cmd_dec.u_working_gate``
+Working copy       CLK on the working-register clock leaf of ``u_cmd_dec.debug[0]``,         2 ``dfrtp_1``
+                   RESET_B on its reset net, D from the two register bits' Q
+Rule register      one copy of ``sideband_rule`` for each group of consumers, CLK on the    2 ``dfrtp_1`` a copy
+                   core clock leaf of a nearby cross-check register, RESET_B on the reset
+                   net of ``u_xcheck.decide``, D from the working copy's Q
 Decode             ``take_a`` and ``take_b`` as a NOR of one rule bit and the other's        2 ``inv_2``, 2 ``nor2_1``,
-                   inverse, ``one_side`` as the XOR of the two bits                          1 ``xor2_1``
+                   inverse, ``one_side`` as the XOR of the two bits, one XOR for each        1 ``xor2_1`` a copy
+                   copy of the rule register
 Phase check        a mux in front of the comparator's ``phase_a[i]`` input, inputs           7 ``mux2_1``
-                   ``phase_a[i]`` and ``best_phase[i]`` (the D net of ``phase_b[i]``),
-                   select ``one_side``
+                   ``phase_a[i]`` and ``best_phase[i]`` (the net on the D pin of
+                   ``phase_b[i]`` before the change), select ``one_side``
 Metric check       each comparator output into the NOR that forms ``both_pass`` is gated:   2 ``inv_2``, 2 ``nor2_1``
                    ``fail_a & ~take_b`` and ``fail_b & ~take_a``, an inverter and a NOR
                    each
@@ -259,10 +262,10 @@ Reported phase     a mux at the D pin of ``u_xcheck.phase_b[0]`` to ``[6]``, inp
                    ``take_a``
 ================== ======================================================================== =====================
 
-That is 27 logic cells, and the long nets from ``cmd_dec`` and the select
+With two copies of the rule register that is 30 logic cells, and the long
 nets need repeaters from the spare ``buf_2`` and ``inv_2`` on top. A group
-holds two ``mux2_1``, so the 16 muxes alone take eight groups, the nearest
-ones to the logic that each mux serves. Only the nets whose
+holds two ``mux2_1``, so the 14 muxes alone take seven groups, the nearest
+ones to the pin that each mux serves. Only the nets whose
 connections change are routed again (the used groups' tie nets, the changed
 nets and the new ones), on met1 to met4, and every other wire is held.
 
@@ -282,17 +285,17 @@ Scan and test
 The two working-copy flops are spare ``dfrtp_1``, not scan flops, so the
 chains keep their lengths, and they are the block's only functional flops
 outside a chain. The full-scan rule gives way here because a metal-only
-change has no scan flop to spare. They run on the free core clock and load
-``config_reg[11].value[2]`` and ``[3]``, which are scan flops, whenever
-``working_load`` is high. That enable is a decode of scan flops (a ``START``
-at the head of the command queue, or reset) and does not include
-``scan_en``, so during shift the two flops load only when the shifted state
-happens to decode a ``START``, and otherwise keep their value. In a pattern
-with a single capture clock they are unknown, so the faults of the decode,
-the select pins of all 16 muxes, the metric gating and the stuck-at-0 faults
-of the two compare outputs are found only by patterns with two capture
-clocks, the first of which decodes a ``START``. Everything else is observed
-at ``agree`` and ``phase_b``, which are scan flops. The project has no ATPG,
+change has no scan flop to spare. The working copy sits on the
+working-register clock, whose gate opens with ``scan_en``, so during shift it
+loads ``config_reg[11].value[2]`` and ``[3]``, which are scan flops, on every
+clock, and the rule registers in the cross-check follow it one clock later.
+After a load the rule therefore holds a known function of the pattern (the
+two bits' values two shift clocks before the end). In capture the working
+copy loads only on a decoded ``START``, and the rule registers take the
+working copy's value, so the decode, the select pins of all 14 muxes and the
+metric gating are controlled from the chains and observed at ``agree`` and
+``phase_b``, which are scan flops. What is lost is direct observation of the
+flops themselves and of their clock and reset pins. The project has no ATPG,
 so the coverage lost is not measured; by count the cells concerned are the
 27 logic cells of the change and their repeaters, against about 140,000
 standard cells (second release 1.2 review, R6). The two register bits were scan flops
@@ -309,11 +312,10 @@ Timing
 * The reported-phase muxes put a ``mux2_1`` between ``best_phase`` and
   ``u_xcheck.phase_b[0..6]`` and open short paths from ``phase_a`` to
   ``phase_b``, which are hold paths to check at ff.
-* The new flops load the core clock leaf of ``u_xcheck.decide``, so its slew
-  and the hold of its other flops are checked again.
-* The configuration bits and ``working_load`` travel about 1.1 mm and 0.7 mm
-  from ``cmd_dec`` to the rule flops' muxes, through repeaters, with a whole
-  cycle for it.
+* The new flops load existing clock leaves, so their slew and the hold of
+  their other flops are checked again.
+* The working copy's outputs travel about 0.4 to 0.9 mm from ``cmd_dec`` to
+  the rule registers, through repeaters, with a whole cycle for it.
 
 The selects change only at ``START`` but are timed as ordinary paths, with no
 exception.
@@ -325,8 +327,9 @@ A reviewer should check that only the comparator pins of ``phase_a`` move,
 that the reported-phase muxes take the flops' Q nets, and that the metric gating lands
 on the right comparator, because each output is the "below threshold" side of
 its compare. The equivalence check runs against the patched sources and must
-pair the two spare flops with ``u_xcheck.sideband_rule[0]`` and ``[1]``, whose
-names they do not carry. It also shows that only the D pins of the two debug
+pair the spare flops with ``u_cmd_dec.debug[2]`` and ``[3]`` and, as clones,
+with ``u_xcheck.sideband_rule[0]`` and ``[1]``, whose names they do not
+carry. It also shows that only the D pins of the two debug
 register bits moved, because bit 3's tie net also ties ``value[5]``, which
 must stay low (second review, R4), and that the phase-check mux takes
 ``best_phase`` from the net in front of the reported-phase mux (R7). The instance change, the rerouted nets and the slack come from
