@@ -218,9 +218,10 @@ foreach bit {2 3} {
   dict set config_q $bit [pin_net $flop Q]
 }
 
-# Clock, reset and load enable of the rule flops
-# The rule flops sit by the decision, on the core clock leaf and the reset of the decide register.
-# Their load enable is the one of the working registers' clock gate.
+# Clocks and resets of the new flops
+# The working copy of debug bits 2 and 3 takes the clock leaf and reset of debug bit 0. The rule
+# registers in the cross-check take the reset of the decide register and a core clock leaf of a
+# register beside them.
 set decide [register u_xcheck.decide]
 set core_clock [pin_net $decide CLK]
 set core_reset [pin_net $decide RESET_B]
@@ -228,7 +229,9 @@ if {[[lindex [source_of $core_clock] 0] getBTerms] eq ""} {
   utl::error FLW 207 "The decide register's clock does not come from a clock port through buffers."
 }
 set working [register "u_cmd_dec.debug\[0\]"]
-set net [pin_net $working CLK]
+set working_clock [pin_net $working CLK]
+set working_reset [pin_net $working RESET_B]
+set net $working_clock
 while {[set iterm [driver $net]] ne "" && [repeats [$iterm getInst]]} {
   set net [lindex [input_nets [$iterm getInst]] 0]
 }
@@ -238,10 +241,6 @@ if {$iterm eq "" || [string map {\\ {}} [[$iterm getInst] getName]] ne "u_cmd_de
 set working_gate [$iterm getInst]
 if {[source_of [pin_net $working_gate CLK]] ne [source_of $core_clock]} {
   utl::error FLW 218 "The working registers' clock gate and the decide register have different clocks."
-}
-set working_load [pin_net $working_gate GATE]
-if {[driver $working_load] eq ""} {
-  utl::error FLW 221 "The working registers' clock gate has no driven enable."
 }
 
 # Metric check at the agree register
@@ -357,6 +356,26 @@ proc centre {iterm} {
   list [$box xCenter] [$box yCenter]
 }
 
+proc distance {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
+proc nearest_pin {pins point} {
+  set best ""
+  foreach iterm $pins {
+    if {$best eq "" || [distance [centre $iterm] $point] < [distance [centre $best] $point]} {
+      set best $iterm
+    }
+  }
+  return $best
+}
+
+proc by_anchor {anchor first second} {
+  expr {[distance $anchor [centre [lindex $first 0]]] - [distance $anchor [centre [lindex $second 0]]]}
+}
+
 proc signal_pins {net} {
   lmap iterm [$net getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -465,16 +484,6 @@ foreach bit {2 3} {
   move $iterm [nearest_net [centre $iterm] $word_nets]
 }
 
-# Nets of the rule and its decode
-foreach bit {2 3} {
-  set rule($bit) [new_net "u_xcheck.sideband_rule\\\[[expr {$bit - 2}]\\\]"]
-}
-set take_a [new_net u_xcheck.take_a]
-set take_b [new_net u_xcheck.take_b]
-set one_side [new_net u_xcheck.one_side]
-set rule_low_n [new_net u_xcheck.rule_low_n]
-set rule_high_n [new_net u_xcheck.rule_high_n]
-
 # Cells are taken first and their inputs joined afterwards, net by net, so that each net's
 # repeaters can serve all of its new pins. Pins that the new cells take over move last, while
 # the nets they leave still show where those nets run.
@@ -486,59 +495,61 @@ proc feed {inst pin net} {
   dict set ::changed_nets [$net getName] $net
 }
 
-# Working copy of the sideband rule
-# Plain reset flops, so the scan chains keep their lengths. The working registers' enable settles
-# late in the cycle (about 5.6 ns after the clock at ss), and its repeaters cost some 0.3 ns per
-# 100 um, so the flops go to the spares nearest the decision within 500 um of that enable's
-# driver. That is the east half of the cross-check, beside half of the phase comparator.
-set enable_driver [driver $working_load]
-set rule_bound [list $enable_driver [expr {500 * $units}]]
-foreach bit {2 3} {
-  set flop [take_spare dfrtp_1 [list [$agree findITerm D]] $rule_bound]
-  set rule_flop($bit) $flop
-  hook $flop CLK $core_clock
-  hook $flop RESET_B $core_reset
-  hook $flop Q $rule($bit)
+# Muxes of the metric gating and the reported phase
+# Each mux sits in the group nearest the pin it serves, and they are shared out before any other
+# cell is taken: nearest pair first, the metric gating ahead of the reported phase, because it
+# lies on the late comparator path into the agree register.
+proc reserve_muxes {pins} {
+  set pairs {}
+  foreach {key iterm} $pins {
+    lassign [centre $iterm] px py
+    foreach spare [dict get $::spares mux2_1] {
+      lassign $spare inst group x y
+      if {![dict exists $::used [$inst getName]]} {
+        lappend pairs [list $key $inst [expr {abs($x - $px) + abs($y - $py)}]]
+      }
+    }
+  }
+  set taken {}
+  foreach pair [lsort -integer -index 2 $pairs] {
+    lassign $pair key inst
+    if {[dict exists $taken $key] || [dict exists $::used [$inst getName]]} {
+      continue
+    }
+    dict set taken $key [claim mux2_1 $inst]
+  }
+  return $taken
 }
 
-# Rule decode beside the flops: take_a = rule 1, take_b = rule 2, one_side = either
-set beside [list [$rule_flop(2) findITerm Q] [$rule_flop(3) findITerm Q]]
-set gate [take_spare inv_2 $beside]
-hook $gate Y $rule_low_n
-feed $gate A $rule(2)
-set gate [take_spare inv_2 $beside]
-hook $gate Y $rule_high_n
-feed $gate A $rule(3)
-set gate [take_spare nor2_1 $beside]
-hook $gate Y $take_a
-feed $gate A $rule_low_n
-feed $gate B $rule(3)
-set gate [take_spare nor2_1 $beside]
-hook $gate Y $take_b
-feed $gate A $rule(2)
-feed $gate B $rule_high_n
-set gate [take_spare xor2_1 $beside]
-hook $gate X $one_side
-feed $gate A $rule(2)
-feed $gate B $rule(3)
-
-# Metric gating beside the comparator nor: fail_a & ~take_b and fail_b & ~take_a
-foreach {side mask} [list a $take_b b $take_a] {
-  lassign [dict get $fail $side] iterm fail_net
-  set fail_n [new_net u_xcheck.fail_${side}_n]
-  set gated [new_net u_xcheck.fail_${side}_gated]
-  set nor [take_spare nor2_1 [list $iterm]]
-  hook $nor Y $gated
-  hook $nor A $fail_n
-  feed $nor B $mask
-  set inv [take_spare inv_2 [list [$nor findITerm A]]]
-  hook $inv Y $fail_n
-  feed $inv A $fail_net
-  lappend moves [list $iterm $gated]
+set gating_pins {}
+foreach side {a b} {
+  lappend gating_pins fail_$side [lindex [dict get $fail $side] 0]
 }
+set gating_muxes [reserve_muxes $gating_pins]
+set reported_pins {}
+for {set i 0} {$i < 7} {incr i} {
+  lappend reported_pins $i [lindex [dict get $reported $i] 0]
+}
+set reported_muxes [reserve_muxes $reported_pins]
+
+# Select pins of the new logic, each with the decoded rule it takes, and late nets that join
+# their new pins without repeaters
+set selects {}
+set direct_nets {}
 
 # Phase check: the comparator sees best_phase under a single-sideband rule
-# Any copy of best_phase of the same polarity serves, so the mux takes the one nearest the gate.
+# The select is built of three nand2, quicker than a mux2 on the late best_phase input. The gates
+# are taken by stage for all bits at once, the one that drives the comparator first and the one
+# on best_phase next, so that both sit beside the comparator. Any copy of best_phase of the same
+# polarity serves, so it takes the one at the comparator, without a repeater.
+for {set i 0} {$i < 7} {incr i} {
+  lassign [dict get $compare $i] iterm phase_net best_phase
+  set phase_ref [new_net "u_xcheck.phase_ref\\\[$i\\\]"]
+  set gate [take_spare nand2_1 [list $iterm]]
+  hook $gate Y $phase_ref
+  set select_gate($i) $gate
+  lappend moves [list $iterm $phase_ref]
+}
 for {set i 0} {$i < 7} {incr i} {
   lassign [dict get $compare $i] iterm phase_net best_phase
   set copies [list $best_phase]
@@ -547,39 +558,184 @@ for {set i 0} {$i < 7} {incr i} {
       lappend copies $net
     }
   }
-  set phase_ref [new_net "u_xcheck.phase_ref\\\[$i\\\]"]
-  set mux [take_spare mux2_1 [list $iterm]]
-  hook $mux X $phase_ref
-  feed $mux A0 $phase_net
-  feed $mux A1 [nearest_net [centre $iterm] $copies]
-  feed $mux S $one_side
-  lappend moves [list $iterm $phase_ref]
+  set best_copy [nearest_net [centre $iterm] $copies]
+  set take_best [new_net "u_xcheck.take_best_n\\\[$i\\\]"]
+  set gate [take_spare nand2_1 [list $iterm [$select_gate($i) findITerm B]]]
+  hook $gate Y $take_best
+  hook $select_gate($i) B $take_best
+  feed $gate A $best_copy
+  dict set direct_nets [$best_copy getName] 1
+  lappend selects [list [$gate findITerm B] one_side]
+}
+for {set i 0} {$i < 7} {incr i} {
+  lassign [dict get $compare $i] iterm phase_net best_phase
+  set keep_a [new_net "u_xcheck.keep_phase_a_n\\\[$i\\\]"]
+  set gate [take_spare nand2_1 [list [$select_gate($i) findITerm A]]]
+  hook $gate Y $keep_a
+  hook $select_gate($i) A $keep_a
+  feed $gate A $phase_net
+  lappend selects [list [$gate findITerm B] one_side_n]
 }
 
 # Reported phase: phase_b takes phase_a under rule 1, best_phase otherwise
 for {set i 0} {$i < 7} {incr i} {
   lassign [dict get $reported $i] iterm best_phase phase_q
   set phase_next [new_net "u_xcheck.phase_b_next\\\[$i\\\]"]
-  set mux [take_spare mux2_1 [list $iterm]]
+  set mux [dict get $reported_muxes $i]
   hook $mux X $phase_next
   feed $mux A0 $best_phase
   feed $mux A1 $phase_q
-  feed $mux S $take_a
+  lappend selects [list [$mux findITerm S] take_a]
   lappend far_moves [list $iterm $phase_next]
 }
 
-# Load muxes of the rule flops
-# Each flop holds its value unless the working registers load. These muxes are taken after the
-# phase muxes, whose paths are shorter.
+# Metric gating at the comparator nor: fail_a & ~take_b and fail_b & ~take_a
+# A mux does it in one stage on the late comparator output: under take_b it passes take_a, which
+# is then low, and the other way round.
+foreach {side mask other} {a take_b take_a b take_a take_b} {
+  lassign [dict get $fail $side] iterm fail_net
+  set gated [new_net u_xcheck.fail_${side}_gated]
+  set mux [dict get $gating_muxes fail_$side]
+  hook $mux X $gated
+  feed $mux A0 $fail_net
+  dict set direct_nets [$fail_net getName] 1
+  lappend selects [list [$mux findITerm S] $mask] [list [$mux findITerm A1] $other]
+  lappend moves [list $iterm $gated]
+}
+
+# Working copy of debug bits 2 and 3 in the command decoder
+set whole_cycle {}
+# Plain reset flops on the working registers' clock leaf, beside the configuration bits they load.
 foreach bit {2 3} {
-  set flop $rule_flop($bit)
-  set next [new_net "u_xcheck.sideband_rule_next\\\[[expr {$bit - 2}]\\\]"]
-  set mux [take_spare mux2_1 [list [$flop findITerm D]]]
-  hook $mux X $next
-  hook $flop D $next
-  feed $mux A0 $rule($bit)
-  feed $mux A1 [dict get $config_q $bit]
-  feed $mux S $working_load
+  set config [dict get $config_q $bit]
+  set flop [take_spare dfrtp_1 [list $config $working_clock]]
+  set copy($bit) [new_net "u_cmd_dec.sideband_working\\\[[expr {$bit - 2}]\\\]"]
+  dict set whole_cycle [$copy($bit) getName] 1
+  hook $flop CLK $working_clock
+  hook $flop RESET_B $working_reset
+  hook $flop Q $copy($bit)
+  feed $flop D $config
+}
+
+# Clusters of select pins
+# The rule register of the cross-check is built once for each cluster of select pins, with its
+# own decode, so that every select net stays short. A cluster takes the pins within 300 um of the
+# pin that opened it, and the first opens at the agree register.
+set cluster_reach [expr {300 * $units}]
+set seeds [list [centre [$agree findITerm D]]]
+set members [dict create 0 {}]
+set anchor [centre [$agree findITerm D]]
+foreach item [lsort -command [list by_anchor $anchor] $selects] {
+  set point [centre [lindex $item 0]]
+  set index -1
+  set best inf
+  for {set c 0} {$c < [llength $seeds]} {incr c} {
+    set length [distance [lindex $seeds $c] $point]
+    if {$length <= $cluster_reach && $length < $best} {
+      set best $length
+      set index $c
+    }
+  }
+  if {$index < 0} {
+    set index [llength $seeds]
+    lappend seeds $point
+  }
+  dict lappend members $index $item
+}
+
+# Core clock leaf of the cross-check register nearest a point
+set leaf_registers [list $agree $decide]
+for {set i 0} {$i < 7} {incr i} {
+  lappend leaf_registers [register "u_xcheck.phase_a\[$i\]"] [register "u_xcheck.phase_b\[$i\]"]
+}
+proc leaf_clock {point} {
+  set best ""
+  foreach inst $::leaf_registers {
+    set iterm [$inst findITerm CLK]
+    if {$best eq "" || [distance [centre $iterm] $point] < [distance [centre $best] $point]} {
+      set best $iterm
+    }
+  }
+  set net [$best getNet]
+  if {[source_of $net] ne [source_of $::core_clock]} {
+    utl::error FLW 221 "[pin_name $best] is not on the decide register's core clock."
+  }
+  return $net
+}
+
+# Reset net of the cross-check register with a reset nearest a point
+set reset_pins {}
+dict for {name inst} $registers {
+  if {[string match u_xcheck.* $name] && [set iterm [$inst findITerm RESET_B]] ne "NULL" && [$iterm getNet] ne "NULL" &&
+      [source_of [$iterm getNet]] eq [source_of $core_reset]} {
+    lappend reset_pins $iterm
+  }
+}
+proc leaf_reset {point} {
+  [nearest_pin $::reset_pins $point] getNet
+}
+
+# Rule registers and decode: take_a = rule 1, take_b = rule 2, one_side = either
+set rule_flops {}
+dict for {c items} $members {
+  if {![llength $items]} {
+    continue
+  }
+  set pins [lmap item $items {lindex $item 0}]
+  set clock [leaf_clock [centre [lindex $pins 0]]]
+  set reset [leaf_reset [centre [lindex $pins 0]]]
+  foreach bit {2 3} {
+    set flop [take_spare dfrtp_1 $pins]
+    lappend rule_flops $flop
+    set rule($bit) [new_net "u_xcheck.sideband_rule_${c}\\\[[expr {$bit - 2}]\\\]"]
+    hook $flop CLK $clock
+    feed $flop RESET_B $reset
+    hook $flop Q $rule($bit)
+    feed $flop D $copy($bit)
+  }
+  set beside [lmap net [list $rule(2) $rule(3)] {driver $net}]
+  set needed [lsort -unique [lmap item $items {lindex $item 1}]]
+  if {"one_side_n" in $needed && "one_side" ni $needed} {
+    lappend needed one_side
+  }
+  foreach name $needed {
+    set decoded($name) [new_net "u_xcheck.${name}_${c}"]
+  }
+  if {"take_a" in $needed} {
+    set rule_low_n [new_net "u_xcheck.rule_low_n_${c}"]
+    set gate [take_spare inv_2 $beside]
+    hook $gate Y $rule_low_n
+    feed $gate A $rule(2)
+    set gate [take_spare nor2_1 $beside]
+    hook $gate Y $decoded(take_a)
+    feed $gate A $rule_low_n
+    feed $gate B $rule(3)
+  }
+  if {"take_b" in $needed} {
+    set rule_high_n [new_net "u_xcheck.rule_high_n_${c}"]
+    set gate [take_spare inv_2 $beside]
+    hook $gate Y $rule_high_n
+    feed $gate A $rule(3)
+    set gate [take_spare nor2_1 $beside]
+    hook $gate Y $decoded(take_b)
+    feed $gate A $rule(2)
+    feed $gate B $rule_high_n
+  }
+  if {"one_side" in $needed} {
+    set gate [take_spare xor2_1 $beside]
+    hook $gate X $decoded(one_side)
+    feed $gate A $rule(2)
+    feed $gate B $rule(3)
+  }
+  if {"one_side_n" in $needed} {
+    set gate [take_spare inv_2 $beside]
+    hook $gate Y $decoded(one_side_n)
+    feed $gate A $decoded(one_side)
+  }
+  foreach item $items {
+    lassign $item iterm name
+    feed [$iterm getInst] [[$iterm getMTerm] getName] $decoded($name)
+  }
 }
 
 # Repeaters
@@ -594,13 +750,7 @@ set cluster_size [expr {40 * $units}]
 set relay_count 0
 set repeaters 0
 set long_hops 0
-set quick_nets [dict create [$working_load getName] 1]
-
-proc distance {from to} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  expr {abs($x1 - $x0) + abs($y1 - $y0)}
-}
+set quick_nets {}
 
 # Wire a driver can take, by kind and strength
 proc drive_reach {iterm} {
@@ -730,6 +880,12 @@ proc chain {net tap target quick} {
 
 # Joins new pins to a net through repeaters where needed
 proc spread {net sinks} {
+  if {[dict exists $::direct_nets [$net getName]]} {
+    foreach iterm $sinks {
+      $iterm connect $net
+    }
+    return
+  }
   set driver [driver $net]
   set reach [drive_reach $driver]
   set quick [dict exists $::quick_nets [$net getName]]
@@ -813,18 +969,10 @@ proc tap_order {point first second} {
   expr {[distance [lindex $first 1] $point] - [distance [lindex $second 1] $point]}
 }
 
-proc nearest_pin {pins point} {
-  set best ""
-  foreach iterm $pins {
-    if {$best eq "" || [distance [centre $iterm] $point] < [distance [centre $best] $point]} {
-      set best $iterm
-    }
-  }
-  return $best
-}
 
 # The nets of the new cells first, weakest driver first, so that each takes the repeaters beside
-# it. Then the working registers' enable, which arrives late, then the rest by the reach they need.
+# it. Then the rest by the reach they need, and last the working copy's long hop to the cross-check,
+# which has a whole cycle and can take repeaters a little off its way.
 set order {}
 dict for {name sinks} $inputs {
   set net [dict get $changed_nets $name]
@@ -832,8 +980,8 @@ dict for {name sinks} $inputs {
   foreach iterm $sinks {
     set far [expr {max($far, [reach {*}[centre $iterm] $net])}]
   }
-  set rank [expr {[dict exists $new_nets $name] ? 3e9 - [drive_reach [driver $net]] :
-    $net eq $working_load ? 2e9 : $far}]
+  set rank [expr {[dict exists $whole_cycle $name] ? -1 :
+    [dict exists $new_nets $name] ? 3e9 - [drive_reach [driver $net]] : $far}]
   lappend order [list $name $rank]
 }
 foreach item [lsort -real -decreasing -index 1 $order] {
