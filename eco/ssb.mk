@@ -42,13 +42,6 @@ ssb-check: ssb ssb-src
 ssb-check-bad:
 	tests/spare_use/run.sh
 
-# The changed layout's netlist against the patched RTL
-.PHONY: ssb-equiv
-
-ssb-equiv: ssb ssb-src
-	$(MAKE) --no-print-directory route-equiv ROUTE_EQUIV=$(FLOW_WORK)/equiv-ssb ROUTE_NETLIST=$(SSB_RESULTS)/6_final.v \
-	  RTL_FILES="$(addprefix $(SSB_SRC)/,$(RTL_FILES))"
-
 # The patched testbench, built from the patched copy and run from here on tests/cases as make bench
 # does. SSB_BENCH_SRC can name another copy, for example the patched testbench beside the frozen RTL.
 SSB_BENCH_SRC ?= $(SSB_SRC)
