@@ -95,6 +95,7 @@ route-equiv: gds
 	    "clock: ['core_clk', 'adc_clk']" \
 	    "control_rule: off" \
 	    "constants: {scan_en: 0, test_mode: 0}" \
+	    $(if $(ROUTE_EQUIV_RESET),"reset: {$(ROUTE_EQUIV_RESET)}" "reset_cycles: 4") \
 	    "report_json: job/report.json" \
 	    "threads: $(PNR_THREADS)" \
 	    "budget_wall_s: 3000" > $(ROUTE_EQUIV)/job/job.yaml

@@ -28,3 +28,11 @@ $(SSB_RESULTS)/.done: $(SPARE_RESULTS)/.done $(KIT_DIR)/.stamp $(SSB_SCRIPT)
 	cp $(SSB_RESULTS)/6_1_fill.sdc $(SSB_RESULTS)/6_final.sdc
 	cat $(SSB_REPORTS)/ssb_summary.txt
 	touch $@
+
+# The changed layout's netlist against the patched RTL. The rule register is built as clones on
+# three clock leaves, which the checker relates to the RTL's only from a named reset.
+.PHONY: ssb-equiv
+
+ssb-equiv: ssb ssb-src
+	$(MAKE) --no-print-directory route-equiv ROUTE_EQUIV=$(FLOW_WORK)/equiv-ssb ROUTE_NETLIST=$(SSB_RESULTS)/6_final.v \
+	  RTL_FILES="$(addprefix $(SSB_SRC)/,$(RTL_FILES))" ROUTE_EQUIV_RESET="core_rst_n: 0, adc_rst_n: 0"
