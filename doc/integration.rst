@@ -3,10 +3,10 @@ Integration notes
 
 ``e5acq`` is a hard block of 2,859 x 2,200 um with 13 SRAMs inside, its own
 power grid on met4 and met5, and signal pins on met2 and met3 at three edges.
-The database that chip integration takes is the spare-cell database of
-release 1.1, which is the kit-update ECO database with spare cells added in
-free sites (``make handoff``). This page lists what the chip around the block has to
-provide and what it gets back.
+The database that chip integration takes is the database of release 1.2,
+which is the spare-cell database of release 1.1 with the sideband rule wired
+in metal from its spare cells (``make handoff``). This page lists what the
+chip around the block has to provide and what it gets back.
 
 Outline and pins
 ----------------
@@ -256,3 +256,34 @@ marks them. The spare flops have their clock and reset tied low, so they sit
 in reset outside every scan chain. The spares are in the hand-off netlists,
 LEF obstructions and GDS like any other cell, and have no timing arc that
 reaches a port.
+
+Release 1.2
+-----------
+
+Release 1.2 changes only metal (met1 to met4 and their vias) and which
+spare cells are connected. Every cell, the fill, the pins, the outline, the
+SRAMs, the keep-out, met5 and the supply grid are as in release 1.1, so the
+block drops into a chip that took release 1.1 without a change to the
+floorplan, and the LEF differs only where met1 to met4 obstructions follow
+the new wires.
+
+For the chip's software, ``debug`` bits [3:2] (register 0x0B) now hold the
+sideband rule, which lets a candidate be reported on E5a or E5b alone when
+the other sideband is jammed. It resets to 0, which reports exactly as
+release 1.1. The interface specification (Configuration registers,
+Collection) gives the values and outcomes.
+
+The change takes 136 spare cells from 30 of the 115 groups: 8 ``dfrtp_1``
+(the working copy and three copies of the rule register), 9 ``mux2_1``,
+21 ``nand2_1``, 3 ``nor2_1`` and 2 ``xor2_1`` as logic, and 93 ``buf_2`` and
+``inv_2`` mostly as repeaters. The groups used lie between x 830 and 2,420 um
+at y 1,540 to 1,760 um, around the cross-check and the command decoder.
+2,164 spare cells stay tied, among them every cell of the other 85 groups,
+and ``make ssb-check`` shows that each of them still has its inputs on its
+group's tie net. The eight new flops are outside the scan chains, which keep
+their order and lengths (the plan, Release 1.2). Release 1.2 does not meet
+the block's setup target at ss on the updated kit: the worst path into the
+cross-check's decision misses by 0.497 ns in the layout stage's own
+extraction, and signoff/pending lists it with the other open items. Until it
+is closed, the chip should time the block from the release 1.2 views as they
+are and treat that path as a known miss.

@@ -482,7 +482,9 @@ same cycle as the decision and under the same rule, so a ``START`` between the
 decision and the packet load changes neither. The packet keeps its layout,
 with both data signs and both metrics. Like every register, the rule is copied
 at ``START`` and read from that copy, so a write during a run takes effect at
-the next ``START`` and a restart after a gap keeps it. ``READ`` returns the
+the next ``START`` and a restart after a gap keeps it. The cross-check takes
+the copy through one register, so a decision sees a new rule from the second
+cycle after the ``START`` is accepted. ``READ`` returns the
 written value, and the core reset clears the register and its copy to 0. With rule 0 the engine
 reports exactly as in release 1.1. For example, with rule 1 a candidate whose
 E5a best metric reaches ``pm_threshold`` in window 0 is reported after window 0
