@@ -265,7 +265,11 @@ Reported phase     a mux at the D pin of ``u_xcheck.phase_b[0]`` to ``[6]``, inp
 With two copies of the rule register that is 30 logic cells, and the long
 nets need repeaters from the spare ``buf_2`` and ``inv_2`` on top. A group
 holds two ``mux2_1``, so the 14 muxes alone take seven groups, the nearest
-ones to the pin that each mux serves. Only the nets whose
+ones to the pin that each mux serves. The layout that stands (run 21, third
+layout) builds three copies of the rule register, the metric gating as one
+``mux2_1`` on each comparator output and each phase-check mux as three
+``nand2_1`` beside its comparator, and takes 136 spares in all, 93 of them
+repeaters. Only the nets whose
 connections change are routed again (the used groups' tie nets, the changed
 nets and the new ones), on met1 to met4, and every other wire is held.
 
