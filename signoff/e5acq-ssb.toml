@@ -29,5 +29,5 @@ rcx = "build/kit/rules.openrcx.sky130A.min.calibre"
 [frozen]
 start = "build/flow/results/sky130hd/e5acq/spare/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"]
-reason = "the change uses spare cells already in place and new wires on met1 to met4, so every cell, the fill, the pins, their order and the outline stay as the released spare-cell database has them, and met5 and the supply grid are untouched"
+layers = ["via4", "met5"]
+reason = "the change uses spare cells already in place and new wires on met1 to met4 and their vias, so every cell, the fill, the pins, their order and the outline stay as the released spare-cell database has them, and via4 and met5 with the supply straps on it are untouched. li1 is left out, because the contacts that land the new wires on the spare cells' pins count on it"
