@@ -27,6 +27,8 @@ Run  Commit          Stage        WNS (ns) TNS (ns)  Hold     Overflow  DRC   Ar
 17   241048c         hand-off     +0.106   0         +0.124   n/a       n/a   6.29       ``r17_handoff.rst``
 18   b549147         spare cells  +0.114   0         +0.124   n/a       0     6.29       ``r18_spare.rst``
 19   51b9362         release      +0.278   0         +0.124   0         0     6.29       ``r19_release.rst``
+20   9e76852         mutants      n/a      n/a       n/a      n/a       n/a   n/a        ``r20_ssb_bench.rst``
+21   5ccae2d         metal ECO    -0.368   -0.368    +0.124   n/a       0     6.29       ``r21_ssb_layout.rst``
 ==== =============== ============ ======== ========= ======== ========= ===== ========== ==========================
 
 Run 1's slack is synthesis's own estimate against a target tightened by
@@ -46,3 +48,9 @@ within 1 ps. Run 18's slack is sign-off's slack check on the second spare-cell
 layout (commit b549147), and its DRC figure the router's marker count. Run 19 is the release 1.1 run from a clean
 checkout, with the frozen design's figures in the row; its ECO database had
 +0.106 ns and its spare-cell database +0.114 ns setup, both +0.124 ns hold.
+
+Run 20 is the release 1.2 testbench and sign-off's function checks on the
+patched design. Run 21 is the metal-only change on the spare-cell database;
+its row gives sign-off's slack of the third layout, from ``--only`` runs with
+``--record``, and its record has the stage's own figures of all three
+layouts.
