@@ -50,11 +50,11 @@ if {[info exists ::env(MARK_SPARES)]} {
 }
 
 # Spare cells in use
-# A spare whose input left its group's tie net is drawn as a 24 um square on the layer that
+# A spare whose input left its group's tie net is drawn as a 32 um square on the layer that
 # MARK_USED names, over its group's square.
 if {[info exists ::env(MARK_USED)]} {
   set layer [[[ord::get_db] getTech] findLayer $::env(MARK_USED)]
-  set half [expr {12 * [$block getDbUnitsPerMicron]}]
+  set half [expr {16 * [$block getDbUnitsPerMicron]}]
   set used 0
   foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} {
