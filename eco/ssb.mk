@@ -28,7 +28,7 @@ CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 ssb-check: ssb ssb-src
 	status=0; \
-	python3 scripts/check_spare_use.py $(SPARE_DEF) $(SSB_DEF) --lef $(CELL_LEF) || status=1; \
+	python3 scripts/check_spare_use.py $(SPARE_DEF) $(SSB_DEF) --lef $(CELL_LEF) --pending signoff/pending || status=1; \
 	python3 scripts/check_floorplan.py $(SSB_DEF) || status=1; \
 	python3 scripts/banned_cells.py $(SSB_RESULTS)/6_final.v --check || status=1; \
 	python3 scripts/instance_change.py $(SPARE_DEF) $(SSB_DEF) --spare-prefix spare_ --limit 0 || status=1; \

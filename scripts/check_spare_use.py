@@ -38,6 +38,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell LEF, for the input pins")
     parser.add_argument("--reach", type=float, default=150.0,
                         help="largest distance in um from a used spare to the logic it serves")
+    parser.add_argument("--pending", help="the open-items file; a reach miss listed there under --key is open")
+    parser.add_argument("--key", default="ssb-spare-reach", help="the open item's key for a reach miss")
     args = parser.parse_args()
 
     before = read_def(args.spare_def)
@@ -171,6 +173,19 @@ def main():
     print("nets with changed pins %d, of which new %d" %
           (len(changed_nets), len(set(after["nets"]) - set(before["nets"]))))
 
+    # A reach miss may stand open with its row in the pending file; a row with nothing under it
+    # must go
+    listed = False
+    if args.pending:
+        listed = any(line.split()[:1] == [args.key] for line in open(args.pending))
+    if listed and not far:
+        print("FAIL  pending          %s is listed in %s but the reach is met: remove the row" %
+              (args.key, args.pending))
+        return 1
+    if listed and check.failures == 1 and far:
+        print("OPEN  reach            listed in %s as %s; the other %d checks passed" %
+              (args.pending, args.key, check.count - 1))
+        return 0
     if check.failures:
         print("%d of %d checks failed" % (check.failures, check.count))
         return 1

@@ -32,5 +32,24 @@ for case in good "cells" "tie nets" "used spares" "ties" "reach"; do
     fi
 done
 
+# A reach miss with its row in the pending file stands open; a row with nothing under it fails
+printf 'ssb-spare-reach  reach miss of the test case\n' > $work/pending
+if python3 scripts/check_spare_use.py $work/reach_spare.def $work/reach_changed.def --lef $lef \
+        --pending $work/pending > $work/reach_open.log 2>&1 && grep -q '^OPEN  reach' $work/reach_open.log; then
+    echo "open: $(grep '^OPEN' $work/reach_open.log)"
+else
+    echo "a listed reach miss must stand open:"
+    cat $work/reach_open.log
+    failed=1
+fi
+if ! python3 scripts/check_spare_use.py $work/good_spare.def $work/good_changed.def --lef $lef \
+        --pending $work/pending > $work/row_left.log 2>&1 && grep -q '^FAIL  pending' $work/row_left.log; then
+    echo "rejected: $(grep '^FAIL' $work/row_left.log)"
+else
+    echo "a pending row with nothing under it must fail:"
+    cat $work/row_left.log
+    failed=1
+fi
+
 [ $failed -eq 0 ] && echo "spare-use check test passed"
 exit $failed
