@@ -66,9 +66,10 @@ placed=build/flow/results/sky130hd/e5acq/base/3_place.def
 step model-tests python3 -m pytest -q model/test_model.py
 step cases-current make cases-check
 
-# Release 1.2's patched sources, with sign-off's function checks on them and the patched
+# Release 1.2's patched sources and the updated kit copy that its sign-off reads, with sign-off's
+# function checks on them and the patched
 # testbench's bad inputs beside the flow
-step ssb-sources make ssb-src
+step ssb-sources make ssb-src kit
 run_background ssb-function signoff run signoff/e5acq-ssb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-ssb
 run_background ssb-bench-rejects make ssb-bench-bad
 step function signoff run signoff/e5acq.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
