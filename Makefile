@@ -29,9 +29,11 @@ include tests/checks.mk
 
 # Sign-off: the whole command on the frozen layout, its kit-update ECO, the spare-cell database and
 # the release 1.2 database, the project's own checks, then the hand-off views from the release 1.2
-# database and their check against that sign-off's report. The four sign-offs run two at a time,
-# each into its own folder with its log in build/signoff-logs. Every run and check goes ahead when
-# one fails, and the target fails at the end.
+# database and their check against that sign-off's report. The sign-offs run one group after
+# another, each into its own folder with its log in build/signoff-logs. A group runs its members
+# side by side, but two whole sign-offs side by side ran out of the 48 GB of a 15-core machine
+# (run 22), so by default each group holds one. Every run and check goes ahead when one fails, and
+# the target fails at the end.
 FINAL_DEF = build/flow/results/sky130hd/e5acq/base/6_final.def
 FINAL_ODB = build/flow/results/sky130hd/e5acq/base/6_final.odb
 ECO_DEF = build/flow/results/sky130hd/e5acq/eco/6_final.def
@@ -39,18 +41,19 @@ ECO_ODB = build/flow/results/sky130hd/e5acq/eco/6_final.odb
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_PAIRS = "e5acq e5acq-ssb" "e5acq-eco e5acq-spare"
+# Members of a group are joined by +, as in SIGNOFF_GROUPS="e5acq+e5acq-ssb e5acq-eco+e5acq-spare"
+SIGNOFF_GROUPS ?= e5acq e5acq-eco e5acq-spare e5acq-ssb
 
 signoff: gds eco spare ssb ssb-src ssb-synth
 	status=0; \
 	mkdir -p build/signoff-logs; \
-	for pair in $(SIGNOFF_PAIRS); do \
+	for group in $(SIGNOFF_GROUPS); do \
 	  pids=""; \
-	  for name in $$pair; do \
+	  for name in $$(echo $$group | tr + " "); do \
 	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) > build/signoff-logs/$$name.log 2>&1 & pids="$$pids $$!"; \
 	  done; \
 	  for pid in $$pids; do wait $$pid || status=1; done; \
-	  for name in $$pair; do tail -n 3 build/signoff-logs/$$name.log; done; \
+	  for name in $$(echo $$group | tr + " "); do tail -n 3 build/signoff-logs/$$name.log; done; \
 	done; \
 	$(MAKE) signoff-checks || status=1; \
 	$(MAKE) handoff || status=1; \
