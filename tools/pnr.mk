@@ -76,11 +76,15 @@ ROUTE_EQUIV ?= $(FLOW_WORK)/equiv
 ROUTE_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 ROUTE_LIBS = $(SYNTH_LIBS)
 
+# ROUTE_RTL names another RTL for the reference. It must never be passed as RTL_FILES, which the
+# synthesis rule reads too, so that the frozen netlist would be remade from it.
+ROUTE_RTL ?= $(RTL_FILES)
+
 route-equiv: gds
 	rm -rf $(ROUTE_EQUIV)
 	mkdir -p $(ROUTE_EQUIV)/job
 	gatesyn ref --top e5acq --remove-port scan_out $(foreach lib,$(ROUTE_LIBS),--lib $(lib)) \
-	    --findings $(ROUTE_EQUIV)/job/ref.findings -o $(ROUTE_EQUIV)/job/ref.v $(RTL_FILES) > $(ROUTE_EQUIV)/ref.log 2>&1
+	    --findings $(ROUTE_EQUIV)/job/ref.findings -o $(ROUTE_EQUIV)/job/ref.v $(ROUTE_RTL) > $(ROUTE_EQUIV)/ref.log 2>&1
 	python3 scripts/strip_scan_out.py $(ROUTE_NETLIST) > $(ROUTE_EQUIV)/job/net.v
 	printf '%s\n' \
 	    "input_paths:" \

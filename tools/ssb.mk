@@ -35,4 +35,4 @@ $(SSB_RESULTS)/.done: $(SPARE_RESULTS)/.done $(KIT_DIR)/.stamp $(SSB_SCRIPT)
 
 ssb-equiv: ssb ssb-src
 	$(MAKE) --no-print-directory route-equiv ROUTE_EQUIV=$(FLOW_WORK)/equiv-ssb ROUTE_NETLIST=$(SSB_RESULTS)/6_final.v \
-	  RTL_FILES="$(addprefix $(SSB_SRC)/,$(RTL_FILES))" ROUTE_EQUIV_RESET="core_rst_n: 0, adc_rst_n: 0"
+	  ROUTE_RTL="$(addprefix $(SSB_SRC)/,$(RTL_FILES))" ROUTE_EQUIV_RESET="core_rst_n: 0, adc_rst_n: 0"
