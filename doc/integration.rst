@@ -283,7 +283,7 @@ and ``make ssb-check`` shows that each of them still has its inputs on its
 group's tie net. The eight new flops are outside the scan chains, which keep
 their order and lengths (the plan, Release 1.2). Release 1.2 does not meet
 the block's setup target at ss on the updated kit: the worst path into the
-cross-check's decision misses by 0.497 ns in the layout stage's own
-extraction, and signoff/pending lists it with the other open items. Until it
+cross-check's decision misses by 0.368 ns in sign-off (run 22), and
+``signoff/pending`` lists it with the other open items. Until it
 is closed, the chip should time the block from the release 1.2 views as they
 are and treat that path as a known miss.

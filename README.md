@@ -9,97 +9,129 @@ code delays. The strongest delays of a dwell become up to eight candidates.
 For each, 100 ms of millisecond correlations at a time go into an SRAM, and a
 path-metric engine of 25 add-compare-select units searches the 100 phases of
 the pilot secondary code and both data signs, which gives the 100 ms epoch and
-the symbol boundary. A candidate is reported when both sidebands agree. The
-block holds about 85,000 synthesized cells and 13 SRAMs on 2,859 x 2,200 um.
+the symbol boundary. A candidate is reported when both sidebands agree, or,
+since release 1.2, on one sideband alone when the other is jammed. The block
+holds about 85,000 synthesized cells and 13 SRAMs on 2,859 x 2,200 um.
 
-![Spare-cell database of release 1.1](doc/images/e5acq_spare.png)
+![Release 1.2 database](doc/images/e5acq_ssb.png)
 
-*Routed spare-cell database of release 1.1 (`make picture`, wires left out): the
+*Routed database of release 1.2 (`make picture`, wires left out): the
 detector SRAM in the north-west corner, history SRAMs in the north row and
 the middle pair, metric SRAMs in the south row and at the middle pair's east
-end, the 300 x 300 um keep-out at the south-east corner, and each of the 115
-spare groups as a green square of 40 um. The groups are densest in the
-north strip and west column, where the control units sit.*
+end, the 300 x 300 um keep-out at the south-east corner, each of the 115
+spare groups as a green square of 40 um, and the 136 spare cells that the
+release 1.2 change uses as cyan squares, in the strip between the north
+SRAM row and the middle pair, where the cross-check and the command decoder
+sit.*
 
 ## Status
 
-Release 1.1 is signed off at commit 51b9362. Run 19 cloned that commit into
-an empty folder and ran `make signoff SIGNOFF_FLAGS=--release`, which rebuilt
-the frozen database, the kit-update ECO and the spare-cell database to GDS in
-135 minutes and ended in
+Release 1.2 adds the sideband rule, a 2-bit field in `debug` bits [3:2]
+that lets a candidate be reported on E5a or E5b alone, as a metal-only
+change on the spare-cell database of release 1.1 (`make ssb`,
+`eco/ssb_change.tcl`, with the RTL, model and testbench changes as patches
+in `eco/ssb/`). **Release 1.2 is not signed off.** Its change is proved
+equal to the patched RTL, keeps every cell, the fill, met5, the pins and the
+outline of release 1.1, and passes the patched testbench, the mutant draw and
+the gate simulation, but three layouts of it missed setup at ss on the
+updated kit. The best, which the repository builds, misses by 0.368 ns on
+one endpoint and leaves slew misses on the change's nets and on one clock
+leaf (`signoff/pending`, `runs/r21_ssb_layout.rst`).
+
+Run 22 cloned commit 04c513f into an empty folder and ran `make signoff
+SIGNOFF_FLAGS=--release`, which rebuilt all four databases to GDS:
 
     SIGNOFF PASS e5acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS e5acq-eco: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS e5acq-spare: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL e5acq-ssb: 28 passed; failed: slack, clocks, electrical; not applicable: rebuilt, levels, faults
 
-with the release bars on all three. The project's own checks passed on every
-database (the routed checks, the floorplan check, the scan shift
-simulation, the four-state reset checks, the banned-cell count, the instance
-change and the spare check), and so did the hand-off views' check and its
-bad-input test. `signoff/pending` is empty. `runs/README.rst` has the table
-of all runs, and `runs/r19_release.rst` the report excerpts. Release 1.0
-(commit 62cdc48, run 15) is still built the same way: the frozen and ECO
-figures of run 19 equal run 15's.
+with the release bars. All three of release 1.2's failures are listed in
+`signoff/pending`, so without `--release` its verdict is SIGNOFF OPEN. Two
+whole sign-offs side by side ran out of memory in that run, and the
+Makefile's equivalence step then remade the frozen netlist from the patched
+RTL under the running checks. Both faults are fixed, and the release 1.2
+sign-off, its own checks, its proof and the hand-off views were run again on
+a rebuild of the clean clone at commit 8fc1d84, which gives the same layout
+byte for byte. The ECO database's sign-off was cut off after 13 passed
+checks; its layout and configuration are those of run 19, where it passed
+with the release bars. The project's own checks pass on the release 1.2
+database with its spare reach listed open, `make ssb-equiv` proves it equal
+to the patched RTL, and the hand-off views from it pass their check (36 of
+36) and its bad-input test. `runs/README.rst` has the table of all runs,
+and `runs/r22_release.rst` the report excerpts. Releases 1.0 (commit
+62cdc48) and 1.1 (commit 51b9362, run 19) still build as they were: the
+frozen and spare-cell figures of run 22 lie within the record check's 2% of
+run 19's.
 
 The databases belong to the releases as follows. The frozen design is what
 `make gds` builds from the RTL, unchanged since release 1.0. The kit update
 (six cell families banned, met1 to met3 capacitance raised 10%) is taken by
-an ECO on its routed database (`make eco`, `eco/kit_eco.tcl`); that ECO
-database was the hand-off of release 1.0 and is rebuilt exactly as before.
-Release 1.1 adds 115 groups of spare cells to it in free sites
-(`make spare`, `flow/spare_cells.tcl`) and hands off that spare-cell
-database (`make handoff`). `doc/integration.rst` describes the views and the
-spare groups for chip integration.
+an ECO on its routed database (`make eco`, `eco/kit_eco.tcl`), which was the
+hand-off of release 1.0. Release 1.1 added 115 groups of spare cells in free
+sites (`make spare`, `flow/spare_cells.tcl`). Release 1.2 wires the
+sideband rule from 136 of those spares in metal (`make ssb`), and `make
+handoff` builds the views from that database. `doc/integration.rst`
+describes the views, the spares and what changed for the chip.
 
-Changed since release 1.0:
+Changed since release 1.1:
 
-- Bench (run 16). A new run in `adc_reset` catches the control survivor at
-  `detector.v:429`, and `history.hist_rvalid`'s lost reset is shown to
-  change no output. `held_select` and `adc_race` now run inside sign-off's
-  twelve runs, so gate simulation and the mutant draw use them. The cases
-  idle less at their start, which takes the runs from 2.70 to 2.36 million
-  core cycles, and samples change at the falling ADC clock edge, which
-  saves a simulator time step per sample. `make bench` takes 30 to 31 s.
-- Hand-off views (run 17). The SDC files hold plain SDC with the port budgets
-  as numbers for each mode and corner, and read no file outside the
-  hand-off folder. The SPEF is extracted as sign-off extracts it. `make
-  handoff-check` times the views alone against sign-off's figures, the timing
-  models against flat timing of the same ports, and the LEF against the
-  routed DEF, and its bad-input test must see five faulty views fail.
-- Spare cells (run 18). 2,415 cells in 115 groups (1.72% of the standard
-  cells), each group with flip-flops, muxes, XOR, AOI21, OAI21, NAND, NOR,
-  buffers, inverters and a tie cell, every control register within 100 um of
-  a group. Its own sign-off configuration (`signoff/e5acq-spare.toml`) keeps
-  the ECO database's pins, pin order, outline and every placed cell.
+- Specification and review (run 20). `doc/interface.rst` gives the rule's
+  values, when it takes effect, the phase that a `RESULT` carries and the
+  cycle of the decision, and settles two points left loose in release 1.1:
+  a `DWELL` report held over an ADC restart still leaves, ahead of the new
+  run's reports, and `STATUS` word 6 counts only dwells whose scan ends in
+  time. Two review passes by reviewers with no part in the change found
+  eight faults (`doc/design_review.rst`, R1 to R8); R1 changed the RTL, and
+  R2 (a best on its way out at a run start is judged in the new run) is
+  release 1.1's behaviour, stated and left as it is.
+- Patched testbench (run 20). The sideband case and new steps in
+  `commands`, `held_reply` and `adc_reset` check every rule value, a write
+  during a run, `READ`, a core reset in mid-run with a `START` in the first
+  cycle after it, and the two settled points. `make ssb-bench` takes 35 to
+  37 s; `make ssb-bench-bad` sees seven bad inputs fail.
+- Metal-only change (run 21). Three layouts: the rule's working copy in the
+  command decoder (-5.188 ns), in the cross-check (-1.393 ns), and in the
+  command decoder with a register copy beside each group of consumers
+  (-0.497 ns in the stage's extraction, -0.368 ns at sign-off). 136 spares
+  from 30 groups, no cell added, removed, moved or resized, 203 nets
+  changed and 65 others moved by the router, met5 and via4 untouched.
+- `signoff/e5acq-spare.toml` now also keeps the clock tree and the logic,
+  with the spare cells excepted, and run 18's record says why the spare
+  database's worst setup path is 8 ps better than the ECO database's: new
+  tie nets beside two clock trunk nets delay its capture clock by 9 ps.
+- `make signoff` runs four sign-offs one after another. Two side by side ran
+  out of memory in run 22.
 
-| Target | Limit | Frozen design | Kit-update ECO (release 1.0) | Spare cells (release 1.1) | Run |
-|---|---|---|---|---|---|
-| Core clock setup at ss, 5% OCV | 9.30 ns, slack >= 0 | +0.278 ns | +0.106 ns (updated kit) | +0.114 ns (updated kit) | run 19 |
-| Add-compare-select loop at ss | 9.30 ns, slack >= 0 | +0.349 ns (router's timer, run 14) | +0.279 ns (router's timer, updated kit, run 15) | | runs 14, 15 |
-| Setup lost to the kit update, same layout | measured | worst slack 0.050 ns lower, up to 0.147 ns on one path, 0.079 ns on the loop (router's timer) | 0.172 ns on sign-off's worst path, with the replaced cells | | run 14 |
-| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.124 ns | +0.124 ns | +0.124 ns | run 19 |
-| ADC clock 48.9 ns, sample input 22 ns | slack >= 0 | met | met | met | run 19 |
-| Command input 4.2 ns, result output 3.7 ns | slack >= 0, port skew 0.5 ns | met, port skew 0.181 ns | met, port skew 0.187 ns | met, port skew 0.185 ns | run 19 |
-| Shift mode, 25 MHz | slack >= 0 | +1.613 ns setup, +0.124 ns hold | +1.506 ns setup, +0.124 ns hold | +1.496 ns setup, +0.124 ns hold | run 19 |
-| Static IR drop per rail | 3% | 0.40% (7.23 mV) | 0.40% (7.25 mV) | 0.40% (7.25 mV) | run 19 |
-| Power, workload at tt | reported | 226.5 mW | 228.4 mW | 228.4 mW | run 19 |
-| Scan chains balanced | within 10% | 8 chains of 3,315 to 3,316 flops | the same | the same, no spare flop in a chain | run 19 |
-| Die area (outline fixed at RTL freeze) | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | run 19 |
-| Starting utilization | 55% | 55.4% placed, before the clock tree | | | run 14 (placed DEF) |
-| Cells | about 85,000 | 85,285 synthesized (N_LANES = 15) | | | run 19 |
-| Banned cells of the kit update | 0 after the ECO | 270 (114 logic cells and 156 clkbuf_16, 0.19%) | 0 | 0 | run 19 |
-| Standard-cell instances changed | at most 10% | | 609 of 140,000 (0.43%) | 0 against the ECO, 609 (0.43%) against the frozen design, spares apart | run 19 |
-| Spare cells | 1% to 2% of the standard cells, control registers within a stated distance | | | 2,415 in 115 groups (1.72%), every control register within 100 um (worst 99.1 um) | run 19 |
-| SRAMs, pins, pin order, outline | unchanged by the ECO | | unchanged | unchanged, and no released cell moved | run 19 |
-| Path-metric window, 8 candidates | 10,000 cycles | 7,497 (bench workload) | | | run 19 |
-| Samples lost in the sustained workload | 0 | 0 (bench workload) | | | run 19 |
-| DRC, LVS, antenna | clean | clean | clean | clean | run 19 |
-| Slew, capacitance, fanout | within limits | within | within | within | run 19 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | | | run 19 |
-| Mutants | 85% of 30, control 14 of 20 | 27 of 30 (90%), control 19 of 20 (95%) | the same | the same | run 19 |
-| Hand-off views against sign-off | stated tolerances | | | 36 of 36 items: worst setup and hold within 0.004 ns of sign-off (tolerance 0.010), models within 0.009 ns of flat timing (tolerance 0.025), LEF pins and outline as routed | run 19 |
+| Target | Limit | Frozen design | Kit-update ECO (release 1.0) | Spare cells (release 1.1) | Release 1.2 (metal ECO) | Run |
+|---|---|---|---|---|---|---|
+| Core clock setup at ss, 5% OCV | 9.30 ns, slack >= 0 | +0.278 ns | +0.106 ns (updated kit) | +0.114 ns (updated kit) | **-0.368 ns** (updated kit, 1 endpoint, open) | runs 19, 22 |
+| Add-compare-select loop at ss | 9.30 ns, slack >= 0 | +0.349 ns (router's timer, run 14) | +0.279 ns (router's timer, updated kit, run 15) | |  | runs 14, 15 |
+| Setup lost to the kit update, same layout | measured | worst slack 0.050 ns lower, up to 0.147 ns on one path, 0.079 ns on the loop (router's timer) | 0.172 ns on sign-off's worst path, with the replaced cells | |  | run 14 |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.124 ns | +0.124 ns | +0.124 ns | +0.124 ns | runs 19, 22 |
+| ADC clock 48.9 ns, sample input 22 ns | slack >= 0 | met | met | met | met | runs 19, 22 |
+| Command input 4.2 ns, result output 3.7 ns | slack >= 0, port skew 0.5 ns | met, port skew 0.181 ns | met, port skew 0.187 ns | met, port skew 0.185 ns | met, port skew 0.183 ns | runs 19, 22 |
+| Shift mode, 25 MHz | slack >= 0 | +1.613 ns setup, +0.124 ns hold | +1.506 ns setup, +0.124 ns hold | +1.496 ns setup, +0.124 ns hold | +1.490 ns setup, +0.124 ns hold | runs 19, 22 |
+| Static IR drop per rail | 3% | 0.40% (7.23 mV) | 0.40% (7.25 mV) | 0.40% (7.25 mV) | 0.40% | runs 19, 22 |
+| Power, workload at tt | reported | 226.5 mW | 228.4 mW | 228.4 mW | 228.5 mW | runs 19, 22 |
+| Scan chains balanced | within 10% | 8 chains of 3,315 to 3,316 flops | the same | the same, no spare flop in a chain | the same, the 8 new flops outside the chains | runs 19, 22 |
+| Die area (outline fixed at RTL freeze) | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | runs 19, 22 |
+| Starting utilization | 55% | 55.4% placed, before the clock tree | | |  | run 14 (placed DEF) |
+| Cells | about 85,000 | 85,285 synthesized (N_LANES = 15) | | | 85,672 synthesized from the patched RTL (equivalence reference) | runs 19, 22 |
+| Banned cells of the kit update | 0 after the ECO | 270 (114 logic cells and 156 clkbuf_16, 0.19%) | 0 | 0 | 0 | runs 19, 22 |
+| Standard-cell instances changed | at most 10% | | 609 of 140,000 (0.43%) | 0 against the ECO, 609 (0.43%) against the frozen design, spares apart | 0 against the spare cells, 609 (0.43%) against the frozen design | runs 19, 22 |
+| Spare cells | 1% to 2% of the standard cells, control registers within a stated distance | | | 2,415 in 115 groups (1.72%), every control register within 100 um (worst 99.1 um) | 136 used from 30 groups, 2,164 still tied | runs 19, 22 |
+| SRAMs, pins, pin order, outline | unchanged by the ECO | | unchanged | unchanged, and no released cell moved | unchanged, every cell and the fill in place, via4 and met5 untouched | runs 19, 22 |
+| Path-metric window, 8 candidates | 10,000 cycles | 7,497 (bench workload) | | | 7,497 (patched bench) | runs 19, 22 |
+| Samples lost in the sustained workload | 0 | 0 (bench workload) | | | 0 (patched bench) | runs 19, 22 |
+| DRC, LVS, antenna | clean | clean | clean | clean | clean | runs 19, 22 |
+| Slew, capacitance, fanout | within limits | within | within | within | **96 slew and 2 load misses, clock slew 161 ps at tt (open)** | runs 19, 22 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | | | 100% lines, 100% branches (patched RTL) | runs 19, 22 |
+| Mutants | 85% of 30, control 14 of 20 | 27 of 30 (90%), control 19 of 20 (95%) | the same | the same | 27 of 30 (90%), control 19 of 20 (95%), patched draw | runs 19, 22 |
+| Hand-off views against sign-off | stated tolerances | | | 36 of 36 items: worst setup and hold within 0.004 ns of sign-off (tolerance 0.010), models within 0.009 ns of flat timing (tolerance 0.025), LEF pins and outline as routed | 36 of 36 items | runs 19, 22 |
 
-Slack, drop and power are sign-off's extracted figures. Paths through the
+Slack, drop and power are sign-off's extracted figures. Release 1.2's come
+from run 22's sign-off on the rebuild at commit 8fc1d84, and the frozen and
+spare-cell figures of run 22 equal run 19's. Paths through the
 SRAMs are estimates, because their timing views are typical only. The loop and
 kit-loss figures come from the router's timer (`make kit-margin`,
 `eco/kit_eco.tcl`'s summary) with the same extraction rules as sign-off.
@@ -114,10 +146,10 @@ kit-loss figures come from the router's timer (`make kit-margin`,
 | `tb/`, `tests/` | self-checking testbench, generated cases, the project's own checks |
 | `constraints/` | SDC for functional and shift mode, and for the layout flow |
 | `flow/` | floorplan, macro, pin, power-grid, scan, clock-tree, routed-repair, spare-cell and hand-off scripts for OpenROAD-flow-scripts |
-| `eco/` | the kit-update ECO script and its make include |
+| `eco/` | the kit-update ECO script, the release 1.2 patches to the RTL, model and testbench (`eco/ssb/`), its layout stage (`ssb_change.tcl`) and their make includes |
 | `scripts/` | the kit copy, the instance-change and banned-cell counts, the floorplan, spare-cell and hand-off checks and other helpers |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs; `tools/README.rst` lists them |
-| `signoff/` | sign-off configurations of the frozen design, the kit-update ECO and the spare-cell database, locked limits, open items |
+| `signoff/` | sign-off configurations of the frozen design, the kit-update ECO, the spare-cell database and release 1.2, locked limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
@@ -142,68 +174,74 @@ proves the final netlist equal to the RTL, and runs the scan shift simulation
 and the four-state reset checks. It then builds the kit copy, runs the ECO,
 checks and proves the ECO database, and counts its banned cells and changed
 instances. Last it adds the spare cells and runs their own checks on that
-database. Each of the project's own checks also runs once on a bad input that
-it must reject. It ends with a line `ci: N passed, M failed` and takes about
-25 minutes.
+database, and makes the release 1.2 change on it with its own checks and its
+proof against the patched RTL, while sign-off's function checks on the
+patched design and the patched testbench's bad inputs run beside the flow.
+Each of the project's own checks also runs once on a bad input that it must
+reject. It ends with a line `ci: N passed, M failed` and takes about 32
+minutes.
 
 Other targets: `make bench` (the testbench's twelve runs), `make cases`
 (regenerate `tests/cases`), `make synth`, `make place-def`, `make gds`,
 `make eco`, `make spare` and `make spare-check` (the spare-cell database and
-its own checks), `make handoff` (GDS, netlists, LEF, and Liberty, SPEF and
-SDC for each corner, from the spare-cell database), `make handoff-check`
+its own checks), `make ssb-src`, `make ssb-bench`, `make ssb`, `make
+ssb-check` and `make ssb-equiv` (release 1.2's patched sources, testbench,
+database, own checks and proof), `make handoff` (GDS, netlists, LEF, and
+Liberty, SPEF and SDC for each corner, from the release 1.2 database), `make handoff-check`
 (the views against sign-off's report of the same database), `make
 kit-margin`, `make clock-report`, `make picture`, and `make signoff`, which
-rebuilds all three databases, runs the three sign-offs, the project's own
-checks, the hand-off views and their check (about 135 minutes;
+rebuilds all four databases, runs the four sign-offs one after another, the
+project's own checks, the hand-off views and their check (about three hours;
 `SIGNOFF_FLAGS=--release` for a release, `--record` to renew
 `runs/signoff.csv`). `build/` holds all results and is never committed.
 
 ## Closed and open items
 
-Closed by release 1.1 (run 19, commit 51b9362): the two control-draw
-survivors of release 1.0 (one caught by a new bench run, one shown to change
-no output), `held_select` and `adc_race` inside sign-off's bench runs, the
-stale text of the bench script, the integration notes and the design
-review, hand-off SDC files that read no file outside the hand-off folder,
-a scripted check of every hand-off view, and the spare cells with their own
-sign-off configuration and checks, all three databases at SIGNOFF PASS with
-the release bars.
+Closed by release 1.2: the sideband rule, specified, reviewed twice, patched
+into a copy of the RTL, model and testbench, and made in metal on the
+release 1.1 database from spare cells only, proved equal to the patched RTL
+and passing the patched testbench and the mutant draw; the two loose points
+of the interface specification; the spare-cell configuration's frozen check
+of the clock tree and the logic; the 8 ps setup gain of the spare database,
+traced to coupling on two clock trunk nets (`runs/r18_spare.rst`).
 
-Nothing is open in `signoff/pending`. The parts of release 1.1 that are
-not met in full, and the known weaknesses, none of which fails a check:
+Open in `signoff/pending`, after three layouts of the change (run 21):
 
-- The spare-cell stage does not route the tie nets alone. Sign-off's frozen
-  check counts 373 rerouted nets: the 115 tie nets and 258 nets whose met1
-  crosses a tied pin or a flop of the 46 groups near the control units,
-  which found no site clear of released met1 within reach. Three layouts
-  were tried (plain incremental routing, every other net held with sites
-  clear of all met1, and the pin-aware sites of the final layout, which
-  cut the other nets from 828 to 258); `runs/r18_spare.rst` gives each. A
-  clear site for every group would leave over 2,400 control registers more
-  than 100 um from a group.
-- Sign-off's twelve bench runs took 41, 61 and 50 s in the three whole runs
-  of run 19, where other checks run beside them, and 39.8 s with `--only
-  bench` on a quiet machine, against the 40 s guidance; `make bench` takes
-  30 to 31 s. The design's own evaluation takes over 90% of the time, and
-  the rest are 100-epoch windows that the checks need
-  (`runs/r16_bench.rst`).
+- Setup at ss on the release 1.2 database: -0.368 ns on one endpoint, from
+  a rule register copy to the cross-check's decision register. The spare
+  groups near the cross-check hold two `buf_2` and two `inv_2` each, too few
+  and too weak for the change's select and data chains across 1.5 mm.
+- Slew over 0.5 ns on 96 pins and 2 loads over their limit, all on the
+  change's nets, and clock slew of 161 ps against 150 ps at tt on one leaf
+  that a rule register copy joined.
+- `make ssb-check`'s spare reach: seven logic spares lie beyond 150 um of
+  the logic they serve (worst 605.7 um).
+
+Untried for them: `nand2_1` and `nor2_1` with joined inputs as further
+repeaters, a rule register copy within 100 um of each comparator group, and
+the complement of `one_side` decoded at each copy.
+
+Other known weaknesses, none of which fails a check:
+
+- Release 1.2's eight new flops are outside the scan chains. Faults of the
+  change's decode and select pins need patterns with two capture clocks, and
+  the project has no ATPG to count them.
+- The review's R2 stands: a best on its way out of the path-metric engine
+  when a run starts is judged in the new run. Release 1.1 does the same, and
+  rule 0 must report exactly as release 1.1. No bench step covers it, nor
+  the R1 sweep of `START` over the E5b bests after an `ABORT`.
+- The patched testbench's word-6 and ordering steps have no bad input of
+  their own, and its twelve runs take 35 to 37 s in `make ssb-bench` and up
+  to 62 s inside a whole sign-off with other checks beside them, against the
+  40 s guidance.
+- The spare-cell stage of release 1.1 rerouted 258 nets besides its tie
+  nets (`runs/r18_spare.rst`).
 - Three mutants of the full draw survive (`code_nco.code_chips` and
   `pm_engine.run_open` never reset, bit 4 of a `pm_acs` sign compare stuck
-  at 1), and one of the control draw (`history.hist_rvalid` never reset).
-  `runs/r13_bench_fixes.rst` and `runs/r16_bench.rst` give why none of them
-  can change an output, from reasoning and simulation.
-- The spare flip-flops are outside the scan chains, so a spare put to use is
-  tested only as far as the functional patterns reach it.
+  at 1), and one of the control draw (`history.hist_rvalid` never reset);
+  `runs/r16_bench.rst` gives why none can change an output.
 - The hand-off SDC files give outputs up to 0.38 ns less slack at ss than
-  sign-off, because a plain number cannot carry sign-off's credit for the
-  shared clock path. The GDS pin shapes are on datatype 16 only, and the
-  models' power and the supply netlist's connections are not checked.
-- Two points of the interface specification were found loose while writing
-  the bench: whether a `DWELL` report held by its source counts as queued
-  over an ADC restart (the bench takes it so, as the RTL does), and the
-  completed-dwell count of `STATUS` word 6, which the RTL advances only
-  when a dwell's scan ends in time.
+  sign-off. The GDS pin shapes are on datatype 16 only, and the models'
+  power and the supply netlist's connections are not checked.
 - Paths through the SRAMs and the SRAMs' power are estimates, because their
   views are typical only.
-- The kit loss per path (`make kit-margin`) was last measured in run 14 on
-  the frozen layout.
