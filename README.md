@@ -45,7 +45,9 @@ SIGNOFF_FLAGS=--release`, which rebuilt all four databases to GDS:
     SIGNOFF PASS e5acq-spare: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF FAIL e5acq-ssb: 28 passed; failed: slack, clocks, electrical; not applicable: rebuilt, levels, faults
 
-with the release bars. All three of release 1.2's failures are listed in
+with the release bars. The first two lines are from commit 04c513f, the
+third from the rebuild at commit 8fc1d84 described below, whose release 1.2
+layout is the same. All three of release 1.2's failures are listed in
 `signoff/pending`, so without `--release` its verdict is SIGNOFF OPEN. Two
 whole sign-offs side by side ran out of memory in that run, and the
 Makefile's equivalence step then remade the frozen netlist from the patched
@@ -57,7 +59,10 @@ checks; its layout and configuration are those of run 19, where it passed
 with the release bars. The project's own checks pass on the release 1.2
 database with its spare reach listed open, `make ssb-equiv` proves it equal
 to the patched RTL, and the hand-off views from it pass their check (36 of
-36) and its bad-input test. `runs/README.rst` has the table of all runs,
+36) and its bad-input test. CI (`.ci/run` with an empty HOME on a clean
+clone of 8fc1d84) passed 36 steps with none failed in 35 minutes. The
+figures in the table below name their run; the kit-update ECO's column is
+run 19's. `runs/README.rst` has the table of all runs,
 and `runs/r22_release.rst` the report excerpts. Releases 1.0 (commit
 62cdc48) and 1.1 (commit 51b9362, run 19) still build as they were: the
 frozen and spare-cell figures of run 22 lie within the record check's 2% of
