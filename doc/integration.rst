@@ -273,17 +273,20 @@ the other sideband is jammed. It resets to 0, which reports exactly as
 release 1.1. The interface specification (Configuration registers,
 Collection) gives the values and outcomes.
 
-The change takes 136 spare cells from 30 of the 115 groups: 8 ``dfrtp_1``
-(the working copy and three copies of the rule register), 9 ``mux2_1``,
-21 ``nand2_1``, 3 ``nor2_1`` and 2 ``xor2_1`` as logic, and 93 ``buf_2`` and
-``inv_2`` mostly as repeaters. The groups used lie between x 830 and 2,420 um
-at y 1,540 to 1,760 um, around the cross-check and the command decoder.
-2,164 spare cells stay tied, among them every cell of the other 85 groups,
-and ``make ssb-check`` shows that each of them still has its inputs on its
-group's tie net. The eight new flops are outside the scan chains, which keep
-their order and lengths (the plan, Release 1.2). Release 1.2 does not meet
-the block's setup target at ss on the updated kit: the worst path into the
-cross-check's decision misses by 0.368 ns in sign-off (run 22), and
-``signoff/pending`` lists it with the other open items. Until it
-is closed, the chip should time the block from the release 1.2 views as they
-are and treat that path as a known miss.
+The change takes 109 spare cells from 30 of the 115 groups (run 23, fourth
+layout): 4 ``dfrtp_1`` (the working copy and the rule register), 7
+``mux2_1``, 10 ``nand2_1`` and 4 ``xor2_1`` as logic, and 84 ``buf_2`` and
+``inv_2``, 70 of them as repeaters and 14 in the forced comparator nets,
+the metric check, the decode of the rule and the new flops' resets. The groups used lie
+between x 836 and 2,406 um at y 1,554 to 1,745 um, around the cross-check
+and the command decoder. 2,191 spare cells stay tied, among them every cell
+of the other 85 groups, and ``make ssb-check`` shows that each of them still
+has its inputs on its group's tie net. The four new flops are outside the
+scan chains, which keep their order and lengths (the plan, Release 1.2).
+Release 1.2 meets the block's setup target at ss on the updated kit, by
+0.002 ns on the path from ``best_metric`` into the cross-check's decision
+(sign-off, run 23), but not its slew limit: 48 pins of the change's nets
+exceed 0.5 ns at ss and 12 at tt (worst 1.048 ns), and ``signoff/pending``
+lists them. The release 1.2 views carry these slews, so the chip's timing
+of the block includes them; until the item is closed, the chip should treat
+them as known misses of the block.

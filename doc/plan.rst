@@ -265,11 +265,16 @@ Reported phase     a mux at the D pin of ``u_xcheck.phase_b[0]`` to ``[6]``, inp
 With two copies of the rule register that is 30 logic cells, and the long
 nets need repeaters from the spare ``buf_2`` and ``inv_2`` on top. A group
 holds two ``mux2_1``, so the 14 muxes alone take seven groups, the nearest
-ones to the pin that each mux serves. The layout that stands (run 21, third
-layout) builds three copies of the rule register, the metric gating as one
-``mux2_1`` on each comparator output and each phase-check mux as three
-``nand2_1`` beside its comparator, and takes 136 spares in all, 93 of them
-repeaters. Only the nets whose
+ones to the pin that each mux serves. The table is the first mapping. The
+layout that stands (run 23, fourth layout) keeps the reported-phase muxes
+and builds the rest otherwise: one rule register pair on the decision
+register's clock leaf; in place of the phase-check muxes, the five nets at
+which the phase comparator joins other logic on its way to ``agree`` are
+forced under ``one_side`` to the value they have with equal phases (a
+``nand2_1`` with ``one_side_n`` and an ``inv_2`` or ``buf_2``, behind a
+rebuilt ``xor2_1`` where no strong driver carries the net); and the metric
+check as three ``nand2_1`` and an ``inv_2``. It takes 109 spares, 70 of them
+repeaters (``runs/r23_ssb_layout.rst``). Only the nets whose
 connections change are routed again (the used groups' tie nets, the changed
 nets and the new ones), on met1 to met4, and every other wire is held.
 
@@ -296,12 +301,13 @@ clock, and the rule registers in the cross-check follow it one clock later.
 After a load the rule therefore holds a known function of the pattern (the
 two bits' values two shift clocks before the end). In capture the working
 copy loads only on a decoded ``START``, and the rule registers take the
-working copy's value, so the decode, the select pins of all 14 muxes and the
-metric gating are controlled from the chains and observed at ``agree`` and
+working copy's value, so the decode, the select pins of the seven muxes, the
+forcing gates of the phase check and the metric gating are controlled from the chains and observed at ``agree`` and
 ``phase_b``, which are scan flops. What is lost is direct observation of the
 flops themselves and of their clock and reset pins. The project has no ATPG,
 so the coverage lost is not measured; by count the cells concerned are the
-27 logic cells of the change and their repeaters, against about 140,000
+25 logic cells of the fourth layout (4 flops, 7 ``mux2_1``, 10 ``nand2_1``,
+4 ``xor2_1``), their 14 driving buffers and inverters and the repeaters, against about 140,000
 standard cells (second release 1.2 review, R6). The two register bits were scan flops
 before the change and stay in their chains (first release 1.2 review, R3).
 

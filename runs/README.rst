@@ -30,6 +30,7 @@ Run  Commit          Stage        WNS (ns) TNS (ns)  Hold     Overflow  DRC   Ar
 20   9e76852         mutants      n/a      n/a       n/a      n/a       n/a   n/a        ``r20_ssb_bench.rst``
 21   5ccae2d         metal ECO    -0.368   -0.368    +0.124   n/a       0     6.29       ``r21_ssb_layout.rst``
 22   8fc1d84         release      -0.368   -0.368    +0.124   n/a       0     6.29       ``r22_release.rst``
+23   7fb6bc4         metal ECO    +0.002   0         +0.124   n/a       0     6.29       ``r23_ssb_layout.rst``
 ==== =============== ============ ======== ========= ======== ========= ===== ========== ==========================
 
 Run 1's slack is synthesis's own estimate against a target tightened by

@@ -53,13 +53,13 @@ e5acq-ssb,bench_smp_dropped,0
 e5acq-ssb,cell_area_um2,1.57608e+06
 e5acq-ssb,core_area_um2,6.15276e+06
 e5acq-ssb,die_area_um2,6.2898e+06
-e5acq-ssb,excepted_endpoints,7000
+e5acq-ssb,excepted_endpoints,6992
 e5acq-ssb,exceptions,16
 e5acq-ssb,hold_slack_ns,0.124299
 e5acq-ssb,max_delays_ns,9.3
 e5acq-ssb,period_ns,9.3
-e5acq-ssb,power_mw,228.499
-e5acq-ssb,setup_slack_ns,-0.368304
+e5acq-ssb,power_mw,228.453
+e5acq-ssb,setup_slack_ns,0.001775
 e5acq-ssb,synth_cells,85672
-e5acq-ssb,timed_endpoints,116060
-e5acq-ssb,wire_length_um,6.11181e+06
+e5acq-ssb,timed_endpoints,116044
+e5acq-ssb,wire_length_um,6.10555e+06

@@ -19,7 +19,7 @@ holds about 85,000 synthesized cells and 13 SRAMs on 2,859 x 2,200 um.
 detector SRAM in the north-west corner, history SRAMs in the north row and
 the middle pair, metric SRAMs in the south row and at the middle pair's east
 end, the 300 x 300 um keep-out at the south-east corner, each of the 115
-spare groups as a green square of 40 um, and the 136 spare cells that the
+spare groups as a green square of 40 um, and the 109 spare cells that the
 release 1.2 change uses as cyan squares, in the strip between the north
 SRAM row and the middle pair, where the cross-check and the command decoder
 sit.*
@@ -33,13 +33,19 @@ change on the spare-cell database of release 1.1 (`make ssb`,
 in `eco/ssb/`). **Release 1.2 is not signed off.** Its change is proved
 equal to the patched RTL, keeps every cell, the fill, met5, the pins and the
 outline of release 1.1, and passes the patched testbench, the mutant draw and
-the gate simulation, but three layouts of it missed setup at ss on the
-updated kit. The best, which the repository builds, misses by 0.368 ns on
-one endpoint and leaves slew misses on the change's nets and on one clock
-leaf (`signoff/pending`, `runs/r21_ssb_layout.rst`).
+the gate simulation. The fourth layout of it (run 23, commit 7fb6bc4), which
+the repository builds, meets setup at ss on the updated kit by 0.002 ns and
+every other target but slew: 48 pins of the change's nets exceed 0.5 ns at
+ss. Run 23's sign-off of it, on a development build rather than a clean clone, ends
 
-Run 22 cloned commit 04c513f into an empty folder and ran `make signoff
-SIGNOFF_FLAGS=--release`, which rebuilt all four databases to GDS:
+    SIGNOFF OPEN e5acq-ssb (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+
+with the slew miss listed in `signoff/pending` (`runs/r23_ssb_layout.rst`).
+The three layouts before it missed setup by up to 5.188 ns (run 21).
+
+Run 22, on the third layout, cloned commit 04c513f into an empty folder and
+ran `make signoff SIGNOFF_FLAGS=--release`, which rebuilt all four databases
+to GDS:
 
     SIGNOFF PASS e5acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS e5acq-spare: 31 passed; not applicable: rebuilt, levels, faults
@@ -74,7 +80,7 @@ The databases belong to the releases as follows. The frozen design is what
 an ECO on its routed database (`make eco`, `eco/kit_eco.tcl`), which was the
 hand-off of release 1.0. Release 1.1 added 115 groups of spare cells in free
 sites (`make spare`, `flow/spare_cells.tcl`). Release 1.2 wires the
-sideband rule from 136 of those spares in metal (`make ssb`), and `make
+sideband rule from 109 of those spares in metal (`make ssb`), and `make
 handoff` builds the views from that database. `doc/integration.rst`
 describes the views, the spares and what changed for the chip.
 
@@ -94,12 +100,17 @@ Changed since release 1.1:
   during a run, `READ`, a core reset in mid-run with a `START` in the first
   cycle after it, and the two settled points. `make ssb-bench` takes 35 to
   37 s; `make ssb-bench-bad` sees seven bad inputs fail.
-- Metal-only change (run 21). Three layouts: the rule's working copy in the
-  command decoder (-5.188 ns), in the cross-check (-1.393 ns), and in the
-  command decoder with a register copy beside each group of consumers
-  (-0.497 ns in the stage's extraction, -0.368 ns at sign-off). 136 spares
-  from 30 groups, no cell added, removed, moved or resized, 203 nets
-  changed and 65 others moved by the router, met5 and via4 untouched.
+- Metal-only change (runs 21 and 23). Three layouts in run 21: the rule's
+  working copy in the command decoder (-5.188 ns), in the cross-check
+  (-1.393 ns), and in the command decoder with a register copy beside each
+  group of consumers (-0.497 ns in the stage's extraction, -0.368 ns at
+  sign-off). The fourth (run 23) forces the phase comparator's nets where
+  they join other logic instead of muxing its inputs, gates the metric
+  check with nand2s, keeps one rule register pair on the decision
+  register's clock leaf, and splits routed nets over the slew limit once:
+  +0.002 ns at sign-off. 109 spares from 30 groups, no cell added, removed,
+  moved or resized, 167 nets routed and 61 others moved by the router, met5
+  and via4 untouched.
 - `signoff/e5acq-spare.toml` now also keeps the clock tree and the logic,
   with the spare cells excepted, and run 18's record says why the spare
   database's worst setup path is 8 ps better than the ECO database's: new
@@ -109,34 +120,34 @@ Changed since release 1.1:
 
 | Target | Limit | Frozen design | Kit-update ECO (release 1.0) | Spare cells (release 1.1) | Release 1.2 (metal ECO) | Run |
 |---|---|---|---|---|---|---|
-| Core clock setup at ss, 5% OCV | 9.30 ns, slack >= 0 | +0.278 ns | +0.106 ns (updated kit) | +0.114 ns (updated kit) | **-0.368 ns** (updated kit, 1 endpoint, open) | runs 19, 22 |
+| Core clock setup at ss, 5% OCV | 9.30 ns, slack >= 0 | +0.278 ns | +0.106 ns (updated kit) | +0.114 ns (updated kit) | +0.002 ns (updated kit) | runs 19, 23 |
 | Add-compare-select loop at ss | 9.30 ns, slack >= 0 | +0.349 ns (router's timer, run 14) | +0.279 ns (router's timer, updated kit, run 15) | |  | runs 14, 15 |
 | Setup lost to the kit update, same layout | measured | worst slack 0.050 ns lower, up to 0.147 ns on one path, 0.079 ns on the loop (router's timer) | 0.172 ns on sign-off's worst path, with the replaced cells | |  | run 14 |
-| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.124 ns | +0.124 ns | +0.124 ns | +0.124 ns | runs 19, 22 |
-| ADC clock 48.9 ns, sample input 22 ns | slack >= 0 | met | met | met | met | runs 19, 22 |
-| Command input 4.2 ns, result output 3.7 ns | slack >= 0, port skew 0.5 ns | met, port skew 0.181 ns | met, port skew 0.187 ns | met, port skew 0.185 ns | met, port skew 0.183 ns | runs 19, 22 |
-| Shift mode, 25 MHz | slack >= 0 | +1.613 ns setup, +0.124 ns hold | +1.506 ns setup, +0.124 ns hold | +1.496 ns setup, +0.124 ns hold | +1.490 ns setup, +0.124 ns hold | runs 19, 22 |
-| Static IR drop per rail | 3% | 0.40% (7.23 mV) | 0.40% (7.25 mV) | 0.40% (7.25 mV) | 0.40% | runs 19, 22 |
-| Power, workload at tt | reported | 226.5 mW | 228.4 mW | 228.4 mW | 228.5 mW | runs 19, 22 |
-| Scan chains balanced | within 10% | 8 chains of 3,315 to 3,316 flops | the same | the same, no spare flop in a chain | the same, the 8 new flops outside the chains | runs 19, 22 |
-| Die area (outline fixed at RTL freeze) | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | runs 19, 22 |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.124 ns | +0.124 ns | +0.124 ns | +0.124 ns | runs 19, 23 |
+| ADC clock 48.9 ns, sample input 22 ns | slack >= 0 | met | met | met | met | runs 19, 23 |
+| Command input 4.2 ns, result output 3.7 ns | slack >= 0, port skew 0.5 ns | met, port skew 0.181 ns | met, port skew 0.187 ns | met, port skew 0.185 ns | met, port skew 0.185 ns | runs 19, 23 |
+| Shift mode, 25 MHz | slack >= 0 | +1.613 ns setup, +0.124 ns hold | +1.506 ns setup, +0.124 ns hold | +1.496 ns setup, +0.124 ns hold | +1.495 ns setup, +0.124 ns hold | runs 19, 23 |
+| Static IR drop per rail | 3% | 0.40% (7.23 mV) | 0.40% (7.25 mV) | 0.40% (7.25 mV) | 0.40% (7.25 mV) | runs 19, 23 |
+| Power, workload at tt | reported | 226.5 mW | 228.4 mW | 228.4 mW | 228.5 mW | runs 19, 23 |
+| Scan chains balanced | within 10% | 8 chains of 3,315 to 3,316 flops | the same | the same, no spare flop in a chain | the same, the 4 new flops outside the chains | runs 19, 23 |
+| Die area (outline fixed at RTL freeze) | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | runs 19, 23 |
 | Starting utilization | 55% | 55.4% placed, before the clock tree | | |  | run 14 (placed DEF) |
-| Cells | about 85,000 | 85,285 synthesized (N_LANES = 15) | | | 85,672 synthesized from the patched RTL (equivalence reference) | runs 19, 22 |
-| Banned cells of the kit update | 0 after the ECO | 270 (114 logic cells and 156 clkbuf_16, 0.19%) | 0 | 0 | 0 | runs 19, 22 |
-| Standard-cell instances changed | at most 10% | | 609 of 140,000 (0.43%) | 0 against the ECO, 609 (0.43%) against the frozen design, spares apart | 0 against the spare cells, 609 (0.43%) against the frozen design | runs 19, 22 |
-| Spare cells | 1% to 2% of the standard cells, control registers within a stated distance | | | 2,415 in 115 groups (1.72%), every control register within 100 um (worst 99.1 um) | 136 used from 30 groups, 2,164 still tied | runs 19, 22 |
-| SRAMs, pins, pin order, outline | unchanged by the ECO | | unchanged | unchanged, and no released cell moved | unchanged, every cell and the fill in place, via4 and met5 untouched | runs 19, 22 |
-| Path-metric window, 8 candidates | 10,000 cycles | 7,497 (bench workload) | | | 7,497 (patched bench) | runs 19, 22 |
-| Samples lost in the sustained workload | 0 | 0 (bench workload) | | | 0 (patched bench) | runs 19, 22 |
-| DRC, LVS, antenna | clean | clean | clean | clean | clean | runs 19, 22 |
-| Slew, capacitance, fanout | within limits | within | within | within | **96 slew and 2 load misses, clock slew 161 ps at tt (open)** | runs 19, 22 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | | | 100% lines, 100% branches (patched RTL) | runs 19, 22 |
-| Mutants | 85% of 30, control 14 of 20 | 27 of 30 (90%), control 19 of 20 (95%) | the same | the same | 27 of 30 (90%), control 19 of 20 (95%), patched draw | runs 19, 22 |
+| Cells | about 85,000 | 85,285 synthesized (N_LANES = 15) | | | 85,672 synthesized from the patched RTL (equivalence reference) | runs 19, 23 |
+| Banned cells of the kit update | 0 after the ECO | 270 (114 logic cells and 156 clkbuf_16, 0.19%) | 0 | 0 | 0 | runs 19, 23 |
+| Standard-cell instances changed | at most 10% | | 609 of 140,000 (0.43%) | 0 against the ECO, 609 (0.43%) against the frozen design, spares apart | 0 against the spare cells, 609 (0.43%) against the frozen design | runs 19, 23 |
+| Spare cells | 1% to 2% of the standard cells, control registers within a stated distance | | | 2,415 in 115 groups (1.72%), every control register within 100 um (worst 99.1 um) | 109 used from 30 groups, 2,191 still tied | runs 19, 23 |
+| SRAMs, pins, pin order, outline | unchanged by the ECO | | unchanged | unchanged, and no released cell moved | unchanged, every cell and the fill in place, via4 and met5 untouched | runs 19, 23 |
+| Path-metric window, 8 candidates | 10,000 cycles | 7,497 (bench workload) | | | 7,497 (patched bench) | runs 19, 23 |
+| Samples lost in the sustained workload | 0 | 0 (bench workload) | | | 0 (patched bench) | runs 19, 23 |
+| DRC, LVS, antenna | clean | clean | clean | clean | clean | runs 19, 23 |
+| Slew, capacitance, fanout | within limits | within | within | within | **48 slew misses at ss, 12 at tt (open)**; loads and clock slew within | runs 19, 23 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | | | 100% lines, 100% branches (patched RTL) | runs 19, 23 |
+| Mutants | 85% of 30, control 14 of 20 | 27 of 30 (90%), control 19 of 20 (95%) | the same | the same | 27 of 30 (90%), control 19 of 20 (95%), patched draw | runs 19, 23 |
 | Hand-off views against sign-off | stated tolerances | | | 36 of 36 items: worst setup and hold within 0.004 ns of sign-off (tolerance 0.010), models within 0.009 ns of flat timing (tolerance 0.025), LEF pins and outline as routed | 36 of 36 items | runs 19, 22 |
 
 Slack, drop and power are sign-off's extracted figures. Release 1.2's come
-from run 22's sign-off on the rebuild at commit 8fc1d84, and the frozen and
-spare-cell figures of run 22 equal run 19's. Paths through the
+from run 23's sign-off of the fourth layout (commit 7fb6bc4) on a
+development build, and the frozen and spare-cell figures of run 22 equal run 19's. Paths through the
 SRAMs are estimates, because their timing views are typical only. The loop and
 kit-loss figures come from the router's timer (`make kit-margin`,
 `eco/kit_eco.tcl`'s summary) with the same extraction rules as sign-off.
@@ -210,25 +221,26 @@ of the interface specification; the spare-cell configuration's frozen check
 of the clock tree and the logic; the 8 ps setup gain of the spare database,
 traced to coupling on two clock trunk nets (`runs/r18_spare.rst`).
 
-Open in `signoff/pending`, after three layouts of the change (run 21):
+Open in `signoff/pending`, after four layouts of the change (runs 21 and
+23):
 
-- Setup at ss on the release 1.2 database: -0.368 ns on one endpoint, from
-  a rule register copy to the cross-check's decision register. The spare
-  groups near the cross-check hold two `buf_2` and two `inv_2` each, too few
-  and too weak for the change's select and data chains across 1.5 mm.
-- Slew over 0.5 ns on 96 pins and 2 loads over their limit, all on the
-  change's nets, and clock slew of 161 ps against 150 ps at tt on one leaf
-  that a rule register copy joined.
-- `make ssb-check`'s spare reach: seven logic spares lie beyond 150 um of
-  the logic they serve (worst 605.7 um).
+- Slew over 0.5 ns on 48 pins at ss and 12 at tt (worst 1.048 ns, on the
+  decoded `one_side` net), all on the change's nets. The spare groups near
+  the cross-check hold two `buf_2` and two `inv_2` each; the fourth layout
+  uses them up, and its slew repair found no free repeater near 25 of the 30
+  nets it should have split. Logic spares with joined inputs as repeaters
+  were tried and made it worse (`runs/r23_ssb_layout.rst`).
+- `make ssb-check`'s spare reach: three logic spares lie beyond 150 um of
+  the logic they serve (worst 394.1 um).
 
-Untried for them: `nand2_1` and `nor2_1` with joined inputs as further
-repeaters, a rule register copy within 100 um of each comparator group, and
-the complement of `one_side` decoded at each copy.
+Closed by the fourth layout: setup at ss (now +0.002 ns, a margin of 2 ps on
+the metric check's path), the capacitance misses and the clock slew at tt.
+Untried for the slew: the decode placed as one unit, and spare `mux2_1` with
+all inputs joined as buffers.
 
 Other known weaknesses, none of which fails a check:
 
-- Release 1.2's eight new flops are outside the scan chains. Faults of the
+- Release 1.2's four new flops are outside the scan chains. Faults of the
   change's decode and select pins need patterns with two capture clocks, and
   the project has no ATPG to count them.
 - The review's R2 stands: a best on its way out of the path-metric engine
