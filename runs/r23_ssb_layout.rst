@@ -133,3 +133,12 @@ Not tried: a decode placed as one unit (gate and drivers from the cells
 nearest each other), and repair with the spare ``mux2_1`` with all inputs
 joined as buffers. The setup margin of 0.002 ns leaves no room for
 a further stage on the metric path.
+
+Hand-off
+--------
+
+``make handoff`` from the fourth layout and ``make handoff-check`` against
+run 23's sign-off report: 36 passed, 0 failed (worst setup and hold within
+0.004 ns of sign-off, tolerance 0.010; models within 0.009 ns of flat
+timing, tolerance 0.025). ``make handoff-check-bad`` rejects its faulty
+views (29 passed, 5 failed, as it must).

@@ -143,7 +143,7 @@ Changed since release 1.1:
 | Slew, capacitance, fanout | within limits | within | within | within | **48 slew misses at ss, 12 at tt (open)**; loads and clock slew within | runs 19, 23 |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | | | 100% lines, 100% branches (patched RTL) | runs 19, 23 |
 | Mutants | 85% of 30, control 14 of 20 | 27 of 30 (90%), control 19 of 20 (95%) | the same | the same | 27 of 30 (90%), control 19 of 20 (95%), patched draw | runs 19, 23 |
-| Hand-off views against sign-off | stated tolerances | | | 36 of 36 items: worst setup and hold within 0.004 ns of sign-off (tolerance 0.010), models within 0.009 ns of flat timing (tolerance 0.025), LEF pins and outline as routed | 36 of 36 items | runs 19, 22 |
+| Hand-off views against sign-off | stated tolerances | | | 36 of 36 items: worst setup and hold within 0.004 ns of sign-off (tolerance 0.010), models within 0.009 ns of flat timing (tolerance 0.025), LEF pins and outline as routed | 36 of 36 items: setup and hold within 0.004 ns of sign-off, models within 0.009 ns | runs 19, 23 |
 
 Slack, drop and power are sign-off's extracted figures. Release 1.2's come
 from run 23's sign-off of the fourth layout (commit 7fb6bc4) on a
