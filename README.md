@@ -66,7 +66,10 @@ with the release bars. The project's own checks pass on the release 1.2
 database with its spare reach listed open, `make ssb-equiv` proves it equal
 to the patched RTL, and the hand-off views from it pass their check (36 of
 36) and its bad-input test. CI (`.ci/run` with an empty HOME on a clean
-clone of 8fc1d84) passed 36 steps with none failed in 35 minutes. The
+clone of f832283, which builds the fourth layout) passed 36 steps with none
+failed in 34 minutes; a run on an earlier commit had stopped when the disk
+filled up, and `.ci/run` now prints the free space first (about 16 GB are
+needed under `build/`). The
 figures in the table below name their run; the kit-update ECO's column is
 run 19's. `runs/README.rst` has the table of all runs,
 and `runs/r22_release.rst` the report excerpts. Releases 1.0 (commit
