@@ -142,3 +142,13 @@ run 23's sign-off report: 36 passed, 0 failed (worst setup and hold within
 0.004 ns of sign-off, tolerance 0.010; models within 0.009 ns of flat
 timing, tolerance 0.025). ``make handoff-check-bad`` rejects its faulty
 views (29 passed, 5 failed, as it must).
+
+The kit-update ECO database
+---------------------------
+
+Run 22 lost the ECO database's sign-off to the memory fault after 13 passed
+checks. In this run it was signed off again on the same development build,
+alone, with the release bars (``signoff run signoff/e5acq-eco.toml
+--release``)::
+
+   SIGNOFF PASS e5acq-eco: 31 passed; not applicable: rebuilt, levels, faults

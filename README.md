@@ -61,8 +61,9 @@ RTL under the running checks. Both faults are fixed, and the release 1.2
 sign-off, its own checks, its proof and the hand-off views were run again on
 a rebuild of the clean clone at commit 8fc1d84, which gives the same layout
 byte for byte. The ECO database's sign-off was cut off after 13 passed
-checks; its layout and configuration are those of run 19, where it passed
-with the release bars. The project's own checks pass on the release 1.2
+checks there; run 23 signed it off alone on a development build with the
+release bars: `SIGNOFF PASS e5acq-eco: 31 passed; not applicable: rebuilt,
+levels, faults`. The project's own checks pass on the release 1.2
 database with its spare reach listed open, `make ssb-equiv` proves it equal
 to the patched RTL, and the hand-off views from it pass their check (36 of
 36) and its bad-input test. CI (`.ci/run` with an empty HOME on a clean
