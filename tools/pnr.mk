@@ -162,13 +162,12 @@ eco-equiv: eco
 	$(MAKE) --no-print-directory route-equiv ROUTE_EQUIV=$(FLOW_WORK)/equiv-eco ROUTE_NETLIST=$(ECO_RESULTS)/6_final.v
 
 # Hand-off views: GDS, netlists with and without supplies, the abstract LEF, and a timing model,
-# SPEF and SDC by mode for each corner. They come from the release 1.2 database (tools/ssb.mk)
-# unless HANDOFF_RESULTS names another results folder, with HANDOFF_BUILD the target that builds
-# it and HANDOFF_REPORT its sign-off report.
-HANDOFF_RESULTS ?= $(FLOW_WORK)/results/sky130hd/e5acq/ssb
-HANDOFF_BUILD ?= ssb
-HANDOFF = $(CURDIR)/build/handoff
-HANDOFF_WORK = $(CURDIR)/build/handoff-work
+# SPEF and SDC by mode for each corner, from the flow variant HANDOFF_VARIANT that the Makefile
+# chooses, checked against the sign-off report of HANDOFF_SIGNOFF.
+HANDOFF_RESULTS ?= $(FLOW_WORK)/results/sky130hd/e5acq/$(HANDOFF_VARIANT)
+HANDOFF_BUILD ?= $(HANDOFF_VARIANT)
+HANDOFF ?= $(CURDIR)/build/handoff
+HANDOFF_WORK ?= $(CURDIR)/build/handoff-work
 HANDOFF_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 HANDOFF_SRAM_LIBS = $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(m)_TT_1p8V_25C.lib)
@@ -219,7 +218,7 @@ handoff-corner:
 
 # Checks of the views, after make handoff: timing against sign-off's report of the same
 # database, the model against the netlist, the LEF against the routed DEF
-HANDOFF_REPORT ?= build/signoff/e5acq-ssb/report.json
+HANDOFF_REPORT ?= build/signoff/$(HANDOFF_SIGNOFF)/report.json
 HANDOFF_CHECK_ARGS = --report $(HANDOFF_REPORT) --def $(HANDOFF_RESULTS)/6_final.def \
   --source-gds $(HANDOFF_RESULTS)/6_final.gds --source-netlist $(HANDOFF_RESULTS)/6_final.v \
   --cell-libs $(HANDOFF_CELL_LIBS) $(foreach lib,$(HANDOFF_SRAM_LIBS),--sram-lib $(lib)) \
