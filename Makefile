@@ -1,7 +1,7 @@
 # e5acq build, from RTL to the hand-off views
 
 .DEFAULT_GOAL := all
-.PHONY: all cases cases-check bench signoff signoff-checks check ci signoff-early picture
+.PHONY: all cases cases-check bench signoff signoff-checks handoff-unsigned check ci signoff-early picture
 
 all: gds
 
@@ -27,39 +27,60 @@ include tools/spare.mk
 include tools/ssb.mk
 include tests/checks.mk
 
-# Sign-off: the whole command on the frozen layout, its kit-update ECO, the spare-cell database and
-# the release 1.2 database, the project's own checks, then the hand-off views from the release 1.2
-# database and their check against that sign-off's report. The sign-offs run one group after
-# another, each into its own folder with its log in build/signoff-logs. A group runs its members
-# side by side, but two whole sign-offs side by side ran out of the 48 GB of a 15-core machine
-# (run 22), so by default each group holds one. Every run and check goes ahead when one fails, and
-# the target fails at the end.
+# Sign-off: the whole command on each database, the project's own checks, then the hand-off views
+# and their check against that database's sign-off. The sign-offs run one after another, each into
+# its own folder with its log in build/signoff-logs, because two whole sign-offs side by side ran
+# out of the 48 GB of a 15-core machine (run 22). Every run and check goes ahead when one fails, and
+# the target fails at the end, after printing each database's verdict line.
 FINAL_DEF = build/flow/results/sky130hd/e5acq/base/6_final.def
 FINAL_ODB = build/flow/results/sky130hd/e5acq/base/6_final.odb
 ECO_DEF = build/flow/results/sky130hd/e5acq/eco/6_final.def
 ECO_ODB = build/flow/results/sky130hd/e5acq/eco/6_final.odb
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv
-SIGNOFF_FLAGS ?=
-# Members of a group are joined by +, as in SIGNOFF_GROUPS="e5acq+e5acq-ssb e5acq-eco+e5acq-spare"
-SIGNOFF_GROUPS ?= e5acq e5acq-eco e5acq-spare e5acq-ssb
+# Released databases are signed off with the release bars. A database with rows in signoff/pending
+# is signed off without them and ends in SIGNOFF OPEN at best.
+SIGNOFF_RELEASED ?= e5acq e5acq-eco e5acq-spare
+SIGNOFF_UNRELEASED ?= e5acq-ssb
+SIGNOFF_NAMES ?= $(SIGNOFF_RELEASED) $(SIGNOFF_UNRELEASED)
+
+# --record renews runs/signoff.csv, and cannot go with --release: RELEASE_FLAGS=--record in a
+# development run
+RELEASE_FLAGS ?= --release
+UNRELEASED_FLAGS ?=
+
+# Hand-off: chip integration takes the newest database that passed sign-off with the release bars.
+# That is release 1.1's spare-cell database until a release 1.2 database passes.
+HANDOFF_VARIANT = spare
+HANDOFF_SIGNOFF = e5acq-spare
 
 signoff: gds eco spare ssb ssb-src ssb-synth
 	status=0; \
 	mkdir -p build/signoff-logs; \
-	for group in $(SIGNOFF_GROUPS); do \
-	  pids=""; \
-	  for name in $$(echo $$group | tr + " "); do \
-	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) > build/signoff-logs/$$name.log 2>&1 & pids="$$pids $$!"; \
-	  done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
-	  for name in $$(echo $$group | tr + " "); do tail -n 3 build/signoff-logs/$$name.log; done; \
+	for name in $(SIGNOFF_NAMES); do \
+	  case " $(SIGNOFF_RELEASED) " in *" $$name "*) flags="$(RELEASE_FLAGS)";; *) flags="$(UNRELEASED_FLAGS)";; esac; \
+	  echo "== signoff run signoff/$$name.toml $$flags"; \
+	  signoff run signoff/$$name.toml $$flags > build/signoff-logs/$$name.log 2>&1 || status=1; \
+	  tail -n 1 build/signoff-logs/$$name.log; \
 	done; \
 	$(MAKE) signoff-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-check || status=1; \
 	$(MAKE) handoff-check-bad || status=1; \
+	echo "== verdicts"; \
+	for name in $(SIGNOFF_NAMES); do \
+	  printf '%-16s %s\n' $$name "$$(tail -n 1 build/signoff-logs/$$name.log)"; \
+	done; \
+	echo "hand-off views from $(HANDOFF_SIGNOFF) (flow variant $(HANDOFF_VARIANT))"; \
 	exit $$status
+
+# Views of a database that is not signed off, for inspection only, into a folder named for it
+UNSIGNED_VARIANT ?= ssb
+UNSIGNED_SIGNOFF ?= e5acq-ssb
+
+handoff-unsigned:
+	$(MAKE) --no-print-directory handoff handoff-check HANDOFF_VARIANT=$(UNSIGNED_VARIANT) \
+	  HANDOFF_SIGNOFF=$(UNSIGNED_SIGNOFF) HANDOFF=$(CURDIR)/build/handoff-unsigned-$(UNSIGNED_VARIANT) \
+	  HANDOFF_WORK=$(CURDIR)/build/handoff-unsigned-$(UNSIGNED_VARIANT)-work
 
 signoff-checks: gds eco spare ssb
 	status=0; \

@@ -75,6 +75,28 @@ if {[info exists ::env(MARK_USED)]} {
   puts "spare cells in use marked: $used"
 }
 
+# Cells added by a base-layer change
+# Each instance whose name starts with NEW_PREFIX is drawn as a 32 um square on the layer that
+# MARK_NEW names, since the cells alone cover less than a pixel.
+if {[info exists ::env(MARK_NEW)]} {
+  set layer [[[ord::get_db] getTech] findLayer $::env(MARK_NEW)]
+  set half [expr {16 * [$block getDbUnitsPerMicron]}]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[string match "$::env(NEW_PREFIX)*" [$inst getName]]} {
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      odb::dbObstruction_create $block $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+      incr added
+    }
+  }
+  if {$added == 0} {
+    error "no instance named $::env(NEW_PREFIX)* to mark"
+  }
+  puts "added cells marked: $added"
+}
+
 set resolution 2.5
 if {[info exists ::env(IMAGE_RESOLUTION)]} {
   set resolution $::env(IMAGE_RESOLUTION)
