@@ -26,6 +26,7 @@ include tools/pnr.mk
 include tools/spare.mk
 include tools/ssb.mk
 include tests/checks.mk
+include eco/fault_sites.mk
 
 # Sign-off: the whole command on each database, the project's own checks, then the hand-off views
 # and their check against that database's sign-off. The sign-offs run one after another, each into
