@@ -21,10 +21,12 @@ bench:
 
 include eco/kit.mk
 include eco/ssb.mk
+include eco/ssb_base.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/spare.mk
 include tools/ssb.mk
+include tools/ssb_base.mk
 include tests/checks.mk
 include eco/fault_sites.mk
 
@@ -54,7 +56,7 @@ UNRELEASED_FLAGS ?=
 HANDOFF_VARIANT = spare
 HANDOFF_SIGNOFF = e5acq-spare
 
-signoff: gds eco spare ssb ssb-src ssb-synth
+signoff: gds eco spare ssb ssb-base ssb-src ssb-synth
 	status=0; \
 	mkdir -p build/signoff-logs; \
 	for name in $(SIGNOFF_NAMES); do \
@@ -83,7 +85,7 @@ handoff-unsigned:
 	  HANDOFF_SIGNOFF=$(UNSIGNED_SIGNOFF) HANDOFF=$(CURDIR)/build/handoff-unsigned-$(UNSIGNED_VARIANT) \
 	  HANDOFF_WORK=$(CURDIR)/build/handoff-unsigned-$(UNSIGNED_VARIANT)-work
 
-signoff-checks: gds eco spare ssb
+signoff-checks: gds eco spare ssb ssb-base
 	status=0; \
 	$(MAKE) route-check || status=1; \
 	$(MAKE) eco-check || status=1; \
@@ -99,6 +101,10 @@ signoff-checks: gds eco spare ssb
 	$(MAKE) spare-check || status=1; \
 	$(MAKE) ssb-check || status=1; \
 	$(MAKE) ssb-equiv || status=1; \
+	$(MAKE) ssb-fault-bound || status=1; \
+	$(MAKE) ssb-base-check || status=1; \
+	$(MAKE) ssb-base-equiv || status=1; \
+	$(MAKE) ssb-base-fault-bound || status=1; \
 	$(MAKE) check || status=1; \
 	exit $$status
 
@@ -111,6 +117,7 @@ check: build/synth/cells.txt
 	signoff validate signoff/e5acq-eco.toml
 	signoff validate signoff/e5acq-spare.toml
 	signoff validate signoff/e5acq-ssb.toml
+	signoff validate signoff/e5acq-ssb-base.toml
 	python3 scripts/cell_report.py --flat build/synth/e5acq.v --check > /dev/null
 
 # What CI runs on every landing

@@ -6,7 +6,6 @@ FAULT_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
   $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(m)_TT_1p8V_25C.lib)
 FAULT_MAX_SHARE ?=
-SSB_BASE_RESULTS ?= $(FLOW_WORK)/results/sky130hd/e5acq/ssb-base
 
 # The tester holds test_mode at 1 through shift and capture, so it counts as a constant
 FAULT_SITES = python3 scripts/fault_sites.py $(addprefix --liberty ,$(FAULT_LIBERTY)) --constant test_mode=1 \
@@ -18,9 +17,7 @@ ssb-fault-bound: ssb
 	mkdir -p $(FAULT_WORK)
 	$(FAULT_SITES) $(SSB_RESULTS)/6_final.v $(SPARE_RESULTS)/6_final.v --list $(FAULT_WORK)/ssb_lost.txt
 
-# The base-layer database is built on its own, so this target only reads it
-ssb-base-fault-bound:
-	@test -f $(SSB_BASE_RESULTS)/6_final.v || { echo "no $(SSB_BASE_RESULTS)/6_final.v: build the base-layer database first"; exit 1; }
+ssb-base-fault-bound: ssb-base
 	mkdir -p $(FAULT_WORK)
 	$(FAULT_SITES) $(SSB_BASE_RESULTS)/6_final.v $(SPARE_RESULTS)/6_final.v --list $(FAULT_WORK)/ssb-base_lost.txt
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare cells taken by a metal-only change, between the spare-cell DEF and the changed DEF."""
+"""Spare cells taken by a metal-only change, or left whole by a change in new cells, between the
+spare-cell DEF and the changed DEF."""
 
 import argparse
 import collections
@@ -40,6 +41,9 @@ def main():
                         help="largest distance in um from a used spare to the logic it serves")
     parser.add_argument("--pending", help="the open-items file; a reach miss listed there under --key is open")
     parser.add_argument("--key", default="ssb-spare-reach", help="the open item's key for a reach miss")
+    parser.add_argument("--none-used", action="store_true",
+                        help="a change in new cells: cells may be added, and every spare stays in place, unused "
+                             "and tied")
     args = parser.parse_args()
 
     before = read_def(args.spare_def)
@@ -54,9 +58,15 @@ def main():
     common = set(before["components"]) & set(after["components"])
     resized = [name for name in common if before["components"][name][0] != after["components"][name][0]]
     moved = [name for name in common if before["components"][name][1] != after["components"][name][1]]
-    check.result("cells", not (added or removed or resized or moved),
-                 "added %d, removed %d, resized %d, moved %d of %d" %
-                 (len(added), len(removed), len(resized), len(moved), len(before["components"])))
+    if args.none_used:
+        spare_changes = sorted(name for name in added | removed | set(resized) | set(moved) if SPARE.match(name))
+        check.result("cells", not spare_changes,
+                     "spares added, removed, resized or moved: %s; other cells added %d" %
+                     (", ".join(spare_changes[:8]) or "none", len(added) - len(set(spare_changes) & added)))
+    else:
+        check.result("cells", not (added or removed or resized or moved),
+                     "added %d, removed %d, resized %d, moved %d of %d" %
+                     (len(added), len(removed), len(resized), len(moved), len(before["components"])))
 
     pins_before = connections(before)
     pins_after = connections(after)
@@ -80,6 +90,10 @@ def main():
     check.result("tie nets", not strays, "pins of other cells on a group's tie net: %s" %
                  (", ".join(strays[:8]) or "none"))
 
+    # In a change of new cells no spare is used
+    if args.none_used:
+        check.result("used spares", not used, "%d used: %s" % (len(used), ", ".join(used[:8]) or "none"))
+
     # Every input of a used spare is driven by logic, and its output drives something
     loose = []
     for name in used:
@@ -94,8 +108,9 @@ def main():
             loose.append("%s output" % name)
     if not inputs:
         loose.append("no input pins read from the LEFs")
-    check.result("used spares", bool(used) and not loose,
-                 "%d used; inputs still tied or outputs open: %s" % (len(used), ", ".join(loose[:8]) or "none"))
+    if not args.none_used:
+        check.result("used spares", bool(used) and not loose,
+                     "%d used; inputs still tied or outputs open: %s" % (len(used), ", ".join(loose[:8]) or "none"))
 
     # Every spare outside the change keeps each input on its own group's tie net
     untied = []
@@ -108,8 +123,18 @@ def main():
         for pin in inputs.get(master, []):
             if pins_after[name].get(pin) != "spare_%s_tie_lo" % group:
                 untied.append("%s/%s" % (name, pin))
+    if args.none_used and not inputs:
+        untied.append("no input pins read from the LEFs")
     check.result("ties", not untied, "%d unused spares; inputs off their tie net: %s" %
                  (len(kept), ", ".join(untied[:8]) or "none"))
+
+    if args.none_used:
+        print("spares %d, of them tie cells %d" % (len(spares), sum(name.endswith("_tie") for name in spares)))
+        if check.failures:
+            print("%d of %d checks failed" % (check.failures, check.count))
+            return 1
+        print("all %d checks passed" % check.count)
+        return 0
 
     # Distance from each used spare to the logic it serves: the nearest released cell reached
     # through its nets, across other spares. Repeaters (buffers, inverters, and gates with all

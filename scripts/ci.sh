@@ -72,6 +72,7 @@ step cases-current make cases-check
 step ssb-sources make ssb-src kit
 run_background ssb-function signoff run signoff/e5acq-ssb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-ssb
 run_background ssb-bench-rejects make ssb-bench-bad
+run_background fault-bound-rejects make ssb-fault-bound-bad
 step function signoff run signoff/e5acq.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 step synthesis make synth
 step placement make place-def
@@ -112,6 +113,13 @@ step ssb make ssb
 step ssb-checks make ssb-check
 step ssb-check-rejects make ssb-check-bad
 step ssb-equivalence make ssb-equiv
+step ssb-fault-bound make ssb-fault-bound
+
+# Release 1.2 in the base layers: new cells beside the logic on the spare-cell database
+step ssb-base make ssb-base
+step ssb-base-checks make ssb-base-check
+step ssb-base-equivalence make ssb-base-equiv
+step ssb-base-fault-bound make ssb-base-fault-bound
 
 collect_background
 

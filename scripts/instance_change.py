@@ -45,6 +45,23 @@ def read_components(path):
     return components
 
 
+def read_places(path):
+    """{instance: (x, y, orientation)} of the placed components of a DEF."""
+    places = {}
+    text = open(path).read()
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise SystemExit(f"instance_change: FAIL: {path} has no COMPONENTS section")
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 3:
+            continue
+        place = re.search(r"\+\s*(?:PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", statement)
+        if place:
+            places[words[1]] = (int(place[1]), int(place[2]), place[3])
+    return places
+
+
 def kind(master):
     if MACRO.match(master):
         return "SRAM macro"
@@ -72,6 +89,9 @@ def main():
     parser.add_argument("--limit", type=float, metavar="PCT", help="fail when the change is over PCT percent")
     parser.add_argument("--spare-prefix", metavar="PREFIX",
                         help="count standard cells whose instance name begins with PREFIX as spare cells, apart")
+    parser.add_argument("--added-only", metavar="PREFIX",
+                        help="fail unless the change only adds cells, each named PREFIX*: no cell but fill "
+                             "removed, resized or moved")
     args = parser.parse_args()
 
     eco_components = read_components(args.eco_def)
@@ -116,6 +136,31 @@ def main():
         print(f"{'spare cells by master':40} {'ECO':>8}")
         for master, count in sorted(masters.items()):
             print(f"{master:40} {count:>8}")
+
+    # A change that only adds cells
+    if args.added_only is not None:
+        frozen_components = read_components(args.frozen_def)
+        before_places, after_places = read_places(args.frozen_def), read_places(args.eco_def)
+        kept = [name for name in frozen_components if kind(frozen_components[name]) != "fill"]
+        gone = sorted(name for name in kept if name not in eco_components)
+        swapped = sorted(name for name in kept if name in eco_components and eco_components[name] != frozen_components[name])
+        shifted = sorted(name for name in kept if name in eco_components and before_places.get(name) != after_places.get(name))
+        new_cells = sorted(set(eco_components) - set(frozen_components))
+        unnamed = [name for name in new_cells if kind(eco_components[name]) != "fill" and not name.startswith(args.added_only)]
+        print()
+        print(f"{'added cells by master':40} {'count':>8}")
+        masters = collections.Counter(eco_components[name] for name in new_cells if kind(eco_components[name]) != "fill")
+        for master, count in sorted(masters.items()):
+            print(f"{master:40} {count:>8}")
+        print(f"{'fill removed, added':40} {sum(1 for n in frozen_components if kind(frozen_components[n]) == 'fill' and n not in eco_components):>8}"
+              f" {sum(1 for n in new_cells if kind(eco_components[n]) == 'fill'):>8}")
+        print(f"Cells of the start removed {len(gone)}, resized {len(swapped)}, moved {len(shifted)}, fill aside; "
+              f"new cells without the prefix {args.added_only}: {len(unnamed)}")
+        problems = [f"{label}: {', '.join(names[:6])}" for label, names in
+                    (("removed", gone), ("resized", swapped), ("moved", shifted), ("named otherwise", unnamed)) if names]
+        if problems:
+            print("FAIL: the change does more than add cells; " + "; ".join(problems), file=sys.stderr)
+            return 1
 
     if args.limit is not None and changed * 100 > args.limit * len(frozen):
         print(f"FAIL: instance change {share:.2f}% is over the limit of {args.limit:g}%", file=sys.stderr)

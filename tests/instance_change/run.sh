@@ -8,7 +8,7 @@ rm -rf $work
 mkdir -p $work
 hd=sky130_fd_sc_hd
 
-# DEF from a list of "instance master" lines
+# DEF from a list of "instance master" lines, with an x place as a third word where it is not 0
 write_def() {
     local list=$1 def=$2
     {
@@ -16,7 +16,7 @@ write_def() {
         echo "DESIGN e5acq ;"
         echo "UNITS DISTANCE MICRONS 1000 ;"
         echo "COMPONENTS $(wc -l < $list) ;"
-        awk '{ print "    - " $1 " " $2; print "      + PLACED ( 0 0 ) N ;" }' $list
+        awk '{ x = NF > 2 ? $3 : 0; print "    - " $1 " " $2; print "      + PLACED ( " x " 0 ) N ;" }' $list
         echo "END COMPONENTS"
         echo "END DESIGN"
     } > $def
@@ -140,6 +140,40 @@ else
     echo "without --spare-prefix the six spares must count as added and fail at 16%, got exit $status"
     failed=1
 fi
+
+# A change that only adds cells: two new cells, one fill cell taken out under them. It fails when a
+# cell of the start moves, when a new cell lacks the prefix, and on the ECO above.
+{
+    grep -v FILLER_5 $work/frozen.txt
+    echo "ssb_gate_1 ${hd}__nand2_1"
+    echo "ssb_flop_1 ${hd}__sdfrtp_1"
+} > $work/added.txt
+sed 's/^\(u_lane\\\[0\\\]\.cell_4 .*\)$/\1 4600/' $work/added.txt > $work/added_moved.txt
+sed 's/^ssb_gate_1 /eco_gate_1 /' $work/added.txt > $work/added_unnamed.txt
+for name in added added_moved added_unnamed; do
+    write_def $work/$name.txt $work/$name.def
+done
+python3 scripts/instance_change.py $work/frozen.def $work/added.def --added-only ssb_ > $work/added.log 2>&1
+status=$?
+if [ $status -eq 0 ] && grep -qE "^${hd}__sdfrtp_1 +1$" $work/added.log && grep -qE "^fill removed, added +1 +0$" $work/added.log &&
+        grep -q "^Cells of the start removed 0, resized 0, moved 0, fill aside; new cells without the prefix ssb_: 0$" $work/added.log; then
+    echo "added cells pass: $(grep '^Cells of the start' $work/added.log)"
+else
+    echo "two added cells must pass --added-only, got exit $status, see $work/added.log"
+    failed=1
+fi
+for case in "added_moved:moved: u_lane" "added_unnamed:named otherwise: eco_gate_1" "eco:removed: "; do
+    name=${case%%:*}
+    reason=${case#*:}
+    python3 scripts/instance_change.py $work/frozen.def $work/$name.def --added-only ssb_ > $work/${name}_added_only.log 2>&1
+    status=$?
+    if [ $status -eq 1 ] && grep -q "^FAIL: the change does more than add cells;.*$reason" $work/${name}_added_only.log; then
+        echo "rejected: $(grep FAIL $work/${name}_added_only.log)"
+    else
+        echo "$name must fail --added-only with '$reason', got exit $status, see $work/${name}_added_only.log"
+        failed=1
+    fi
+done
 
 [ $failed -eq 0 ] && echo "instance change test passed"
 exit $failed

@@ -44,6 +44,20 @@ CHANGED_NETS = {
                        ("spare_0_mux2_1_0", "S")],
 }
 
+# The same change in new cells of the library, with the spare group left whole
+NEW_CELLS = dict(CELLS, ssb_inverter=("sky130_fd_sc_hd__inv_2", 50000), ssb_gate=("sky130_fd_sc_hd__nand2_1", 52000))
+
+NEW_NETS = {
+    "clk": SPARE_NETS["clk"],
+    "reset": SPARE_NETS["reset"],
+    "data": SPARE_NETS["data"] + [("ssb_gate", "B")],
+    "link": [("u_source", "Q"), ("ssb_inverter", "A")],
+    "link_inverted": [("ssb_inverter", "Y"), ("ssb_gate", "A")],
+    "link_again": [("ssb_gate", "Y"), ("u_sink", "A")],
+    "out": SPARE_NETS["out"],
+    "spare_0_tie_lo": SPARE_NETS["spare_0_tie_lo"],
+}
+
 
 def write(path, cells, nets):
     with open(path, "w") as out:
@@ -96,6 +110,10 @@ def main():
     # The inverter and the nand2 sit 400 um from the cells they serve
     far = moved(moved(CELLS, "spare_0_inv_2_0", 432000), "spare_0_nand2_1_0", 434000)
     cases["reach"] = (far, SPARE_NETS, far, CHANGED_NETS)
+
+    # New cells: a good change, and one that moves a spare
+    cases["new cells"] = (CELLS, SPARE_NETS, NEW_CELLS, NEW_NETS)
+    cases["new cells moved"] = (CELLS, SPARE_NETS, moved(NEW_CELLS, "spare_0_mux2_1_0", 38000), NEW_NETS)
 
     for case, (cells_before, nets_before, cells_after, nets_after) in cases.items():
         stem = case.replace(" ", "_")

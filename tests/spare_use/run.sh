@@ -1,5 +1,6 @@
 #!/bin/bash
-# The spare-use check must pass a good change and fail each of five faults, each on its own check
+# The spare-use check must pass a good change and fail each of five faults, each on its own check,
+# and in new cells pass a change that leaves the spares whole and fail one that uses or moves one
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -50,6 +51,31 @@ else
     cat $work/row_left.log
     failed=1
 fi
+
+# A change in new cells passes with every spare whole, and fails on a used or a moved spare
+if python3 scripts/check_spare_use.py $work/new_cells_spare.def $work/new_cells_changed.def --lef $lef --none-used \
+        > $work/new_cells.log 2>&1 && grep -q '^all 4 checks passed' $work/new_cells.log; then
+    echo "new cells pass"
+else
+    echo "a change in new cells must pass:"
+    cat $work/new_cells.log
+    failed=1
+fi
+for case in "used spares:good" "cells:new_cells_moved"; do
+    check=${case%%:*}
+    stem=${case#*:}
+    python3 scripts/check_spare_use.py $work/${stem}_spare.def $work/${stem}_changed.def --lef $lef --none-used \
+        > $work/${stem}_none_used.log 2>&1
+    status=$?
+    if [ $status -eq 1 ] && [ "$(grep -c '^FAIL' $work/${stem}_none_used.log)" -eq 1 ] && \
+            grep -q "^FAIL  $check " $work/${stem}_none_used.log; then
+        echo "rejected in new cells: $(grep '^FAIL' $work/${stem}_none_used.log)"
+    else
+        echo "$stem must fail $check alone in new cells, got exit $status:"
+        cat $work/${stem}_none_used.log
+        failed=1
+    fi
+done
 
 [ $failed -eq 0 ] && echo "spare-use check test passed"
 exit $failed
