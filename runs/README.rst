@@ -31,6 +31,8 @@ Run  Commit          Stage        WNS (ns) TNS (ns)  Hold     Overflow  DRC   Ar
 21   5ccae2d         metal ECO    -0.368   -0.368    +0.124   n/a       0     6.29       ``r21_ssb_layout.rst``
 22   8fc1d84         release      -0.368   -0.368    +0.124   n/a       0     6.29       ``r22_release.rst``
 23   7fb6bc4         metal ECO    +0.002   0         +0.124   n/a       0     6.29       ``r23_ssb_layout.rst``
+24   9d59b19         metal ECO    +0.001   0         +0.124   n/a       0     6.29       ``r24_ssb_fifth_layout.rst``
+25   e26e128         base ECO     +0.113   0         +0.124   n/a       0     6.29       ``r25_ssb_base.rst``
 ==== =============== ============ ======== ========= ======== ========= ===== ========== ==========================
 
 Run 1's slack is synthesis's own estimate against a target tightened by
@@ -59,3 +61,8 @@ layouts.
 Run 22 is the release 1.2 run from a clean checkout; its row gives the
 release 1.2 database's sign-off, with the frozen design at +0.278 ns and the
 spare-cell database at +0.114 ns setup as in run 19.
+Run 23 is the fourth metal-only layout of release 1.2, signed off on a
+development build. Run 24 is the count of repeaters and the fifth, last
+metal-only layout; its row gives sign-off's slack check on the development
+build. Run 25 is release 1.2 as a base-layer revision; its row gives
+sign-off's slack check from an ``--only`` run on the development build.
