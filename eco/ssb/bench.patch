@@ -1,6 +1,6 @@
 diff -ruN clean/model/e5acq_model.py edit/model/e5acq_model.py
---- clean/model/e5acq_model.py	2026-12-23 12:33:46.430213149 +0000
-+++ edit/model/e5acq_model.py	2026-12-23 12:47:23.988600699 +0000
+--- clean/model/e5acq_model.py	2026-12-24 04:18:17.651156944 +0000
++++ edit/model/e5acq_model.py	2026-12-24 04:18:17.654211311 +0000
 @@ -63,6 +63,9 @@
      REGISTERS[0x24 + _word] = ("pilot_b%d" % _word, 32, 0, None, None)
  HYPOTHESES_ADDRESS = 0x30
@@ -112,8 +112,8 @@ diff -ruN clean/model/e5acq_model.py edit/model/e5acq_model.py
                  break
              if end < len(samples):
 diff -ruN clean/model/gen_cases.py edit/model/gen_cases.py
---- clean/model/gen_cases.py	2026-12-23 12:33:46.430277049 +0000
-+++ edit/model/gen_cases.py	2026-12-23 12:34:19.358101649 +0000
+--- clean/model/gen_cases.py	2026-12-24 04:18:17.657109286 +0000
++++ edit/model/gen_cases.py	2026-12-24 04:18:17.659897094 +0000
 @@ -460,6 +460,76 @@
                  expect3=packets_late, run=run, hold=hold, hold_select=hold_select, skipped=skipped)
  
@@ -200,8 +200,8 @@ diff -ruN clean/model/gen_cases.py edit/model/gen_cases.py
  
  
 diff -ruN clean/model/test_model.py edit/model/test_model.py
---- clean/model/test_model.py	2026-12-23 12:33:46.430384380 +0000
-+++ edit/model/test_model.py	2026-12-23 12:47:26.283288982 +0000
+--- clean/model/test_model.py	2026-12-24 04:18:17.662649456 +0000
++++ edit/model/test_model.py	2026-12-24 04:18:17.665308423 +0000
 @@ -549,3 +549,37 @@
      packets = engine.run(scenario.samples, abort=True)
      assert [packet.words for packet in packets if packet.kind == model.EVENT] == [model.event_packet(0)]
@@ -241,8 +241,8 @@ diff -ruN clean/model/test_model.py edit/model/test_model.py
 +    first, second = engine.runs
 +    assert engine.dwells == len(first.dwell_sums) + len(second.dwell_sums) and len(first.dwell_sums) > 0
 diff -ruN clean/tb/e5acq_tb.sv edit/tb/e5acq_tb.sv
---- clean/tb/e5acq_tb.sv	2026-12-23 12:33:46.429778214 +0000
-+++ edit/tb/e5acq_tb.sv	2026-12-23 12:54:58.296702902 +0000
+--- clean/tb/e5acq_tb.sv	2026-12-24 04:18:17.667710930 +0000
++++ edit/tb/e5acq_tb.sv	2026-12-24 04:18:17.670165895 +0000
 @@ -983,6 +983,7 @@
  
    task automatic test_adc_reset();
@@ -296,13 +296,14 @@ diff -ruN clean/tb/e5acq_tb.sv edit/tb/e5acq_tb.sv
      stream_on = 1'b0;
      cmd_send(C_ABORT);
      wait_event(2, mark, 2000, p);
-@@ -1445,6 +1456,111 @@
+@@ -1445,6 +1456,314 @@
              $sformatf("core reset release in test mode (%0d cycles to cmd_ready, %0d without)", bypassed, plain));
        check_reg(8'h05, 32'd1, "dwell after a core reset in test mode");
      end
 +
 +    abort_in_scan();
 +    sideband_rules();
++    best_sweep();
 +  endtask
 +
 +  // ABORT with a dozen reports of dwell 0 out. The scan runs to its end and gives every report,
@@ -388,6 +389,208 @@ diff -ruN clean/tb/e5acq_tb.sv edit/tb/e5acq_tb.sv
 +    compare_packets(label, stream, mark, rx_count, EXACT);
 +  endtask
 +
++  // Rule changes at a candidate's E5b best. The target is the sideband case's candidate whose
++  // RESULT carries one phase under rule 1 and another under rule 2, and the sync candidate is the
++  // one before it that every rule reports. Each point aborts a run in collection once the sync
++  // RESULT is out, writes the next rule and places START against the target's E5b best. The run
++  // that START begins is the next point's run, and the last one runs to its end.
++  int target_candidate = -1;
++  int sync_candidate = -1;
++  int phase_rule [1:2];
++  longint best_gap = 0;
++
++  // A START acts three cycles after it is accepted, and the last word of a RESULT leaves nine
++  // cycles after its E5b best arrives. START is therefore accepted one cycle less (late) or one
++  // cycle more (early) than 12 cycles before that word would leave. The late and early points are
++  // told apart by what they report, not by this figure, so a change of the latencies fails the
++  // step instead of passing it unseen.
++  localparam int START_LEAD = 12;
++
++  function automatic int result_of(input int candidate, input int p_first);
++    for (int p = p_first; p < rx_count; p++)
++      if (rx_type[p] == T_RESULT && int'(rx_word[rx_pos[p]][7:0]) == candidate)
++        return p;
++    return -1;
++  endfunction
++
++  function automatic int expected_result(input int stream, input int candidate);
++    for (int i = 0; i < exp_num[stream][1]; i++)
++      if (int'(exp_word(stream, exp_pos[stream][1][i])[7:0]) == candidate)
++        return exp_pos[stream][1][i];
++    return -1;
++  endfunction
++
++  function automatic int expected_phase(input int stream, input int candidate);
++    return int'(exp_word(stream, expected_result(stream, candidate) + 1)[22:16]);
++  endfunction
++
++  // Target and sync candidates, and the cycles between their RESULTs in the rule 1 run
++  task automatic find_best_targets();
++    int p_target = -1;
++    int p_sync = -1;
++    for (int c = 1; c < 8 && target_candidate < 0; c++)
++      if (expected_result(0, c) >= 0 && expected_result(1, c) >= 0 && expected_phase(0, c) != expected_phase(1, c))
++        target_candidate = c;
++    for (int c = 0; c < target_candidate; c++)
++      if (expected_result(0, c) >= 0 && expected_result(1, c) >= 0 && expected_result(3, c) >= 0)
++        sync_candidate = c;
++    for (int p = 0; p < rx_count && p_target < 0 && sync_candidate >= 0; p++)
++      if (rx_type[p] == T_RESULT && packet_equal(p, 0, expected_result(0, target_candidate)))
++        p_target = p;
++    for (int p = 0; p < p_target; p++)
++      if (rx_type[p] == T_RESULT && packet_equal(p, 0, expected_result(0, sync_candidate)))
++        p_sync = p;
++    if (p_sync < 0) begin
++      fail("the sideband case must hold a candidate with two phases after one that every rule reports");
++      return;
++    end
++    phase_rule[1] = expected_phase(0, target_candidate);
++    phase_rule[2] = expected_phase(1, target_candidate);
++    best_gap = rx_cycle[p_target] - rx_cycle[p_sync];
++    $display("rule change at the E5b best: candidate %0d, phases %0d and %0d, %0d cycles after candidate %0d",
++             target_candidate, phase_rule[1], phase_rule[2], best_gap, sync_candidate);
++  endtask
++
++  // One point. The phase is that of the target's RESULT after the ABORT, or -1 for none.
++  task automatic start_at_best(input int rule, input int lead, inout int mark, output int phase, output bit ahead,
++                               output int results);
++    int p_sync = -1;
++    int p_abort;
++    int p_event;
++    longint deadline;
++    longint target;
++    phase = -1;
++    ahead = 1'b0;
++    results = 0;
++    deadline = cycle + longint'(sample_count[0]) * 6 + 40000;
++    while (p_sync < 0 && cycle < deadline) begin
++      tick(POLL_CYCLES);
++      p_sync = result_of(sync_candidate, mark);
++    end
++    if (p_sync < 0) begin
++      fail($sformatf("no RESULT of candidate %0d before the START of rule %0d", sync_candidate, rule));
++      return;
++    end
++
++    p_abort = rx_count;
++    cmd_send(C_ABORT);
++    write_reg(8'h0B, 32'(rule << 2));
++    target = rx_cycle[p_sync] + best_gap - longint'(lead);
++    if (cycle >= target) begin
++      fail("bench timing: START placed after the E5b best");
++      return;
++    end
++    tick(int'(target - cycle));
++    stream_on = 1'b0;
++    cmd_valid = 1'b1;
++    cmd_data = C_START;
++    cmd_wait_accept();
++    if (cycle - 1 != target)
++      fail($sformatf("bench timing: START accepted at cycle %0d, placed for %0d", cycle - 1, target));
++    start_stream(0);
++    tick(300);
++
++    p_event = find_event(2, p_abort);
++    for (int p = p_abort; p < rx_count; p++)
++      if (rx_type[p] == T_RESULT && int'(rx_word[rx_pos[p]][7:0]) == target_candidate) begin
++        results = results + 1;
++        phase = int'(rx_word[rx_pos[p] + 1][22:16]);
++        ahead = p_event < 0 || p < p_event;
++      end
++    mark = p_abort;
++  endtask
++
++  function automatic string phase_text(input int phase);
++    return (phase < 0) ? "none" : $sformatf("phase %0d", phase);
++  endfunction
++
++  task automatic best_sweep();
++    int mark;
++    int p_end;
++    int phase [4];
++    bit ahead [4];
++    int results [4];
++    bit late_old;
++    bit early_new;
++    int seen;
++    int wrong;
++    int position;
++    int others;
++    string events;
++    find_best_targets();
++    if (sync_candidate < 0)
++      return;
++    watchdog_cycles = cycle + longint'(sample_count[0]) * 30 + 300000;
++
++    // Late START from rule 2 to 1 and from 1 to 0, early START from 0 to 2 and from 2 to 1
++    write_reg(8'h0B, 32'h8);
++    start_run(0, mark);
++    start_at_best(1, START_LEAD - 1, mark, phase[0], ahead[0], results[0]);
++    start_at_best(0, START_LEAD - 1, mark, phase[1], ahead[1], results[1]);
++    start_at_best(2, START_LEAD + 1, mark, phase[2], ahead[2], results[2]);
++    start_at_best(1, START_LEAD + 1, mark, phase[3], ahead[3], results[3]);
++    $display("rule change at the E5b best: late 2 to 1 %s, late 1 to 0 %s, early 0 to 2 %s, early 2 to 1 %s",
++             phase_text(phase[0]), phase_text(phase[1]), phase_text(phase[2]), phase_text(phase[3]));
++    check(results[0] <= 1 && results[1] <= 1 && results[2] <= 1 && results[3] <= 1,
++          $sformatf("START at the E5b best: one RESULT of candidate %0d at most (%0d, %0d, %0d, %0d)",
++                    target_candidate, results[0], results[1], results[2], results[3]));
++
++    // Only rule 1 passes the target from 1 to 0 and only rule 2 from 0 to 2, so these two points
++    // tell which rule judged the best at each placement
++    late_old = phase[1] >= 0;
++    early_new = phase[2] >= 0;
++    check(phase[1] < 0 || phase[1] == phase_rule[1],
++          $sformatf("START at the E5b best, rule 1 to 0: the RESULT carries the rule 1 phase (%s)",
++                    phase_text(phase[1])));
++    check(phase[2] < 0 || phase[2] == phase_rule[2],
++          $sformatf("START at the E5b best, rule 0 to 2: the RESULT carries the rule 2 phase (%s)",
++                    phase_text(phase[2])));
++    check(late_old && ahead[1] && early_new,
++          $sformatf("START at the E5b best: judged by the old run when late and the new run when early (%s, %s)",
++                    phase_text(phase[1]), phase_text(phase[2])));
++
++    // From 2 to 1 both rules pass the target, so the phase must be that of the rule found above
++    check(!late_old || (phase[0] == phase_rule[2] && ahead[0]),
++          $sformatf("START at the E5b best, rule 2 to 1, judged under rule 2 in the old run: %s, phase %0d expected",
++                    phase_text(phase[0]), phase_rule[2]));
++    check(!early_new || phase[3] == phase_rule[1],
++          $sformatf("START at the E5b best, rule 2 to 1, judged under rule 1 in the new run: %s, phase %0d expected",
++                    phase_text(phase[3]), phase_rule[1]));
++
++    // The last START began a rule 1 run, which judged the aborted run's target best. Its RESULT
++    // comes first and the target counts as reported, so the run's own RESULT of it must not follow.
++    wait_event(0, mark, 40000, p_end);
++    stream_on = 1'b0;
++    tick(300);
++    seen = 0;
++    wrong = 0;
++    for (int p = mark; p < rx_count; p++)
++      if (rx_type[p] == T_RESULT) begin
++        position = (seen == 0) ? expected_result(0, target_candidate) : -1;
++        others = 0;
++        for (int i = 0; i < exp_num[0][1] && seen > 0; i++)
++          if (int'(exp_word(0, exp_pos[0][1][i])[7:0]) != target_candidate) begin
++            others = others + 1;
++            if (others == seen)
++              position = exp_pos[0][1][i];
++          end
++        if (position < 0 || !packet_equal(p, 0, position)) begin
++          if (wrong == 0)
++            fail($sformatf("best judged in the new run: RESULT %0d at cycle %0d:%s", seen, rx_cycle[p], rx_text(p)));
++          wrong = wrong + 1;
++        end
++        seen = seen + 1;
++      end
++
++    // EVENT code 2 of the aborted run, then code 0
++    events = "";
++    for (int p = mark; p < rx_count; p++)
++      if (rx_type[p] == T_EVENT)
++        events = {events, $sformatf(" %0d", rx_word[rx_pos[p]][15:8])};
++    check(wrong == 0 && seen == exp_num[0][1] && events == " 2 0",
++          $sformatf("best judged in the new run: the aborted run's candidate %0d first, then the others (%0d RESULT, %0d wrong, EVENT%s)",
++                    target_candidate, seen, wrong, events));
++  endtask
 +  task automatic configure_except(input logic [7:0] skipped);
 +    int i = 0;
 +    logic [7:0] address;
@@ -408,7 +611,7 @@ diff -ruN clean/tb/e5acq_tb.sv edit/tb/e5acq_tb.sv
    endtask
  
    task automatic release_delay(output int cycles);
-@@ -1603,6 +1719,12 @@
+@@ -1603,6 +1922,12 @@
      get_status();
      check(status_word[1][1:0] == 2'd0 && status_word[4] == 0,
            $sformatf("idle after the run and nothing dropped (%h, %0d)", status_word[1], status_word[4]));
@@ -421,7 +624,7 @@ diff -ruN clean/tb/e5acq_tb.sv edit/tb/e5acq_tb.sv
    endtask
  
    function automatic int dwell_reports(input int dwell, input int p_first);
-@@ -1653,6 +1775,7 @@
+@@ -1653,6 +1978,7 @@
        tick(POLL_CYCLES);
      get_status();
      check(status_word[1][1:0] == 2'd2, $sformatf("collection after the scan held into epoch 3 (%h)", status_word[1]));
@@ -429,7 +632,7 @@ diff -ruN clean/tb/e5acq_tb.sv edit/tb/e5acq_tb.sv
      stream_on = 1'b0;
      cmd_send(C_ABORT);
      wait_event(2, mark, 2000, p);
-@@ -1758,6 +1881,22 @@
+@@ -1758,6 +2084,22 @@
      if (p_event < 0)
        return;
  
@@ -453,8 +656,8 @@ diff -ruN clean/tb/e5acq_tb.sv edit/tb/e5acq_tb.sv
      held_reports = count_type(T_DWELL, mark, p_event);
      compare_packets("reports before the restart", 1, mark, p_event, PREFIX);
 diff -ruN clean/tb/run.sh edit/tb/run.sh
---- clean/tb/run.sh	2026-12-23 12:33:46.430018845 +0000
-+++ edit/tb/run.sh	2026-12-23 12:37:47.477124818 +0000
+--- clean/tb/run.sh	2026-12-24 04:18:17.672716168 +0000
++++ edit/tb/run.sh	2026-12-24 04:18:17.675076607 +0000
 @@ -1,9 +1,10 @@
  #!/bin/bash
  # Build the testbench once and run every test, or the tests named on the command line
