@@ -58,8 +58,8 @@ e5acq-ssb,exceptions,16
 e5acq-ssb,hold_slack_ns,0.124299
 e5acq-ssb,max_delays_ns,9.3
 e5acq-ssb,period_ns,9.3
-e5acq-ssb,power_mw,228.453
-e5acq-ssb,setup_slack_ns,0.001775
+e5acq-ssb,power_mw,228.45
+e5acq-ssb,setup_slack_ns,0.00143
 e5acq-ssb,synth_cells,85672
 e5acq-ssb,timed_endpoints,116044
-e5acq-ssb,wire_length_um,6.10555e+06
+e5acq-ssb,wire_length_um,6.10326e+06
