@@ -205,8 +205,11 @@ RTL and the released spare-cell netlist to check its claims.
        in the decision cycle, and the reported-phase muxes sit at the D pins of
        ``phase_b[0..6]``.
      - equivalence of the changed netlist with the patched RTL (``make ssb-
-       equiv``, sign-off's ``equiv`` and ``rtl``); the proposed bench sweep was
-       not written
+       equiv``, sign-off's ``equiv`` and ``rtl``); bench ``commands``, R1 step:
+       ``START`` one cycle after and one cycle before candidate 2's E5b best
+       after an ``ABORT``, through the rule changes 2 to 1, 1 to 0, 0 to 2 and
+       2 to 1, with the reported phase and the judging run checked each time;
+       ``make ssb-bench-bad`` (``phase_at_load``)
    * - R2
      - A sample gap, or ``ABORT`` and then ``START``, lands within five
        cycles of the engine capturing the last row of a candidate's E5b
@@ -222,7 +225,13 @@ RTL and the released spare-cell netlist to check its claims.
      - Not fixed. With the rule at 0 the block must report exactly as release
        1.1, which has the same behaviour, so the interface specification
        (Collection) now states it.
-     - not covered by a bench step; open
+     - bench ``commands``, R2 step: the old window's candidate 2 is the new
+       run's first ``RESULT``, equal to the model's packet, and the new run
+       never reports its own candidate 2; ``make ssb-bench-bad``
+       (``best_stopped_at_start``). The step starts the run one cycle before
+       the best. Bests judged two to four cycles after a run start cover only
+       the rows delivered after it, which the specification does not state
+       (README, open items)
    * - R3
      - The working-register gate opens with ``scan_en``, so the two spare
        ``dfrtp_1`` load ``config_reg[11].value[2]`` and ``[3]`` on every shift
@@ -265,7 +274,8 @@ RTL and the released spare-cell netlist to check its claims.
      - moderate
      - Not fixed, for the reason of R2. The specification keeps the sentence,
        because it states what the design does.
-     - not covered by a bench step; open
+     - bench ``commands``, R2 step, which expects the ``RESULT`` that the
+       specification states
    * - R6
      - The revised select is the net on the working gate's GATE pin, which
        does not contain ``scan_en`` (that enters on SCE). In shift the rule
