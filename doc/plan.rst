@@ -344,3 +344,40 @@ register bits moved, because bit 3's tie net also ties ``value[5]``, which
 must stay low (second review, R4), and that the phase-check mux takes
 ``best_phase`` from the net in front of the reported-phase mux (R7). The instance change, the rerouted nets and the slack come from
 the ECO run and go into its run record.
+
+Base-layer revision
+^^^^^^^^^^^^^^^^^^^
+
+Five metal-only layouts left 37 pins of the change's nets over the slew
+limit at ss, because the spare buffers and inverters near the cross-check
+are used up (``runs/r24_ssb_fifth_layout.rst``). The metal-only database
+stays the one for wafers built on release 1.1's base layers. For the next
+mask set, ``make ssb-base`` (``eco/ssb_base.tcl``) makes the same change in
+the base layers of the spare-cell database, and release 1.2 is that
+database once it is signed off with the release bars.
+
+The stage finds the same points in the netlist as the metal stage and
+builds the logic from new library cells, each named ``ssb_*``, sized as the
+timing needs and placed beside the pins they serve:
+
+* the working copy and the rule register as four ``sdfrtp_1``, on the clock
+  leaves and resets of ``u_cmd_dec.debug[0]`` and ``u_xcheck.decide``
+* the decode beside the rule register (``and2b_1``, two ``nand2b``, ``xor2_1``)
+* the metric check as one ``a22oi_1`` in place of the comparator ``nor2``,
+  which stays in place and drives nothing
+* a forcing gate at each of the five nets where the phase comparator joins
+  other logic (``or2_1`` or ``and2b_1``), as in the fourth metal layout
+* the seven reported-phase ``mux2_1`` beside ``phase_b``
+* buffers on the new nets only, from ``repair_design`` with every released
+  cell and net held
+
+Released cells stay locked through legalization and repair, so none moves,
+is resized or removed. Fill goes back in place except under the new cells,
+only the nets that the change touches are routed, on met1 to met4, and met5,
+via4 and the grid are untouched. The 2,415 spare cells stay unused and tied
+for later metal changes. The four new flops are scan flops and join chains
+5 and 7 behind a flop on the same clock net, so the block is full scan
+again, and the chains hold 3,315 to 3,318 flops. Its sign-off configuration
+(``signoff/e5acq-ssb-base.toml``) keeps placement, pins, pin order, outline,
+the clock tree (the four new sinks excepted), via4 and met5 of the
+spare-cell database (``runs/r25_ssb_base.rst``).
