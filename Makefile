@@ -42,7 +42,7 @@ ECO_ODB = build/flow/results/sky130hd/e5acq/eco/6_final.odb
 
 # Released databases are signed off with the release bars. A database with rows in signoff/pending
 # is signed off without them and ends in SIGNOFF OPEN at best.
-SIGNOFF_RELEASED ?= e5acq e5acq-eco e5acq-spare
+SIGNOFF_RELEASED ?= e5acq e5acq-eco e5acq-spare e5acq-ssb-base
 SIGNOFF_UNRELEASED ?= e5acq-ssb
 SIGNOFF_NAMES ?= $(SIGNOFF_RELEASED) $(SIGNOFF_UNRELEASED)
 
@@ -51,10 +51,10 @@ SIGNOFF_NAMES ?= $(SIGNOFF_RELEASED) $(SIGNOFF_UNRELEASED)
 RELEASE_FLAGS ?= --release
 UNRELEASED_FLAGS ?=
 
-# Hand-off: chip integration takes the newest database that passed sign-off with the release bars.
-# That is release 1.1's spare-cell database until a release 1.2 database passes.
-HANDOFF_VARIANT = spare
-HANDOFF_SIGNOFF = e5acq-spare
+# Hand-off: chip integration takes the newest database that passed sign-off with the release bars,
+# release 1.2's base-layer database. Release 1.1's was the spare-cell database (spare, e5acq-spare).
+HANDOFF_VARIANT = ssb-base
+HANDOFF_SIGNOFF = e5acq-ssb-base
 
 signoff: gds eco spare ssb ssb-base ssb-src ssb-synth
 	status=0; \
