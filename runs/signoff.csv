@@ -63,3 +63,19 @@ e5acq-ssb,setup_slack_ns,0.00143
 e5acq-ssb,synth_cells,85672
 e5acq-ssb,timed_endpoints,116044
 e5acq-ssb,wire_length_um,6.10326e+06
+e5acq-ssb-base,bench_cycles,313845
+e5acq-ssb-base,bench_pm_window_cycles,7497
+e5acq-ssb-base,bench_smp_dropped,0
+e5acq-ssb-base,cell_area_um2,1.57672e+06
+e5acq-ssb-base,core_area_um2,6.15276e+06
+e5acq-ssb-base,die_area_um2,6.2898e+06
+e5acq-ssb-base,excepted_endpoints,6992
+e5acq-ssb-base,exceptions,16
+e5acq-ssb-base,hold_slack_ns,0.124299
+e5acq-ssb-base,max_delays_ns,9.3
+e5acq-ssb-base,period_ns,9.3
+e5acq-ssb-base,power_mw,228.433
+e5acq-ssb-base,setup_slack_ns,0.112911
+e5acq-ssb-base,synth_cells,85672
+e5acq-ssb-base,timed_endpoints,116052
+e5acq-ssb-base,wire_length_um,6.10031e+06
