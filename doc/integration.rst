@@ -3,10 +3,12 @@ Integration notes
 
 ``e5acq`` is a hard block of 2,859 x 2,200 um with 13 SRAMs inside, its own
 power grid on met4 and met5, and signal pins on met2 and met3 at three edges.
-The database that chip integration takes is the database of release 1.2,
-which is the spare-cell database of release 1.1 with the sideband rule wired
-in metal from its spare cells (``make handoff``). This page lists what the
-chip around the block has to provide and what it gets back.
+Chip integration takes the newest database that passed sign-off with the
+release bars, and ``make handoff`` builds the views from it. The Makefile
+names that database in one place (``HANDOFF_VARIANT`` and ``HANDOFF_SIGNOFF``).
+It is release 1.2's base-layer database, signed off in run 26 (Release 1.2
+below), and was release 1.1's spare-cell database before. This page lists what the chip around the block has to
+provide and what it gets back.
 
 Outline and pins
 ----------------
@@ -117,11 +119,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` in about two
-minutes. They come from the spare-cell database (flow variant ``spare``), or
-from the results folder that the make variable ``HANDOFF_RESULTS`` names (with
-``HANDOFF_BUILD`` the target that builds it). Release 1.0 handed off the
-kit-update ECO database (``HANDOFF_RESULTS=build/flow/results/sky130hd/e5acq/eco
-HANDOFF_BUILD=eco``).
+minutes, from the results folder of the flow variant that the Makefile names
+and against that database's sign-off report. Release 1.0 handed off the
+kit-update ECO database and release 1.1 the spare-cell database. Views of a
+database that is not signed off can be built for inspection with ``make
+handoff-unsigned UNSIGNED_VARIANT=ssb UNSIGNED_SIGNOFF=e5acq-ssb``, which
+writes them into ``build/handoff-unsigned-ssb/`` and checks them against
+that database's own sign-off report. They are not for the chip.
 
 =========================== ==============================================================
 File                        Contents
@@ -260,33 +264,76 @@ reaches a port.
 Release 1.2
 -----------
 
-Release 1.2 changes only metal (met1 to met4 and their vias) and which
-spare cells are connected. Every cell, the fill, the pins, the outline, the
-SRAMs, the keep-out, met5 and the supply grid are as in release 1.1, so the
-block drops into a chip that took release 1.1 without a change to the
-floorplan, and the LEF differs only where met1 to met4 obstructions follow
-the new wires.
-
 For the chip's software, ``debug`` bits [3:2] (register 0x0B) now hold the
 sideband rule, which lets a candidate be reported on E5a or E5b alone when
 the other sideband is jammed. It resets to 0, which reports exactly as
 release 1.1. The interface specification (Configuration registers,
 Collection) gives the values and outcomes.
 
-The change takes 109 spare cells from 30 of the 115 groups (run 23, fourth
-layout): 4 ``dfrtp_1`` (the working copy and the rule register), 7
-``mux2_1``, 10 ``nand2_1`` and 4 ``xor2_1`` as logic, and 84 ``buf_2`` and
-``inv_2``, 70 of them as repeaters and 14 in the forced comparator nets,
-the metric check, the decode of the rule and the new flops' resets. The groups used lie
-between x 836 and 2,406 um at y 1,554 to 1,745 um, around the cross-check
-and the command decoder. 2,191 spare cells stay tied, among them every cell
-of the other 85 groups, and ``make ssb-check`` shows that each of them still
-has its inputs on its group's tie net. The four new flops are outside the
-scan chains, which keep their order and lengths (the plan, Release 1.2).
-Release 1.2 meets the block's setup target at ss on the updated kit, by
-0.002 ns on the path from ``best_metric`` into the cross-check's decision
-(sign-off, run 23), but not its slew limit: 48 pins of the change's nets
-exceed 0.5 ns at ss and 12 at tt (worst 1.048 ns), and ``signoff/pending``
-lists them. The release 1.2 views carry these slews, so the chip's timing
-of the block includes them; until the item is closed, the chip should treat
-them as known misses of the block.
+Release 1.2 exists as two databases with the same function, both proved
+equal to the patched RTL.
+
+==================== ======================================= ===================================
+Database             Made as                                 Status
+==================== ======================================= ===================================
+``e5acq-ssb-base``   new cells in the base layers of the      for the next mask set, signed off
+(``make ssb-base``)  spare-cell database                      with the release bars, handed off
+``e5acq-ssb``        spare cells rewired in met1 to met4      for wafers built on release 1.1's
+(``make ssb``)                                               base layers, not signed off (slew)
+==================== ======================================= ===================================
+
+The base-layer database adds 72 cells (21 logic cells and 51 buffers) in
+free sites beside the logic they serve, and moves, resizes or removes no
+released cell. The pins, their order, the outline, the SRAMs, the keep-out,
+the clock tree's cells, met5 and the supply grid are as in release 1.1, so
+the block drops into a chip that took release 1.1 without a change to the
+floorplan. The LEF differs only where met1 to met4 obstructions follow the
+new wires. The four new flops are scan flops in chains 5 and 7, which now
+hold 3,317 and 3,318 flops, so the chip's scan patterns must be generated
+again. All 2,415 spare cells stay tied for later metal changes. It meets
+setup at ss by 0.113 ns, with its worst path in the path-metric engine as
+before the change, and has no slew, load or hold miss (run 26).
+
+The metal-only database takes 100 spare cells from the groups around the
+cross-check and the command decoder (run 24, fifth layout) and keeps every
+cell, the fill and met5 of release 1.1. Its four new flops are spare
+``dfrtp_1`` outside the chains, which keep their order and lengths. It
+meets setup at ss on the updated kit by 0.001 ns, but 37 pins of the
+change's nets exceed the 0.5 ns slew limit at ss (worst 0.746 ns), and
+``signoff/pending`` lists them. The count in run 24 shows that the spare
+groups within reach hold 2 of the 20 repeaters those nets need. A chip that
+uses it must treat those slews as known misses of the block.
+
+Stuck-at test
+~~~~~~~~~~~~~
+
+The project has no ATPG, so ``make ssb-fault-bound`` and ``make
+ssb-base-fault-bound`` bound the stuck-at sites that each change leaves
+outside scan. Every signal pin carries two sites. A site counts as lost
+unless the ports and scan flops can drive its net to the opposite value and
+gates whose other inputs can be set carry the fault to a scan flop or an
+output port, and every pin of a non-scan flop is lost. The count covers the
+cells that the change added or reconnected against release 1.1's netlist,
+plus the released sites that release 1.1 covered and the change leaves lost.
+``test_mode`` is held at 1, the SRAMs are black boxes, and the block's total
+leaves out fill, tap, decap, antenna and tie cells, the SRAMs and the spares
+that are still tied.
+
+================= ============ ============ ============== ==========================
+Database          Change cells Lost on them Released lost  Bound
+================= ============ ============ ============== ==========================
+e5acq-ssb         114          449 of 616   885            1,334 of 921,120 (0.145%)
+e5acq-ssb-base    88           3 of 534     6              9 of 921,016 (0.001%)
+================= ============ ============ ============== ==========================
+
+In the metal-only database the rule flops' outputs are unknown to a
+single-capture pattern, so the flops, the rule's decode and repeaters and
+the cross-check's metric comparators, whose results reach a scan flop only
+through the gates that the decode holds, are lost. In the base-layer
+database the new flops are on the chains, and what is left is the released
+``nor2`` that the metric check no longer uses (6 sites) and an SRAM read
+flop whose scan input moved (3 sites, its data pin was already lost). The
+same rule finds 2.3% of the block's sites lost in release 1.1 already,
+almost all in the logic into and out of the SRAMs, which need a memory test
+of their own. The bound takes the rule flops as unknown even where a longer
+test could load them through the command port.

@@ -33,6 +33,7 @@ Run  Commit          Stage        WNS (ns) TNS (ns)  Hold     Overflow  DRC   Ar
 23   7fb6bc4         metal ECO    +0.002   0         +0.124   n/a       0     6.29       ``r23_ssb_layout.rst``
 24   9d59b19         metal ECO    +0.001   0         +0.124   n/a       0     6.29       ``r24_ssb_fifth_layout.rst``
 25   e26e128         base ECO     +0.113   0         +0.124   n/a       0     6.29       ``r25_ssb_base.rst``
+26   77040da         release      +0.113   0         +0.124   n/a       0     6.29       ``r26_release.rst``
 ==== =============== ============ ======== ========= ======== ========= ===== ========== ==========================
 
 Run 1's slack is synthesis's own estimate against a target tightened by
@@ -66,3 +67,5 @@ development build. Run 24 is the count of repeaters and the fifth, last
 metal-only layout; its row gives sign-off's slack check on the development
 build. Run 25 is release 1.2 as a base-layer revision; its row gives
 sign-off's slack check from an ``--only`` run on the development build.
+Run 26 is the release 1.2 run from a clean clone; its row gives the
+base-layer database's sign-off with the release bars.
