@@ -136,3 +136,55 @@ record run beside other checks, against the 40 s guidance that the
 sign-off notes. Not run here: the whole sign-off of ``e5acq``,
 ``e5acq-eco`` and ``e5acq-spare`` (their earlier verdicts stand, see the
 README), and DRC density, which the sign-off does not check.
+
+Hand-off rule
+-------------
+
+Before this round, ``make handoff`` built the views from the release 1.2
+metal-only database, which was not signed off. The Makefile now names the
+hand-off database in one place, as the newest one signed off with the
+release bars, and the hand-off check reads that database's own sign-off
+report. ``make handoff-unsigned`` builds views of another database into a
+folder named for it, for inspection. ``make signoff`` signs off the released
+databases with ``--release`` and the metal-only one without it, and ends
+with a verdict line for each database.
+
+================================ ============================== =============================
+Item                             Before                         After
+================================ ============================== =============================
+Hand-off database                ``ssb`` (not signed off)       ``ssb-base`` (SIGNOFF PASS)
+Hand-off check                   36 of 36 against run 23's      36 of 36 against run 26's
+                                 OPEN report                    release report
+Verdicts printed by make signoff last three lines of each log   one line per database at end
+================================ ============================== =============================
+
+Testbench and stuck-at bound
+----------------------------
+
+The patched testbench gained the R1 and R2 steps of the review table in its
+``commands`` run, and ``make ssb-bench-bad`` seven faulty RTL copies, one or
+more for each of the R1, R2, word-6 and ordering steps, each of which must
+fail on its own check's line. The development sweep behind the R1 step also
+stopped once on the RTL assertion "step before the group's state pairs were
+loaded" in ``pm_engine``, with a ``START`` that took effect while history
+reads were in flight. The step now avoids those cycles, and the README lists
+the finding.
+
+``make ssb-fault-bound`` and ``make ssb-base-fault-bound`` count the
+stuck-at sites that each database leaves outside scan, against release 1.1's
+netlist, and ``make ssb-fault-bound-bad`` checks the count on three small
+netlists and its failure on ten bad inputs.
+
+================================ ============================== =============================
+Item                             Before                         After
+================================ ============================== =============================
+Bench steps for R1, R2           none                           one each, in ``commands``
+Bad inputs of ssb-bench-bad      7, rejected                    14, rejected
+``commands`` run, core cycles    633,678                        1,348,189
+make ssb-bench                   35 to 37 s                     about 45 s quiet, 61 s loaded
+Stuck-at sites outside scan      not counted                    1,334 of 921,120 (metal only),
+                                                                9 of 921,016 (base layers)
+================================ ============================== =============================
+
+The bench times come from the development runs of the new steps, the bound
+from CI's steps in run 26.
