@@ -53,25 +53,18 @@ bench,size,placement,routing,power,slack,exceptions,constrained``) wrote its
 the locked limits are read from beside it. ``signoff lock`` in the
 project's folder passes.
 
-The metal-only database was not signed off again: the run was stopped to
-make room for the base-layer database's second release run. Its verdict is
-run 24's, on a development build whose ``6_final.def`` has the same MD5 as
-the clean clone's (bcc39d8d); the base-layer DEFs are equal as well
-(c4714319)::
+The metal-only database was then signed off without the bars in the same
+clone (``signoff run signoff/e5acq-ssb.toml --record``), whose figures equal
+run 24's in ``runs/signoff.csv``::
 
-    SIGNOFF OPEN e5acq-ssb (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+    OPEN  electrical   17 of 19 items passed
+            slew/func/ss_100C_1v60 37 pins over; worst spare_100_mux2_1_1/A1 0.7459 ns (at most 0.5), spare_111_inv_2_1/Y 0.7452 ns (at most 0.5)
+    SIGNOFF OPEN e5acq-ssb (not signed off): 28 passed; open: electrical; not applicable: lock, rebuilt, levels, faults, record
 
-Its bench and mutant checks there ran while the patched testbench gained
-the R1 and R2 steps. CI in run 26 ran sign-off's ``bench``, ``coverage`` and
-``mutants`` on ``e5acq-ssb`` with the final testbench, and they passed.
-
-e5acq, e5acq-eco and e5acq-spare were not signed off again in this run,
-because their sources are unchanged since run 22 and two more whole
-sign-offs would have taken about two hours more. ``SIGNOFF PASS e5acq: 30
-passed; not applicable: frozen, rebuilt, levels, faults`` was repeated with
-the release bars on a development build of commit e5b7fec in this round,
-the kit-update ECO's PASS is run 23's and the spare-cell database's run
-22's.
+A first try of it in the same make run was stopped to make room for the
+base-layer database's second release run. The metal-only DEF of the clean
+clone has the same MD5 as the development build's of run 24 (bcc39d8d), and
+the base-layer DEFs are equal as well (c4714319).
 
 Own checks and hand-off
 -----------------------

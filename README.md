@@ -44,26 +44,23 @@ Run 26 cloned commit b50b672 into an empty folder, ran CI there with an
 empty HOME (42 steps passed, none failed), fast-forwarded the clone to
 commit 77040da, which changes only the Makefile's choice of released and
 hand-off databases, the plan and `runs/signoff.csv`, and ran `make signoff`
-on the base-layer database, with the release bars:
+on the base-layer database, with the release bars (`SIGNOFF_NAMES=e5acq-ssb-base`):
 
     SIGNOFF PASS e5acq-ssb-base: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-The metal-only database was signed off without the bars in run 24, on a
-development build whose DEF equals the clean clone's byte for byte:
+After it, the same run signed off the metal-only database without the
+bars:
 
-    SIGNOFF OPEN e5acq-ssb (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN e5acq-ssb (not signed off): 28 passed; open: electrical; not applicable: lock, rebuilt, levels, faults, record
 
-with the slew item listed in `signoff/pending`. Its testbench and mutant
-checks ran there while the patched testbench was being extended with the R1
-and R2 steps, and CI in run 26 ran them again on the final testbench
-(sign-off's `bench`, `coverage` and `mutants` on `e5acq-ssb`, passed). The
-lock check reads the locked limits from beside the project's own folder, so
-it had nothing to judge in a clone elsewhere; `signoff lock` in the
-project's folder passes. A first release run of the
-base-layer database in run 26 failed only its `record` check, because
-`runs/signoff.csv` had no row for it yet. Later commits change only
-documents and records. Releases 1.0 and 1.1 were not signed off again in
-run 26, because their sources are unchanged since run 22. Their verdicts
+with the slew item listed in `signoff/pending`. The lock check reads the
+locked limits from beside the project's own folder, so it had nothing to
+judge in a clone elsewhere; `signoff lock` in the project's folder passes. A
+first release run of the base-layer database in run 26 failed only its
+`record` check, because `runs/signoff.csv` had no row for it yet. Later
+commits change only documents and records. Releases 1.0 and 1.1 were not
+signed off again in run 26, because their sources are unchanged since run
+22. Their verdicts
 
     SIGNOFF PASS e5acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS e5acq-eco: 31 passed; not applicable: rebuilt, levels, faults
@@ -114,7 +111,7 @@ Changed in this round of release 1.2:
 
 | Target | Limit | Frozen design | Kit-update ECO (release 1.0) | Spare cells (release 1.1) | Release 1.2, base layers | Release 1.2, metal only (not signed off) | Run |
 |---|---|---|---|---|---|---|---|
-| Core clock setup at ss, 5% OCV | 9.30 ns, slack >= 0 | +0.278 ns | +0.106 ns (updated kit) | +0.114 ns (updated kit) | +0.113 ns (updated kit) | +0.001 ns (updated kit) | runs 19, 26 |
+| Core clock setup at ss, 5% OCV | 9.30 ns, slack >= 0 | +0.278 ns | +0.106 ns (updated kit) | +0.114 ns (updated kit) | +0.113 ns (updated kit) | +0.0014 ns (updated kit) | runs 19, 26 |
 | Add-compare-select loop at ss | 9.30 ns, slack >= 0 | +0.349 ns (router's timer, run 14) | +0.279 ns (router's timer, updated kit, run 15) | | | | runs 14, 15 |
 | Setup lost to the kit update, same layout | measured | worst slack 0.050 ns lower, up to 0.147 ns on one path, 0.079 ns on the loop (router's timer) | 0.172 ns on sign-off's worst path, with the replaced cells | | | | run 14 |
 | Hold at ff, 50 ps uncertainty | slack >= 0 | +0.124 ns | +0.124 ns | +0.124 ns | +0.124 ns | +0.124 ns | runs 19, 26 |
