@@ -233,7 +233,9 @@ Word Content
 7    ``pm_cycles``: the most core cycles the path-metric engine took for one window in the current or last run
 ==== =========================================================================================================
 
-Words 6 and 7 are cleared at ``START``, but not at a restart after a gap.
+Word 6 is cleared at ``START``, but not at a restart after a gap. Word 7 is
+cleared at every run start, a restart after a gap included, as in every
+release (this sentence was corrected in release 1.3).
 ``pm_cycles`` counts from the cycle after a window's last history write to the
 cycle in which the engine has written back its last state pair of that window.
 Words 2 to 7 are copied in the cycle in which the ``STATUS`` header is parsed.
@@ -456,12 +458,35 @@ of candidates and it has not been reported yet in this run. An eligible
 candidate is reported with a ``RESULT`` packet after the first window in which
 it passes, so it is reported at most once a run. A candidate that passes while
 the previous ``RESULT`` is still held is dropped and counted, and it counts as
-reported. The results of one window leave in candidate order. A run start or
-restart clears the reported set but not the engine's output: a best that is
-up to five cycles from delivery when the run starts is still judged, in the
-new run, and if it passes it is reported and its index counts as reported for
-the new run. After the last
+reported. The results of one window leave in candidate order. After the last
 window (``windows``) the run ends with ``EVENT`` code 0 and the engine is idle.
+
+A run start (``START``, or a restart after a sample gap) clears the reported
+set and drops the window that the engine is working on. This was added in
+release 1.3, and the integration notes give the behaviour of earlier releases
+(Errata). ``ABORT`` alone ends the run but lets the engine finish its window,
+whose candidates are judged and reported as usual, so a ``START`` that follows
+while that window is still running drops the rest of it. In detail:
+
+* A best delivered before the cycle of the run start is judged in the old
+  run. Its ``RESULT``, if any, leaves ahead of the ``EVENT`` that ends the old
+  run.
+* A best delivered in the cycle of the run start belongs to the dropped window
+  and is not judged.
+* From the cycle after the run start on, the engine delivers no best of the
+  dropped window. History reads that it had issued and rows that were on their
+  way to a best are discarded, so no candidate of the new run is judged on
+  anything measured before the run start.
+* A window whose last millisecond ends in the four cycles up to and including
+  the run start is not taken up by the engine.
+
+Every ``RESULT`` that leaves after the ``EVENT`` of the old run therefore comes
+from windows of the new run. Note that a run start clears no packet source, so
+a packet of the old run that is still held on a stalled result link (see
+Result FIFO and ordering) can delay the new run's packets, and a new
+``RESULT`` that finds it held is dropped and counted as usual. With the link
+taking every word, the new run reports as a run started from idle with the
+same samples.
 
 What passes depends on the sideband rule in ``debug`` bits [3:2], which was
 added in release 1.2. Metrics are compared signed.

@@ -1,0 +1,49 @@
+# Release 1.3: the run-start fix, as a patch on top of release 1.2's patched sources, so that
+# releases 1.0 to 1.2 still rebuild from theirs
+
+RSFIX_DIR = build/rsfix
+RSFIX_SRC = $(RSFIX_DIR)/src
+RSFIX_PATCHES = $(sort $(wildcard eco/rsfix/*.patch))
+
+.PHONY: rsfix-src rsfix-bench rsfix-cases-check
+
+rsfix-src: $(RSFIX_SRC)/.stamp
+
+$(RSFIX_SRC)/.stamp: $(SSB_SRC)/.stamp $(RSFIX_PATCHES)
+	rm -rf $(RSFIX_SRC)
+	mkdir -p $(RSFIX_SRC)
+	cp -r $(SSB_SRC)/rtl $(SSB_SRC)/tb $(SSB_SRC)/model $(RSFIX_SRC)/
+	for patch in $(RSFIX_PATCHES); do patch --quiet --forward -p1 -d $(RSFIX_SRC) < $$patch || exit 1; done
+	touch $@
+
+# The patched testbench, run from here on tests/cases as make bench does
+RSFIX_BENCH_SRC ?= $(RSFIX_SRC)
+RSFIX_BENCH_DIR ?= $(RSFIX_DIR)/bench
+
+rsfix-bench: rsfix-src
+	BENCH_DIR=$(RSFIX_BENCH_DIR) $(RSFIX_BENCH_SRC)/tb/run.sh
+
+# The patched generator must write every committed case
+rsfix-cases-check: rsfix-src
+	rm -rf $(RSFIX_DIR)/cases-check
+	python3 $(RSFIX_SRC)/model/gen_cases.py --output $(RSFIX_DIR)/cases-check > /dev/null
+	diff -r -x README.rst $(RSFIX_DIR)/cases-check tests/cases
+
+# Count ahead of the layout: the gated pins, the taps of run_start and busy near them, and the free
+# spares in reach, on release 1.2's base-layer database with its slow-corner extraction
+RSFIX_COUNT = $(RSFIX_DIR)/count
+SS_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+.PHONY: rsfix-count
+
+rsfix-count: ssb-base
+	rm -rf $(RSFIX_COUNT)
+	mkdir -p $(RSFIX_COUNT)
+	COUNT_OUT=$(RSFIX_COUNT) COUNT_DEF=$(SSB_BASE_DEF) COUNT_SDC=$(SSB_BASE_RESULTS)/6_final.sdc \
+	  COUNT_SPEF=$(SSB_BASE_RESULTS)/ssb_base_after_slow.spef \
+	  COUNT_LEFS="$(KIT_DIR)/sky130_fd_sc_hd.tlef $(CELL_LEF) $(wildcard $(FLOW_WORK)/views/*.lef)" \
+	  COUNT_LIBS="$(SS_LIB) $(wildcard $(FLOW_WORK)/views/*.lib)" \
+	  openroad -no_init -no_splash -exit -threads 4 eco/rsfix_count.tcl > $(RSFIX_COUNT)/count.log 2>&1 || \
+	  { tail -n 20 $(RSFIX_COUNT)/count.log; exit 1; }
+	tail -n 2 $(RSFIX_COUNT)/count.log
+	column -t $(RSFIX_COUNT)/sites.tsv
