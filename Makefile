@@ -1,7 +1,8 @@
 # e5acq build, from RTL to the hand-off views
 
 .DEFAULT_GOAL := all
-.PHONY: all cases cases-check bench signoff signoff-checks handoff-unsigned check ci signoff-early picture
+.PHONY: all cases cases-check bench signoff signoff-all signoff-checks release-digest release-digest-check \
+  release-digest-bad handoff-unsigned check ci signoff-early picture
 
 all: gds
 
@@ -22,6 +23,7 @@ bench:
 include eco/kit.mk
 include eco/ssb.mk
 include eco/ssb_base.mk
+include eco/rsfix.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/spare.mk
@@ -30,11 +32,13 @@ include tools/ssb_base.mk
 include tests/checks.mk
 include eco/fault_sites.mk
 
-# Sign-off: the whole command on each database, the project's own checks, then the hand-off views
-# and their check against that database's sign-off. The sign-offs run one after another, each into
-# its own folder with its log in build/signoff-logs, because two whole sign-offs side by side ran
-# out of the 48 GB of a 15-core machine (run 22). Every run and check goes ahead when one fails, and
-# the target fails at the end, after printing each database's verdict line.
+# Sign-off of a release. Every database is rebuilt, each earlier release is held to the digest of
+# its layout and netlist that its own release sign-off read, and the new release alone is signed
+# off, followed by the project's own checks and the hand-off views and their check. make
+# signoff-all signs off every database instead. Sign-offs run one after another, each into its own
+# folder with its log in build/signoff-logs, because two whole sign-offs side by side ran out of
+# the 48 GB of a 15-core machine (run 22). Every step goes ahead when one fails, and the target
+# fails at the end, after printing each database's verdict line.
 FINAL_DEF = build/flow/results/sky130hd/e5acq/base/6_final.def
 FINAL_ODB = build/flow/results/sky130hd/e5acq/base/6_final.odb
 ECO_DEF = build/flow/results/sky130hd/e5acq/eco/6_final.def
@@ -42,9 +46,12 @@ ECO_ODB = build/flow/results/sky130hd/e5acq/eco/6_final.odb
 
 # Released databases are signed off with the release bars. A database with rows in signoff/pending
 # is signed off without them and ends in SIGNOFF OPEN at best.
+SIGNOFF_DATABASES = e5acq e5acq-eco e5acq-spare e5acq-ssb-base e5acq-ssb
 SIGNOFF_RELEASED ?= e5acq e5acq-eco e5acq-spare e5acq-ssb-base
-SIGNOFF_UNRELEASED ?= e5acq-ssb
-SIGNOFF_NAMES ?= $(SIGNOFF_RELEASED) $(SIGNOFF_UNRELEASED)
+
+# What make signoff compares and what it signs off: the newest release is signed off
+DIGEST_NAMES ?= e5acq e5acq-eco e5acq-spare
+SIGNOFF_NAMES ?= e5acq-ssb-base
 
 # --record renews runs/signoff.csv, and cannot go with --release: RELEASE_FLAGS=--record in a
 # development run
@@ -56,25 +63,68 @@ UNRELEASED_FLAGS ?=
 HANDOFF_VARIANT = ssb-base
 HANDOFF_SIGNOFF = e5acq-ssb-base
 
+# The steps below call make through STEP_MAKE. make runs a recipe line that names $(MAKE) even
+# under -n, and these lines also start sign-off runs and checks, so make -n signoff used to start a
+# whole sign-off of the frozen database.
+STEP_MAKE = $(MAKE) --no-print-directory
+
 signoff: gds eco spare ssb ssb-base ssb-src ssb-synth
 	status=0; \
 	mkdir -p build/signoff-logs; \
+	$(STEP_MAKE) release-digest-check || status=1; \
 	for name in $(SIGNOFF_NAMES); do \
 	  case " $(SIGNOFF_RELEASED) " in *" $$name "*) flags="$(RELEASE_FLAGS)";; *) flags="$(UNRELEASED_FLAGS)";; esac; \
 	  echo "== signoff run signoff/$$name.toml $$flags"; \
 	  signoff run signoff/$$name.toml $$flags > build/signoff-logs/$$name.log 2>&1 || status=1; \
 	  tail -n 1 build/signoff-logs/$$name.log; \
 	done; \
-	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) handoff-check || status=1; \
-	$(MAKE) handoff-check-bad || status=1; \
+	$(STEP_MAKE) signoff-checks || status=1; \
+	$(STEP_MAKE) handoff || status=1; \
+	$(STEP_MAKE) handoff-check || status=1; \
+	$(STEP_MAKE) handoff-check-bad || status=1; \
 	echo "== verdicts"; \
-	for name in $(SIGNOFF_NAMES); do \
-	  printf '%-16s %s\n' $$name "$$(tail -n 1 build/signoff-logs/$$name.log)"; \
+	for name in $(SIGNOFF_DATABASES); do \
+	  shown=0; \
+	  case " $(DIGEST_NAMES) " in *" $$name "*) shown=1; \
+	    printf '%-16s %s\n' $$name "$$(tail -n 1 $(DIGEST_LOGS)/$$name.log 2>&1)";; esac; \
+	  case " $(SIGNOFF_NAMES) " in *" $$name "*) shown=1; \
+	    printf '%-16s %s\n' $$name "$$(tail -n 1 build/signoff-logs/$$name.log 2>&1)";; esac; \
+	  [ $$shown = 1 ] || printf '%-16s %s\n' $$name "rebuilt, neither compared nor signed off"; \
 	done; \
 	echo "hand-off views from $(HANDOFF_SIGNOFF) (flow variant $(HANDOFF_VARIANT))"; \
 	exit $$status
+
+signoff-all:
+	$(MAKE) --no-print-directory signoff SIGNOFF_NAMES="$(SIGNOFF_DATABASES)" DIGEST_NAMES=
+
+# Digests of the earlier releases. Each file in signoff/digests is written once, from the report of
+# that database's release sign-off, by make release-digest DIGEST_NAME=... DIGEST_RUN="run N", and
+# committed. The report holds the GDS's sha256 with its dates, so DIGEST_STAMP_WINDOW gives the
+# times in which to look for the released stamp when the stream has been written again since.
+DIGEST_DIR = signoff/digests
+DIGEST_LOGS = build/release-digest
+DIGEST_REPORT ?= build/signoff/$(DIGEST_NAME)/report.json
+DIGEST_STAMP_WINDOW ?=
+
+release-digest:
+	python3 scripts/release_digest.py write --report $(DIGEST_REPORT) --config signoff/$(DIGEST_NAME).toml \
+	  --run "$(DIGEST_RUN)" --output $(DIGEST_DIR)/$(DIGEST_NAME).txt \
+	  $(if $(DIGEST_STAMP_WINDOW),--stamp-window $(DIGEST_STAMP_WINDOW) --jobs 4)
+
+# The databases as they stand, which make signoff has rebuilt first
+release-digest-check:
+	status=0; \
+	mkdir -p $(DIGEST_LOGS); \
+	for name in $(DIGEST_NAMES); do \
+	  echo "== release digest of $$name"; \
+	  python3 scripts/release_digest.py check $(DIGEST_DIR)/$$name.txt > $(DIGEST_LOGS)/$$name.log 2>&1 || status=1; \
+	  tail -n 1 $(DIGEST_LOGS)/$$name.log; \
+	done; \
+	exit $$status
+
+# The digest check on small files, good and with one fault each
+release-digest-bad:
+	tests/release_digest/run.sh
 
 # Views of a database that is not signed off, for inspection only, into a folder named for it
 UNSIGNED_VARIANT ?= ssb
@@ -87,25 +137,26 @@ handoff-unsigned:
 
 signoff-checks: gds eco spare ssb ssb-base
 	status=0; \
-	$(MAKE) route-check || status=1; \
-	$(MAKE) eco-check || status=1; \
+	$(STEP_MAKE) route-check || status=1; \
+	$(STEP_MAKE) eco-check || status=1; \
 	python3 scripts/check_floorplan.py $(FINAL_DEF) || status=1; \
 	python3 scripts/check_floorplan.py $(ECO_DEF) || status=1; \
 	python3 scripts/banned_cells.py build/flow/results/sky130hd/e5acq/eco/6_final.v --check || status=1; \
 	python3 scripts/instance_change.py $(FINAL_DEF) $(ECO_DEF) --limit 10 || status=1; \
-	$(MAKE) scan-check SCAN_DB=$(FINAL_ODB) || status=1; \
-	$(MAKE) scan-check SCAN_DB=$(ECO_ODB) CHECKS_WORK=build/checks-eco || status=1; \
-	$(MAKE) reset-check || status=1; \
-	$(MAKE) reset-check-netlist SCAN_DB=$(FINAL_ODB) || status=1; \
-	$(MAKE) reset-check-netlist SCAN_DB=$(ECO_ODB) CHECKS_WORK=build/checks-eco || status=1; \
-	$(MAKE) spare-check || status=1; \
-	$(MAKE) ssb-check || status=1; \
-	$(MAKE) ssb-equiv || status=1; \
-	$(MAKE) ssb-fault-bound || status=1; \
-	$(MAKE) ssb-base-check || status=1; \
-	$(MAKE) ssb-base-equiv || status=1; \
-	$(MAKE) ssb-base-fault-bound || status=1; \
-	$(MAKE) check || status=1; \
+	$(STEP_MAKE) scan-check SCAN_DB=$(FINAL_ODB) || status=1; \
+	$(STEP_MAKE) scan-check SCAN_DB=$(ECO_ODB) CHECKS_WORK=build/checks-eco || status=1; \
+	$(STEP_MAKE) reset-check || status=1; \
+	$(STEP_MAKE) reset-check-netlist SCAN_DB=$(FINAL_ODB) || status=1; \
+	$(STEP_MAKE) reset-check-netlist SCAN_DB=$(ECO_ODB) CHECKS_WORK=build/checks-eco || status=1; \
+	$(STEP_MAKE) spare-check || status=1; \
+	$(STEP_MAKE) ssb-check || status=1; \
+	$(STEP_MAKE) ssb-equiv || status=1; \
+	$(STEP_MAKE) ssb-fault-bound || status=1; \
+	$(STEP_MAKE) ssb-base-check || status=1; \
+	$(STEP_MAKE) ssb-base-equiv || status=1; \
+	$(STEP_MAKE) ssb-base-fault-bound || status=1; \
+	$(STEP_MAKE) release-digest-bad || status=1; \
+	$(STEP_MAKE) check || status=1; \
 	exit $$status
 
 signoff-early: place-def

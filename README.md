@@ -203,16 +203,19 @@ handoff-check` (the views against sign-off's report of the same database),
 `make handoff-unsigned` (views of a database that is not signed off, for
 inspection), `make kit-margin`, `make clock-report` and `make picture`.
 
-`make signoff` rebuilds every database, runs the sign-offs one after
-another (`e5acq`, `e5acq-eco`, `e5acq-spare` and `e5acq-ssb-base` with the
-release bars, `e5acq-ssb` without them), the project's own checks, the
-hand-off views and their check, and ends with one verdict line for each
-database. From a clean checkout it would take about five and a half hours
-(estimated from the sign-off times of runs 22 to 26; not run as a whole
-with five databases). It ends in
-SIGNOFF PASS for each released database and SIGNOFF OPEN, on its listed
-slew item, for `e5acq-ssb`, and it fails as a whole if any of those or of
-the checks fails. `SIGNOFF_NAMES` runs a subset, and
+`make signoff` rebuilds every database and compares each earlier release
+(`e5acq`, `e5acq-eco`, `e5acq-spare`) with the digest in `signoff/digests`
+of the DEF, GDS and synthesized netlist that its release sign-off read, the
+GDS without the dates that every build stamps into it. It then signs off the
+newest release (`e5acq-ssb-base`) with the release bars, runs the project's
+own checks, and builds and checks its hand-off views. It ends with one
+verdict line for each database (`DIGEST MATCH` or the sign-off's last line)
+and fails if any step failed. We expect about two hours from a clean
+checkout. `make signoff-all` is the whole run, which signs off all five
+databases one after another (`e5acq-ssb` without the release bars) and
+should take about five and a half hours. Both times are estimates from the
+sign-off times of runs 22 to 26, since neither target has been run as a
+whole (run 28). `DIGEST_NAMES` and `SIGNOFF_NAMES` choose other sets, and
 `RELEASE_FLAGS=--record` a development run that renews `runs/signoff.csv`.
 `build/` holds all results and is never committed.
 
