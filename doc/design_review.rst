@@ -321,3 +321,129 @@ RTL and the released spare-cell netlist to check its claims.
 
 Rows R4 to R8 came from a second pass over the plan as revised after rows R1
 to R3.
+
+Release 1.3 run-start review
+----------------------------
+
+The run-start fix was reviewed by reviewers who had no part in it, from the
+requirements, the specification and the fix plan, with the patched RTL and the
+release 1.2 database (``e5acq-ssb-base``) to check its claims. Positions and
+slacks below come from that database, timed at ss with its sign-off
+parasitics. The engine simulations were short review runs of the patched
+``pm_engine`` against a changed copy (400 windows, 217 run starts at random
+cycles) and are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 33 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R9
+     - The gate on the D pin of ``step`` changes nothing at the ports. The
+       sequencer ignores ``step`` while ``busy`` is 0, and ``run_start`` wins
+       over it in the cycle of the run start. Its only effect is on the
+       simulation assertion "step before the group's state pairs were
+       loaded". The copy without the gate gave the same outputs in every
+       cycle and raised the assertion after 8 of the 217 run starts, each
+       in slots 3 to 12 of a group whose reads had begun but whose last
+       state load had not. The gate is also the one that cannot be placed
+       as planned. The ``step`` flop sits at x = 1,806 um, y = 632 um, in a
+       gap of the spare row, and the nearest spare cell is 215 um away,
+       beyond the plan's 150 um and beyond the reach of a ``buf_2`` (about
+       150 um of route, run 24).
+     - minor
+     - Proposed: drop the gate and qualify the assertion with ``busy``.
+       Not taken, because the assertion stays as it is. The gate stays, and
+       the count (run 29) moves the fix into the base layers, where a new
+       cell can stand beside ``step``.
+     - equivalence of the changed netlist with the revised patch; bench step
+       (proposed): run starts in slots 3 to 12 of a group, first and later
+       windows, with no assertion message
+   * - R10
+     - ``live`` cannot reach the ``best_valid`` and ``run_open`` gates with
+       spare cells. ``busy`` and the only ``run_start`` net inside the
+       engine lie at x = 1,800 to 2,000 um, while ``run_open`` is at
+       x = 1,542 um and ``best_valid`` at x = 1,403 um, about 550 and 730 um
+       of route away. The spare row holds no group between group 21
+       (x = 1,578 um) and group 22 (x = 2,028 um), so no repeater chain can
+       cross that 450 um gap. One ``buf_2`` hop over it loads about 120 fF,
+       where the cell reaches 0.45 ns of slew at 58 fF (run 24). The plan's
+       count of about 7 cells, each from a group within 150 um, therefore
+       cannot be built, and the failure would be the slew that stopped the
+       metal-only layouts of release 1.2.
+     - moderate
+     - Count the change before any layout, as run 24 did: the net, hops and
+       reach for each new pin. The only way across the gap is a long branch
+       from a strong released driver of the ``busy`` or ``run_start`` tree
+       (the ``inv_8`` ``rebuffer91395`` at x = 1,991 um carries
+       ``run_start`` there), and its added delay falls on ``busy``'s paths,
+       which have 0.74 ns of setup slack at ss. If the count does not close,
+       build a base-layer revision as for release 1.2. Done: the count (run
+       29) finds the same gap and the fix becomes a base-layer revision.
+     - ``make rsfix-count`` and its record (run 29); sign-off's slew on the
+       revised database, not yet run
+   * - R11
+     - A sample gap restarts a run in collection after window 0 has been
+       worked. The specification (Result packets) keeps word 7 at a restart,
+       so a ``STATUS`` after it should still give the window's cycle count.
+       ``pm_engine`` clears ``pm_cycles`` on ``run_start``, which
+       ``seq_ctrl`` raises for a restart as well as for ``START``, so word 7
+       reads 0. In the review run every run start in a worked window took it
+       from 7,378 to 7,963 cycles down to 0. Releases 1.0 to 1.2 do the same.
+       The model does not predict word 7 and the bench does not check it.
+     - minor
+     - Correct the specification: word 7 is cleared at every run start and
+       word 6 only at ``START``. The RTL of four releases agrees on this,
+       and Units and their interfaces (Detector, history and engine)
+       already says "since ``run_start``". Done in the specification
+       (Result packets), marked as corrected in release 1.3.
+     - bench step (proposed): ``STATUS`` before and after a gap in
+       collection, word 7 above 0 and then 0 until the next window ends
+   * - R12
+     - The new sentence that every ``RESULT`` after the old run's ``EVENT``
+       "is the same as in a run started from idle with the same samples" is
+       too broad, because a restart clears no packet source. With
+       ``res_ready`` low and a ``READ`` reply waiting, an E5b best of the
+       old run passes one cycle before a gap, and its ``RESULT`` is loaded
+       and held behind the reply. If the link stays stalled until the new
+       run's window 0 is judged, the new run's first passing candidate is
+       dropped, counted and marked as reported, so it is never reported in
+       that run. From idle it would be held and sent. A held ``DWELL``
+       report likewise delays the new run's first scan (Result FIFO and
+       ordering).
+     - minor
+     - Limit the sentence to runs in which no packet of the old run is
+       still held by its source, and point to Result FIFO and ordering.
+       Done: the sentence now holds for a link that takes every word.
+     - text only, no test proposed
+
+Cases worked and found clean: ``START`` and ``ABORT`` at every slot of a
+group and in its step phase, a metric row half written, the final swap (the
+last best leaves in slot 11 while ``busy`` is still 1), a core reset in mid
+window, a restart in a busy window, ``START`` in the first cycle after reset,
+two ``START`` commands back to back (the second gets ``ERROR`` code 5), all
+four sideband rules around a run start (a best delivered one cycle before is
+judged under the old rule and threshold, because the working copy changes
+with the run start and the rule register a cycle later), window ends from
+four cycles before to one cycle after the run start (the RTL drops exactly
+those in the four cycles up to and including it, and a window that ended in
+the cycle before those four keeps the engine busy for that one cycle), first
+against later
+windows (the first window of every run loads zeros and reads no metric), and
+``STATUS`` word 1 and the ``EVENT`` order (a ``RESULT`` loaded in the cycle of
+the run start holds the ``EVENT`` back). Nothing of the old run reaches a
+judged best through ``lead_pending``, ``last_word``, the chip registers,
+``term_count``, the metric SRAMs, the cross-check's held E5a best or
+``run_window``. Stale history reads still step the add-compare-select units
+for up to eight cycles, but every unit is loaded again before the next
+window's first step. The paths through the nets that the gates load have at
+least 0.74 ns of setup slack at ss (``busy``), with 1.07 ns on ``run_start``,
+about 3.96 ns on ``side_complete`` and ``term_valid``, and over 6 ns in the
+ready pipeline. Hold at ss is above 0.79 ns on all of them. Hold at ff was
+not timed, but the gates only lengthen those paths. The new gates sit
+between scan flops and are observed through ``best_valid``, ``run_open`` and the history flops, and
+the fix adds no flop.
