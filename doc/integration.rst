@@ -337,3 +337,38 @@ same rule finds 2.3% of the block's sites lost in release 1.1 already,
 almost all in the logic into and out of the SRAMs, which need a memory test
 of their own. The bound takes the rule flops as unknown even where a longer
 test could load them through the command port.
+
+Errata of releases 1.0 to 1.2
+-----------------------------
+
+Releases 1.0 to 1.2 share a fault of the path-metric engine at a run start.
+A ``START`` that follows an ``ABORT`` while the engine still works the
+aborted run's window, or a sample gap or ADC reset that restarts a run while
+the engine is busy, stops the engine's sequencing, but the work already on
+its way inside the engine is not dropped:
+
+* History reads that were issued before the run start still return, and their
+  steps reach the engine. In simulation this fires the RTL assertion "step
+  before the group's state pairs were loaded" when the run start falls after
+  a group's last step and before its state pairs are loaded again. The steps
+  themselves do not reach the ports.
+* Rows on their way to a best still deliver a best up to five cycles after
+  the run start, which is judged in the new run. If it passes, the old
+  window's candidate is reported during the new run's search and its index
+  counts as reported, so the new run never reports its own candidate with
+  that index (review rows R2 and R5).
+* Such a late row also marks the engine's running best as open. The first
+  E5a best of candidate 0 in the new run's first window is then taken as
+  the larger of the old row's best and its own, so its metric and phase can
+  be wrong.
+* A window whose last millisecond ends in the three cycles up to a restart
+  after a gap is still taken up by the engine in the new run, and its
+  candidates can be reported there.
+
+Release 1.3 drops all of this at the run start, as the interface
+specification (Collection) states. Until then a host can avoid the cases
+that follow an ``ABORT``: wait for the ``EVENT`` with code 2 before sending
+``START``. That ``EVENT`` leaves only once the engine has stopped and the
+result and trace sources have been idle for three cycles, so nothing of the
+aborted window is left in the engine. A restart after a sample gap cannot be
+avoided from the host.

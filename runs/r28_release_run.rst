@@ -184,4 +184,5 @@ Not run, and open
   dates (see above), so a new release sign-off of ``e5acq-ssb-base`` will
   give the report to write its digest from. It is needed once release 1.3's
   database takes its place in ``make signoff``.
-* CI does not yet run ``make release-digest-bad``.
+* CI runs ``make release-digest-bad``, and ``make release-digest-check`` on
+  the frozen, ECO and spare-cell databases that it rebuilds.

@@ -121,6 +121,14 @@ step ssb-base-checks make ssb-base-check
 step ssb-base-equivalence make ssb-base-equiv
 step ssb-base-fault-bound make ssb-base-fault-bound
 
+# Release 1.3: the run-start fix's patched sources, the count of its gates on the base-layer
+# database, the release digests' check on bad inputs, and the rebuilt frozen, ECO and spare-cell
+# databases against their digests
+step rsfix-sources make rsfix-src
+step rsfix-count make rsfix-count
+step release-digest-rejects make release-digest-bad
+step release-digests make release-digest-check
+
 collect_background
 
 echo
