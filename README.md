@@ -244,21 +244,18 @@ check's path, so any further stage there would break it.
 
 Other known weaknesses, none of which fails a check:
 
-- A `START` after an `ABORT` that takes effect while the path-metric engine
-  has history reads in flight (slots 1 to 6 of a group) fires the RTL
-  assertion "step before the group's state pairs were loaded" in
-  `pm_engine`, which stops the simulation. It was seen once in a
-  development sweep of the R1 step, which now avoids those cycles. Whether
-  the late step can change a result has not been traced, and a sample gap
-  while the engine is busy may reach the same cycles. Release 1.1 has the
-  same RTL.
-- A best arriving in the very cycle of a run start is judged by neither
-  run, and bests judged two to four cycles after a run start cover only the
-  rows delivered after it (for example phase 98 and metric 660 where the
-  window's best is phase 90 and 1,490), so under rules 0 and 2 the decision
-  itself can differ. The interface specification (Collection) states
-  neither. The R2 step starts the run one cycle before the best, where the
-  best is whole.
+- Release 1.3 (in progress, not released): the run-start fault of the
+  path-metric engine. A `START` after an `ABORT` while the engine still
+  works its window, or a restart after a sample gap while it is busy,
+  leaves history reads, rows and a window end of the old run in flight, and
+  they reach the new run (the errata in `doc/integration.rst`). The
+  interface specification (Collection) now states what a run start drops,
+  `eco/rsfix/rtl.patch` makes the RTL do it, and the design review's rows
+  R9 to R12 are answered. The count (run 29, `make rsfix-count`) shows that
+  the engine's four gates cannot be made from spares, so the fix is to be a
+  base-layer revision of release 1.2's database. That layout, its sign-off,
+  its checks and the hand-off from it have not been made, and release 1.2
+  stays the hand-off.
 - The patched testbench's twelve runs take about 45 s on a quiet machine
   and 61 s under load in `make ssb-bench`, against the 40 s guidance; the R1
   and R2 steps doubled the `commands` run.
