@@ -29,6 +29,7 @@ include tools/pnr.mk
 include tools/spare.mk
 include tools/ssb.mk
 include tools/ssb_base.mk
+include tools/rsfix.mk
 include tests/checks.mk
 include eco/fault_sites.mk
 
