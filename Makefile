@@ -30,6 +30,7 @@ include tools/spare.mk
 include tools/ssb.mk
 include tools/ssb_base.mk
 include tools/rsfix.mk
+include tools/rsfix_base.mk
 include tests/checks.mk
 include eco/fault_sites.mk
 
@@ -179,12 +180,14 @@ ci:
 # Small layout pictures for the README and the release records, wires left out: the routed
 # kit-update ECO database with its supply grid, the spare-cell database with each spare group
 # marked by a square, release 1.2's metal-only database with the spares in use marked as well, and
-# its base-layer database with the added cells marked
+# its base-layer database with the added cells marked, and release 1.3's base-layer revision with
+# its added cells marked
 PICTURE = QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=5 HIDE_SIGNALS=1 SRAM_VIEW_DIR=$(FLOW_WORK)/views \
   FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit flow/picture.tcl
 
-picture: eco spare ssb ssb-base
+picture: eco spare ssb ssb-base rsfix-base
 	DEF_FILE=$(ECO_DEF) IMAGE_FILE=doc/images/e5acq_eco.png $(PICTURE)
 	DEF_FILE=$(SPARE_DEF) IMAGE_FILE=doc/images/e5acq_spare.png HIDE_SUPPLY=1 MARK_SPARES=met2 $(PICTURE)
 	DEF_FILE=$(SSB_DEF) IMAGE_FILE=doc/images/e5acq_ssb.png HIDE_SUPPLY=1 MARK_SPARES=met2 MARK_USED=met5 $(PICTURE)
 	DEF_FILE=$(SSB_BASE_DEF) IMAGE_FILE=doc/images/e5acq_ssb_base.png HIDE_SUPPLY=1 MARK_SPARES=met2 MARK_NEW=met5 NEW_PREFIX=ssb_ $(PICTURE)
+	DEF_FILE=$(RSFIX_BASE_DEF) IMAGE_FILE=doc/images/e5acq_rsfix_base.png HIDE_SUPPLY=1 MARK_NEW=met5 NEW_PREFIX=rsfix_ $(PICTURE)

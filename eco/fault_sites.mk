@@ -24,3 +24,10 @@ ssb-base-fault-bound: ssb-base
 # The count on hand-written netlists, and its failure on each bad input
 ssb-fault-bound-bad:
 	tests/fault_sites/run.sh
+
+# Release 1.3's base-layer revision, against release 1.2's base-layer netlist that it starts from
+.PHONY: rsfix-base-fault-bound
+
+rsfix-base-fault-bound: rsfix-base
+	mkdir -p $(FAULT_WORK)
+	$(FAULT_SITES) $(RSFIX_BASE_RESULTS)/6_final.v $(SSB_BASE_RESULTS)/6_final.v --list $(FAULT_WORK)/rsfix-base_lost.txt

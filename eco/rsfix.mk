@@ -47,3 +47,28 @@ rsfix-count: ssb-base
 	  { tail -n 20 $(RSFIX_COUNT)/count.log; exit 1; }
 	tail -n 2 $(RSFIX_COUNT)/count.log
 	column -t $(RSFIX_COUNT)/sites.tsv
+
+# Own checks of release 1.3 as a base-layer revision: the floorplan, banned cells, the instance
+# change against release 1.2's base-layer database (cells added only) and against the frozen
+# database, the spares left whole, scan shift through the unchanged chains, and the four-state
+# reset check on the patched RTL and on the revised netlist. All run when one fails.
+RSFIX_BASE_DEF = $(RSFIX_BASE_RESULTS)/6_final.def
+RSFIX_BASE_ODB = $(RSFIX_BASE_RESULTS)/6_final.odb
+RSFIX_BASE_CHAINS = $(RSFIX_BASE_REPORTS)/rsfix_base_scan_chains.txt
+RSFIX_BASE_CHECKS = build/checks-rsfix-base
+
+.PHONY: rsfix-base-check
+
+rsfix-base-check: rsfix-base rsfix-src
+	status=0; \
+	python3 scripts/check_floorplan.py $(RSFIX_BASE_DEF) || status=1; \
+	python3 scripts/banned_cells.py $(RSFIX_BASE_RESULTS)/6_final.v --check || status=1; \
+	python3 scripts/instance_change.py $(SSB_BASE_DEF) $(RSFIX_BASE_DEF) --spare-prefix spare_ --added-only rsfix_ || status=1; \
+	python3 scripts/instance_change.py $(FLOW_RESULTS)/6_final.def $(RSFIX_BASE_DEF) --spare-prefix spare_ --limit 10 || status=1; \
+	python3 scripts/check_spare_use.py $(SPARE_DEF) $(RSFIX_BASE_DEF) --lef $(CELL_LEF) --none-used || status=1; \
+	$(MAKE) --no-print-directory scan-check SCAN_DB=$(RSFIX_BASE_ODB) SCAN_CHAINS=$(RSFIX_BASE_CHAINS) \
+	  CHECKS_WORK=$(RSFIX_BASE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory reset-check RESET_RTL=$(RSFIX_SRC)/rtl RESET_WORK=$(RSFIX_BASE_CHECKS)/reset_x || status=1; \
+	$(MAKE) --no-print-directory reset-check-netlist SCAN_DB=$(RSFIX_BASE_ODB) SCAN_CHAINS=$(RSFIX_BASE_CHAINS) \
+	  CHECKS_WORK=$(RSFIX_BASE_CHECKS) || status=1; \
+	exit $$status
