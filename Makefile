@@ -171,6 +171,7 @@ check: build/synth/cells.txt
 	signoff validate signoff/e5acq-spare.toml
 	signoff validate signoff/e5acq-ssb.toml
 	signoff validate signoff/e5acq-ssb-base.toml
+	signoff validate signoff/e5acq-rsfix-base.toml
 	python3 scripts/cell_report.py --flat build/synth/e5acq.v --check > /dev/null
 
 # What CI runs on every landing

@@ -252,10 +252,16 @@ Other known weaknesses, none of which fails a check:
   interface specification (Collection) now states what a run start drops,
   `eco/rsfix/rtl.patch` makes the RTL do it, and the design review's rows
   R9 to R12 are answered. The count (run 29, `make rsfix-count`) shows that
-  the engine's four gates cannot be made from spares, so the fix is to be a
-  base-layer revision of release 1.2's database. That layout, its sign-off,
-  its checks and the hand-off from it have not been made, and release 1.2
-  stays the hand-off.
+  the engine's four gates cannot be made from spares, so the fix is a
+  base-layer revision of release 1.2's database, `e5acq-rsfix-base`
+  (`make rsfix-base`): 10 cells added, 19 nets routed, setup at ss +0.098
+  ns in the block (in `pm_engine`, not the change) and +2.233 ns through
+  the change, by the stage's own timing. Its own checks, its proof against
+  the patched RTL and its stuck-at bound (0 of 126 new sites) pass, and a
+  sign-off run of its placement, frozen, electrical and slack checks
+  passed on a development build. The patched testbench for release 1.3,
+  the whole sign-off with the release bars and the hand-off from it have
+  not been made, so release 1.2 stays the hand-off.
 - The patched testbench's twelve runs take about 45 s on a quiet machine
   and 61 s under load in `make ssb-bench`, against the 40 s guidance; the R1
   and R2 steps doubled the `commands` run.
