@@ -171,18 +171,15 @@ Not run, and open
 -----------------
 
 * Neither ``make signoff`` nor ``make signoff-all`` was run as a whole.
-* No digest of ``e5acq-ssb-base`` was written. The only release report of it
-  on disk, from run 26's first release run, has the verdict FAIL on the
-  record check alone (``build/keep/r26-base-release1/report.json``)::
+* The only release report of ``e5acq-ssb-base`` on disk at first, from run
+  26's first release run, had the verdict FAIL on the record check alone
+  (the second, passing run of run 26 wrote its report in a clean clone that
+  is gone). A new release sign-off of the development build, 14:30 to 15:21
+  UTC, passed with the lock check applying::
 
-      "verdict": "FAIL", "release": true
-      record  run  error  runs/signoff.csv has no row for e5acq-ssb-base: run once with --record, and commit it
+      SIGNOFF PASS e5acq-ssb-base: 31 passed; not applicable: rebuilt, levels, faults
 
-  The second release run of run 26, which passed on the same layout,
-  wrote its report in the clean clone, and no copy of it is on this
-  machine. The current rebuild is the first run's layout except for the
-  dates (see above), so a new release sign-off of ``e5acq-ssb-base`` will
-  give the report to write its digest from. It is needed once release 1.3's
-  database takes its place in ``make signoff``.
+  Its digest was written from that report, and ``make release-digest-check``
+  then matched all four earlier databases.
 * CI runs ``make release-digest-bad``, and ``make release-digest-check`` on
-  the frozen, ECO and spare-cell databases that it rebuilds.
+  the frozen, ECO, spare-cell and base-layer databases that it rebuilds.

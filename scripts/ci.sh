@@ -123,8 +123,8 @@ step ssb-base-fault-bound make ssb-base-fault-bound
 
 # Release 1.3: the run-start fix's patched sources, the count of its gates on the base-layer
 # database, the fix as a base-layer revision of that database with its checks, proof and bound,
-# the release digests' check on bad inputs, and the rebuilt frozen, ECO and spare-cell databases
-# against their digests
+# the release digests' check on bad inputs, and the rebuilt frozen, ECO, spare-cell and release
+# 1.2 base-layer databases against their digests
 step rsfix-sources make rsfix-src
 step rsfix-count make rsfix-count
 step rsfix-base make rsfix-base
@@ -132,7 +132,7 @@ step rsfix-base-checks make rsfix-base-check
 step rsfix-base-equivalence make rsfix-base-equiv
 step rsfix-base-fault-bound make rsfix-base-fault-bound
 step release-digest-rejects make release-digest-bad
-step release-digests make release-digest-check
+step release-digests make release-digest-check "DIGEST_NAMES=e5acq e5acq-eco e5acq-spare e5acq-ssb-base"
 
 collect_background
 
