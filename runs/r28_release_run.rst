@@ -182,4 +182,11 @@ Not run, and open
   Its digest was written from that report, and ``make release-digest-check``
   then matched all four earlier databases.
 * CI runs ``make release-digest-bad``, and ``make release-digest-check`` on
-  the frozen, ECO, spare-cell and base-layer databases that it rebuilds.
+  the frozen, ECO, spare-cell and base-layer databases that it rebuilds. In
+  CI on a clean clone of ``e2c9233`` with an empty HOME (49 passed, 1
+  failed, 42 minutes) the three first matched and the base-layer one failed
+  with "netlist missing", because CI had not synthesized release 1.2's
+  patched RTL. With ``make ssb-synth`` ahead of the check, all four matched
+  in the same clone, so rebuilds from a clean checkout are bit-identical in
+  DEF and netlists and differ in the GDS only by its dates. CI was not run
+  again after that change.

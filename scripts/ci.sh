@@ -132,7 +132,7 @@ step rsfix-base-checks make rsfix-base-check
 step rsfix-base-equivalence make rsfix-base-equiv
 step rsfix-base-fault-bound make rsfix-base-fault-bound
 step release-digest-rejects make release-digest-bad
-step release-digests make release-digest-check "DIGEST_NAMES=e5acq e5acq-eco e5acq-spare e5acq-ssb-base"
+step release-digests make ssb-synth release-digest-check "DIGEST_NAMES=e5acq e5acq-eco e5acq-spare e5acq-ssb-base"
 
 collect_background
 
