@@ -72,3 +72,18 @@ rsfix-base-check: rsfix-base rsfix-src
 	$(MAKE) --no-print-directory reset-check-netlist SCAN_DB=$(RSFIX_BASE_ODB) SCAN_CHAINS=$(RSFIX_BASE_CHAINS) \
 	  CHECKS_WORK=$(RSFIX_BASE_CHECKS) || status=1; \
 	exit $$status
+
+# The run-start steps: every cycle of a path-metric group on release 1.2's RTL and on the fixed RTL,
+# with the engine's step assertion counted for each point
+.PHONY: rsfix-trace rsfix-released-miss rsfix-bench-bad
+
+rsfix-trace: rsfix-src ssb-src
+	tests/rsfix_bench/trace.sh
+
+# The release 1.3 bench on release 1.2's RTL, open in signoff/pending while those steps fail there
+rsfix-released-miss: rsfix-src ssb-src
+	tests/rsfix_bench/released_miss.sh
+
+# Each run-start check on release 1.2's RTL and on copies of the fix with one gate left out
+rsfix-bench-bad: rsfix-src ssb-src
+	tests/rsfix_bench/run_bad.sh
