@@ -222,9 +222,11 @@ RTL and the released spare-cell netlist to check its claims.
        that index is never reported. Release 1.1 has the same fault. Under
        rules 1 and 2 such a best passes on one sideband.
      - moderate
-     - Not fixed. With the rule at 0 the block must report exactly as release
-       1.1, which has the same behaviour, so the interface specification
-       (Collection) now states it.
+     - Not fixed in release 1.2. With the rule at 0 the block must report
+       exactly as release 1.1, which has the same behaviour, so the
+       interface specification (Collection) stated it. Fixed in release 1.3,
+       whose run start drops the window in flight; its testbench moves the
+       R1 and R2 steps to the new rules (run 27).
      - bench ``commands``, R2 step: the old window's candidate 2 is the new
        run's first ``RESULT``, equal to the model's packet, and the new run
        never reports its own candidate 2; ``make ssb-bench-bad``

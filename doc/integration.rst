@@ -345,30 +345,40 @@ Releases 1.0 to 1.2 share a fault of the path-metric engine at a run start.
 A ``START`` that follows an ``ABORT`` while the engine still works the
 aborted run's window, or a sample gap or ADC reset that restarts a run while
 the engine is busy, stops the engine's sequencing, but the work already on
-its way inside the engine is not dropped:
+its way inside the engine is not dropped. The testbench's run-start steps
+(run 27) reached each case below on release 1.2's RTL, by ``ABORT`` and
+``START`` and by a restart alone. Cycles count from the run start to the E5b
+best of the candidate concerned.
 
 * History reads that were issued before the run start still return, and their
   steps reach the engine. In simulation this fires the RTL assertion "step
-  before the group's state pairs were loaded" when the run start falls after
-  a group's last step and before its state pairs are loaded again. The steps
-  themselves do not reach the ports.
+  before the group's state pairs were loaded" (run starts 6 to 10 cycles
+  before a best, and in later windows). The steps themselves do not reach
+  the ports.
 * Rows on their way to a best still deliver a best up to five cycles after
-  the run start, which is judged in the new run. If it passes, the old
-  window's candidate is reported during the new run's search and its index
-  counts as reported, so the new run never reports its own candidate with
-  that index (review rows R2 and R5).
-* Such a late row also marks the engine's running best as open. The first
-  E5a best of candidate 0 in the new run's first window is then taken as
-  the larger of the old row's best and its own, so its metric and phase can
-  be wrong.
+  the run start, which is judged in the new run. One cycle before, the whole
+  best is judged there: the old window's candidate is reported during the
+  new run's search with the old window's phase, its index counts as
+  reported, and the new run never reports its own candidate with that index
+  (review rows R2 and R5). Four or five cycles before, a partial best can
+  pass and give an extra ``RESULT`` with a wrong metric (660 for 1,490 in
+  the testbench's case).
+* Rows that arrive later still mark the engine's running best as open, so
+  the first E5a best of candidate 0 in the new run's first window is merged
+  with the old row's best, and its metric and phase can be wrong (1,490 for
+  274 in the testbench's case, and candidate 0 reported at the old phase).
 * A window whose last millisecond ends in the three cycles up to a restart
-  after a gap is still taken up by the engine in the new run, and its
-  candidates can be reported there.
+  after a gap is still taken up by the engine in the new run. Its candidates
+  are reported there, and when that window finishes the new run ends early:
+  ``STATUS`` shows it idle and its ``EVENT`` is dropped.
 
 Release 1.3 drops all of this at the run start, as the interface
 specification (Collection) states. Until then a host can avoid the cases
 that follow an ``ABORT``: wait for the ``EVENT`` with code 2 before sending
 ``START``. That ``EVENT`` leaves only once the engine has stopped and the
-result and trace sources have been idle for three cycles, so nothing of the
-aborted window is left in the engine. A restart after a sample gap cannot be
-avoided from the host.
+result and trace sources have been idle for three cycles, and the testbench
+step that waits for it saw every ``RESULT`` of the aborted window ahead of
+the ``EVENT`` and a new run equal to one started from idle. Polling
+``STATUS`` is not enough, because word 1 reads idle as soon as the
+``ABORT`` is taken, while the engine still works its window. A restart after
+a sample gap cannot be avoided from the host.

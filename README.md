@@ -68,7 +68,13 @@ signed off again in run 26, because their sources are unchanged since run
 
 come from a development build of commit e5b7fec in the same round, from run
 23 on a development build, and from run 22 on a clean clone, each with the
-release bars. `runs/r26_release.rst` has the report excerpts.
+release bars. `runs/r26_release.rst` has the report excerpts. In run 28
+(development builds in the project's folder, so that the lock check
+applies, from commit f68be7d on, whose later changes leave these databases as
+they are), the kit-update, spare-cell and base-layer databases were signed
+off again with the release bars, each with `SIGNOFF PASS ...: 31 passed;
+not applicable: rebuilt, levels, faults`, and their digests were written
+from those reports.
 
 The databases belong to the releases as follows. The frozen design is what
 `make gds` builds from the RTL, unchanged since release 1.0. The kit update
@@ -259,12 +265,23 @@ Other known weaknesses, none of which fails a check:
   the change, by the stage's own timing. Its own checks, its proof against
   the patched RTL and its stuck-at bound (0 of 126 new sites) pass, and a
   sign-off run of its placement, frozen, electrical and slack checks
-  passed on a development build. The patched testbench for release 1.3,
-  the whole sign-off with the release bars and the hand-off from it have
-  not been made, so release 1.2 stays the hand-off.
-- The patched testbench's twelve runs take about 45 s on a quiet machine
-  and 61 s under load in `make ssb-bench`, against the 40 s guidance; the R1
-  and R2 steps doubled the `commands` run.
+  passed on a development build (run 30, commit 21c5929). Release 1.3's
+  testbench (run 27) traces the fault on release 1.2's RTL, where its steps
+  give 21 failing checks and 25 assertion lines (`make
+  rsfix-released-miss`, listed in `signoff/pending`), and passes all twelve
+  runs on the fixed RTL (`make rsfix-bench`); `make rsfix-bench-bad`
+  rejects six faulty copies. Those steps have not been through sign-off's
+  bench, coverage, mutants or gate simulation, the whole sign-off with the
+  release bars and the hand-off from it have not been made, and release 1.2
+  stays the hand-off. The release 1.3 bench takes 85 to 100 s, and cannot
+  come under the 40 s guidance without dropping steps, because each
+  run-start point needs a run up to its window (about 140,000 cycles).
+- The release 1.2 testbench's twelve runs take about 45 s on a quiet
+  machine and 61 s under load in `make ssb-bench`, against the 40 s
+  guidance; the R1 and R2 steps doubled the `commands` run.
+- CI took about 42 minutes on a clean clone of e2c9233 (49 passed, 1
+  failed, fixed in 8e95974), over its 40-minute aim; the release 1.2
+  testbench's bad inputs beside the flow (33 minutes) set its length.
 - The metal-only database's four new flops are outside the scan chains, and
   its stuck-at bound (1,334 of 921,120 sites, 0.145%) rests on a structural
   rule, not on ATPG.
