@@ -24,6 +24,7 @@ include eco/kit.mk
 include eco/ssb.mk
 include eco/ssb_base.mk
 include eco/rsfix.mk
+include eco/mend.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/spare.mk
@@ -31,8 +32,11 @@ include tools/ssb.mk
 include tools/ssb_base.mk
 include tools/rsfix.mk
 include tools/rsfix_base.mk
+include tools/mend.mk
+include tools/mend_base.mk
 include tests/checks.mk
 include eco/fault_sites.mk
+include eco/mend_base.mk
 
 # Sign-off of a release. Every database is rebuilt, each earlier release is held to the digest of
 # its layout and netlist that its own release sign-off read, and the new release alone is signed
