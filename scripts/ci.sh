@@ -66,12 +66,13 @@ placed=build/flow/results/sky130hd/e5acq/base/3_place.def
 step model-tests python3 -m pytest -q model/test_model.py
 step cases-current make cases-check
 
-# Release 1.2's patched sources and the updated kit copy that its sign-off reads, with sign-off's
-# function checks on them and the patched
-# testbench's bad inputs beside the flow
-step ssb-sources make ssb-src kit
-run_background ssb-function signoff run signoff/e5acq-ssb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-ssb
+# The patched sources of releases 1.2 to 1.4 and the updated kit copy that their sign-off reads,
+# with sign-off's function checks on release 1.4's and each patched testbench's bad inputs beside
+# the flow
+step patched-sources make ssb-src rsfix-src mend-src kit
+run_background mend-function signoff run signoff/e5acq-mend-base.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-mend
 run_background ssb-bench-rejects make ssb-bench-bad
+run_background mend-bench-rejects make mend-bench-bad
 run_background fault-bound-rejects make ssb-fault-bound-bad
 step function signoff run signoff/e5acq.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 step synthesis make synth
@@ -107,13 +108,8 @@ step spare make spare
 step spare-checks make spare-check
 step spare-check-rejects make spare-check-bad
 
-# Release 1.2: the metal-only change on the spare-cell database, its checks and its proof against
-# the patched RTL
-step ssb make ssb
-step ssb-checks make ssb-check
-step ssb-check-rejects make ssb-check-bad
-step ssb-equivalence make ssb-equiv
-step ssb-fault-bound make ssb-fault-bound
+# The spare-use check, which the base-layer revisions run with no spare in use, on bad inputs
+step spare-use-rejects make ssb-check-bad
 
 # Release 1.2 in the base layers: new cells beside the logic on the spare-cell database
 step ssb-base make ssb-base
@@ -121,16 +117,22 @@ step ssb-base-checks make ssb-base-check
 step ssb-base-equivalence make ssb-base-equiv
 step ssb-base-fault-bound make ssb-base-fault-bound
 
-# Release 1.3: the run-start fix's patched sources, the count of its gates on the base-layer
-# database, the fix as a base-layer revision of that database with its checks, proof and bound,
-# the release digests' check on bad inputs, and the rebuilt frozen, ECO, spare-cell and release
-# 1.2 base-layer databases against their digests
-step rsfix-sources make rsfix-src
-step rsfix-count make rsfix-count
+# Release 1.3: the run-start fix as a base-layer revision of release 1.2's database, with its
+# checks, proof and bound
 step rsfix-base make rsfix-base
 step rsfix-base-checks make rsfix-base-check
 step rsfix-base-equivalence make rsfix-base-equiv
 step rsfix-base-fault-bound make rsfix-base-fault-bound
+
+# Release 1.4: the TRACE end and the FIFO's write hold as a base-layer revision of release 1.3's,
+# with its checks, proof and bound
+step mend-base make mend-base
+step mend-base-checks make mend-base-check
+step mend-base-equivalence make mend-base-equiv
+step mend-base-fault-bound make mend-base-fault-bound
+
+# The release digests' check on bad inputs, and the rebuilt frozen, ECO, spare-cell and release
+# 1.2 base-layer databases against their digests
 step release-digest-rejects make release-digest-bad
 step release-digests make ssb-synth release-digest-check "DIGEST_NAMES=e5acq e5acq-eco e5acq-spare e5acq-ssb-base"
 
