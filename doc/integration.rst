@@ -103,12 +103,15 @@ What the link partners must guarantee
 * The command link partner holds ``cmd_data`` stable with ``cmd_valid`` until
   ``cmd_ready`` is seen high, and the result link partner takes a word only in
   a cycle with ``res_valid`` and ``res_ready`` both high.
-* The result link partner must not hold ``res_ready`` low for longer than one
-  epoch (1 ms) while a command reply is waiting during a search. A reply
-  held longer leaves the dwell that closes meanwhile unscanned, and a scan
-  held until collection would start selects nothing, so the run stays in
-  search and selects at a later dwell (interface specification, Result FIFO
-  and ordering). The testbench's ``held_reply`` test holds a reply across the
+* With ``DWELL`` reports on (``debug`` bit 0), the scan of a dwell waits
+  while a command reply waits for room in the result FIFO. The result link
+  partner must then not let a waiting reply hold the scan for longer than one
+  epoch less the scan's own time, which is about 9 x H core cycles (interface
+  specification, Timing of a run). A scan held longer ends late and selects
+  nothing, the dwell that closes meanwhile may go unscanned, and the run
+  stays in search and selects at a later dwell (interface specification,
+  Result FIFO and ordering). Without ``DWELL`` reports a waiting reply does
+  not delay the scan. The testbench's ``held_reply`` test holds a reply across the
   scan of dwell 0, into the end of the scan of dwell 1 and across it, and
   checks each outcome. It is in the bench's main list and passes. Results that find the result FIFO full
   are dropped and counted, and command replies are never dropped.

@@ -37,8 +37,11 @@ Port           Dir Width Clock    Edge  Function
 The four sample fields are 4-bit two's complement (-8 to 7). A sample is taken on
 a rising edge of ``adc_clk`` when ``smp_valid`` is 1. Both links transfer a word
 on a rising edge of ``core_clk`` when valid and ready are both 1. ``cmd_data``
-may change freely while ``cmd_valid`` is 0, and the engine holds ``res_data``
-stable while ``res_valid`` is 1 and ``res_ready`` is 0.
+may change freely while ``cmd_valid`` is 0. Once the engine sets ``res_valid``,
+it keeps it at 1 and holds ``res_data`` stable until the word is taken.
+A latency of n core cycles from an event off the core clock (an ``adc_clk``
+edge or a change of ``adc_rst_n``) means the cycle that begins with the nth
+rising edge of ``core_clk`` after the event.
 
 Reset
 -----
@@ -56,25 +59,29 @@ port behind it accepts nothing: ``smp_valid`` is ignored during ADC reset,
     Every core register and every configuration register returns to its reset
     value, the result FIFO is emptied and any run is lost. The ADC side sees the
     core reset as a synchronized level: while it lasts, the sample FIFO's write
-    pointer is held at zero and incoming samples are discarded. After the release
+    pointer is held at zero and incoming samples are discarded without a gap bit. After the release
     the engine is idle, and the first command word can be accepted in the first
     cycle in which ``cmd_ready`` is 1.
 
 ``adc_rst_n`` alone
     The sample capture registers and the FIFO write side return to reset, and
-    samples are ignored. The core sees the ADC reset as a synchronized level and
-    acts on it synchronously: the FIFO read side holds its pointer at zero and
+    samples are ignored. The core sees the ADC reset as a synchronized level,
+    two core cycles after ``adc_rst_n`` falls, and acts on it synchronously:
+    the FIFO read side holds its pointer at zero and
     reports empty until both pointers read zero again, and the front end's valid
     flag, the carrier NCOs and the slot sequencing of the correlator bank are
     cleared. An ADC reset during a run counts as a sample gap (below), so the run
-    is restarted. Configuration, counters and every packet already made are
+    is restarted. An ADC reset that is already asserted when ``START`` is
+    accepted is no gap of that run, which begins with the first sample read
+    after the release. Configuration, counters and every packet already made are
     kept (see Result FIFO and ordering).
 
 After ``adc_rst_n`` rises, the two sides answer each other's reset level
 through their synchronizers before the FIFO takes samples again. Samples from
 the twelfth rising edge of ``adc_clk`` after the release on are taken, and
 earlier ones may be discarded without a gap bit, since the core counts the ADC
-reset itself as a gap.
+reset itself as a gap. A second ADC reset that begins before that twelfth edge
+may be counted with the first as one gap, with one ``EVENT`` code 1.
 
 No reset is applied asynchronously to the other domain's logic. In test mode
 (``test_mode`` = 1) the reset synchronizers are bypassed so that both resets are
@@ -92,12 +99,16 @@ when the core is held off, for example by a reset.
 The core reads samples whenever the FIFO is not empty, also while idle, where
 they are discarded. Every sample read is counted in the status (``samples``).
 A *sample gap* is either a word with the gap bit set or an ADC reset seen by the
-core. Each gap is counted in the status (``gaps``). A gap during a run (search or
-collection) abandons it, emits an ``EVENT`` packet with code 1, and restarts the
-search with the same working configuration. The restarted run begins with the
-first sample read after the gap (the word that carries the gap bit, or the first
-word after the ADC reset). Nothing measured before the gap is reported, apart
-from packets that were already made (see Result FIFO and ordering).
+core. The core sees a word with the gap bit three core cycles after the
+``adc_clk`` edge that follows the one taking its sample (eight or nine after
+the taking edge at 20.46 MHz), and up to five cycles later for each word ahead
+of it in the FIFO. Each gap is counted in the status (``gaps``). A
+gap during a run (search or collection) abandons it, emits an ``EVENT`` packet
+with code 1, and restarts the search with the same working configuration. The
+restarted run begins with the first sample read after the gap (the word that
+carries the gap bit, or the first word after the ADC reset). Nothing measured
+before the gap is reported, apart from packets that were already made (see
+Result FIFO and ordering).
 
 A run begins with the first sample read after the ``START`` command is accepted.
 To give a known start, the testbench stops the sample stream, lets the FIFO
@@ -141,7 +152,8 @@ Unknown opcode                                     header dropped, ``ERROR`` cod
 ================================================== ==================================================
 
 The address of a ``WRITE`` word counts on in 9 bits, so a word past address
-0xFF is unmapped. Bits that a register does not hold are cleared before its
+0xFF is unmapped, and its ``ERROR`` byte holds the low 8 bits of the address
+(0x00 for 0x100). Bits that a register does not hold are cleared before its
 range check (``epoch_len`` 20,000 is taken as 3,616), and the unused chips 100
 to 127 of the pilot codes are stored and read back.
 
@@ -153,8 +165,11 @@ counted in the status (``cmd_errors``).
 A command that produces a reply (``READ``, ``STATUS``, and any error) hands it
 to the result transmitter, which holds at most one reply. The reply waits,
 ahead of every other packet, until it fits into the result FIFO, and
-``cmd_ready`` is 0 while a reply waits. Commands are therefore never lost, and
-their replies leave in command order.
+``cmd_ready`` is 0 while a reply waits. Up to two command words taken before
+``cmd_ready`` falls wait in the decoder and are parsed once the reply has been
+written into the result FIFO, so a ``STATUS`` among them copies its words 2 to
+7 only then. Commands are therefore never lost, and their replies leave in
+command order.
 
 Configuration registers
 -----------------------
@@ -224,7 +239,8 @@ The ``STATUS`` words are:
 ==== =========================================================================================================
 Word Content
 ==== =========================================================================================================
-1    [1:0] state (0 idle, 1 search, 2 collection), [12:8] windows finished, [19:16] number of candidates
+1    [1:0] state (0 idle, 1 search, 2 collection), [12:8] windows collected (handed to the path-metric
+     engine), [19:16] number of candidates
 2    ``samples``: samples read since core reset, modulo 2^32
 3    ``gaps``: sample gaps since core reset
 4    ``dropped``: packets dropped since core reset because the result FIFO was full
@@ -233,26 +249,36 @@ Word Content
 7    ``pm_cycles``: the most core cycles the path-metric engine took for one window in the current or last run
 ==== =========================================================================================================
 
+Word 1 [12:8] and [19:16] are cleared at every run start and keep the current
+or last run's values while the engine is idle.
 Word 6 is cleared at ``START``, but not at a restart after a gap. Word 7 is
 cleared at every run start, a restart after a gap included, as in every
 release (this sentence was corrected in release 1.3).
-``pm_cycles`` counts from the cycle after a window's last history write to the
-cycle in which the engine has written back its last state pair of that window.
+``pm_cycles`` counts the cycles from the one in which the engine takes up a
+window (see Timing of a run) to the one in which it has written back its last
+state pair of that window, both included.
 Words 2 to 7 are copied in the cycle in which the ``STATUS`` header is parsed.
 
 Word 6 counts the dwells whose candidate scan ended in time, whether the scan
 found candidates or not. In time means that the epoch after the dwell has not
 ended yet: the scan of dwell d must end before the cycle in which the last dump
 of epoch ``(d + 1) * dwell + 1`` reaches the detector, and a scan that ends in
-that very cycle is late. This is the same test that decides whether the scan
-may select (see Result FIFO and ordering). A late scan still gives all its
-``DWELL`` packets but is not counted, and a dwell left unscanned is not counted
-either. A scan that ends in time is counted from the second cycle after it
-ends, so a ``STATUS`` sent after the dwell's last ``DWELL`` packet has left the
-block always includes it. If a scan is still running when ``ABORT`` stops the
-run, it runs to its end and gives its ``DWELL`` packets (possibly after the
-``EVENT``), but it is not counted. When no reply is held for over an epoch,
-every dwell of the search is scanned in time. Word 6 is then the number of
+that very cycle is late. That dump is the one of hypothesis H - 1, and it
+reaches the detector N_LANES + 33 or N_LANES + 34 core cycles after the
+``adc_clk`` edge that takes the sample bringing its epoch flag. This is the
+same test that decides whether the scan may select (see Result FIFO and
+ordering). A late scan still gives all its ``DWELL`` packets but is not
+counted, and a dwell left unscanned is not counted either. A scan that ends in
+time is counted from the second cycle after it ends, so a ``STATUS`` sent after
+the dwell's last ``DWELL`` packet has left the block always includes it. If a
+scan is still running when ``ABORT`` stops the run, it runs on until it ends or
+the next run start stops it, gives its ``DWELL`` packets (possibly after the
+``EVENT``), and is not counted.
+
+Without ``DWELL`` reports, a waiting command reply does not delay the scan.
+With them, the scan waits while a reply waits, and every dwell of the search
+is scanned in time as long as no reply holds a scan for longer than one epoch
+less the scan's own time (see Timing of a run). Word 6 is then the number of
 dwells closed in the run so far, the selecting dwell included, and it stays
 the same through collection.
 
@@ -274,16 +300,17 @@ of word 1 upwards (value i in bits 20i to 20i + 19 of the 160-bit string).
 Result FIFO and ordering
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The result FIFO holds 16 words. A packet is written whole or not at all. Each
-source (command replies, events, results, dwell reports, traces) holds at most
-one packet. When several are waiting, the next packet written is the first of
-command reply, event, result, dwell report and trace. A waiting command reply
-holds the command link as described above. Any other packet that does not fit
+The result FIFO holds 16 words, the ``res_data`` register included. A packet
+is written whole or not at all. Each source (command replies, events, results,
+dwell reports, traces) holds at most one packet. When several are waiting, the
+next packet written is the first of command reply, event, result, dwell
+report and trace. A waiting command reply holds the command link as described
+above. Any other packet that does not fit
 when its turn comes is dropped and counted in ``dropped``; one produced while
 its source still holds a packet is dropped the same way, except dwell reports,
 whose scan waits instead. A scan that waits so long that the next dwell closes
-first (a command reply held for over an epoch by ``res_ready`` low) leaves that
-next dwell unscanned: it gives no ``DWELL`` packets and no selection, and the
+first (a command reply held by ``res_ready`` low) leaves that next dwell
+unscanned: it gives no ``DWELL`` packets and no selection, and the
 search goes on with the dwell after it.
 
 Collection starts when the epoch after the selecting dwell ends (see
@@ -464,8 +491,12 @@ window (``windows``) the run ends with ``EVENT`` code 0 and the engine is idle.
 A run start (``START``, or a restart after a sample gap) clears the reported
 set and drops the window that the engine is working on. This was added in
 release 1.3, and the integration notes give the behaviour of earlier releases
-(Errata). ``ABORT`` alone ends the run but lets the engine finish its window,
-whose candidates are judged and reported as usual, so a ``START`` that follows
+(Errata). The run start is the third core cycle after the one in which
+``START`` is taken at ``cmd_data``, unless a waiting command reply holds the
+``START`` in the decoder (see Command packets), and for a restart it is the
+cycle in which the core sees the gap (see Samples and the sample FIFO).
+``ABORT`` alone ends the run but lets the engine finish its window, whose
+candidates are judged and reported as usual, so a ``START`` that follows
 while that window is still running drops the rest of it. In detail:
 
 * A best delivered before the cycle of the run start is judged in the old
@@ -508,8 +539,8 @@ decision and the packet load changes neither. The packet keeps its layout,
 with both data signs and both metrics. Like every register, the rule is copied
 at ``START`` and read from that copy, so a write during a run takes effect at
 the next ``START`` and a restart after a gap keeps it. The cross-check takes
-the copy through one register, so a decision sees a new rule from the second
-cycle after the ``START`` is accepted. ``READ`` returns the
+the copy through one register, so a decision sees a new rule from the cycle
+after the run start. ``READ`` returns the
 written value, and the core reset clears the register and its copy to 0. With rule 0 the engine
 reports exactly as in release 1.1. For example, with rule 1 a candidate whose
 E5a best metric reaches ``pm_threshold`` in window 0 is reported after window 0
@@ -519,9 +550,13 @@ threshold, and it is not reported again in that run.
 Timing of a run
 ^^^^^^^^^^^^^^^
 
-The selection takes a few hundred cycles and must end before the first
-collected dump, which the skipped epoch guarantees. The engine needs fewer than
-10,000 core cycles for a window of eight candidates, and it starts when a
-window's last dump has been written. With the smallest epoch (128 chips, about
-1,300 cycles) a window lasts over 130,000 cycles, so the engine always finishes
-before the next window ends.
+The scan of a dwell takes about 6 core cycles a hypothesis, or 9 with
+``DWELL`` reports on and the link taking every word, which is about 660 or 990
+cycles for H = 110. It must end in time (see Result packets), which the skipped
+epoch guarantees unless a waiting command reply holds it. The engine needs
+fewer than 10,000 core cycles for a window of eight candidates. It takes up a
+window four cycles after every hypothesis, not only the candidates, has
+delivered the dump of the window's last millisecond, which can be up to about
+5 cycles a hypothesis after the last candidate's dump. With the smallest epoch
+(128 chips, about 1,300 cycles) a window lasts over 130,000 cycles, so the
+engine always finishes before the next window ends.

@@ -61,9 +61,13 @@ Detector
     The power of a dump is at most 8 x 2048^2 = 2^25, and a dwell of 64 epochs
     at most 2^31, which fits 32 bits. Each dump costs a read and a write on the
     SRAM's port 0, 40% of the cycles at the peak. The scan of the finished half
-    uses the remaining cycles and needs about 110 x 5/3 = 183 cycles, against
-    at least 400 samples (over 2,000 cycles) before the first collected dump,
-    because collection skips one epoch.
+    uses the remaining cycles and takes about 6 cycles a hypothesis, or 9 with
+    ``DWELL`` reports on and the link taking every word, which is about
+    110 x 9 = 990 cycles. It must end within the epoch after the dwell, because
+    collection skips one epoch, and that epoch lasts at least 253 samples
+    (128 chips at the highest ``code_rate``, about 1,330 cycles). With the
+    smallest epoch and H = 110 this leaves about 340 cycles in which a waiting
+    command reply may hold a scan with reports on.
 
 History
     A window is 100 ms of two words (E5a, E5b) per candidate. Two windows of
@@ -216,7 +220,7 @@ of the sources in ``build/ssb/src``:
   ``sideband_working``.
 * ``xcheck`` takes it through one register, ``sideband_rule``, on the free
   core clock with its own reset, so the decision sees a new rule from the
-  second cycle after ``START``. The command decoder sits about 700 um from
+  cycle after the run start. The command decoder sits about 700 um from
   the cross-check, and the register gives that hop a whole cycle, so that
   the selects start next to the logic they drive.
 * ``xcheck`` decodes ``take_a`` (rule 1), ``take_b`` (rule 2) and

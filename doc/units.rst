@@ -105,7 +105,9 @@ power to the dwell sum and passes the complete dump on:
 
 ``history`` writes the two words of a candidate's dump into that candidate's
 SRAM at address ``{window[0], sideband, millisecond[6:0]}`` and raises
-``window_ready`` with ``window_index[4:0]`` after the last write of a window.
+``window_ready`` with ``window_index[4:0]`` three cycles after ``epoch_done``
+of the window's last millisecond, when every hypothesis has delivered that
+dump.
 The engine reads through ``hist_req``, ``hist_cand[2:0]``, ``hist_addr[8:0]``;
 ``hist_rdata[31:0]`` is valid with ``hist_rvalid``. A history write to the same
 SRAM wins, and the read is retried a cycle later.
