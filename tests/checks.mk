@@ -30,3 +30,10 @@ reset-check-bad:
 # The stitched netlist, where scan_out comes from the last flop of each chain
 reset-check-netlist: $(CHECKS_WORK)/scan/e5acq.v
 	tools/reset_x.sh $< $(CHECKS_WORK)/reset_x_netlist
+
+# Random resets around the sample FIFO. Release 1.4 must pass and release 1.3 must fail, unless
+# every core reset is held for 100 ns or more.
+.PHONY: fifo-reset-check
+
+fifo-reset-check: mend-src rsfix-src
+	tests/fifo_reset/run.sh
