@@ -22,3 +22,10 @@ MEND_BENCH_DIR ?= $(MEND_DIR)/bench
 
 mend-bench: mend-src
 	BENCH_DIR=$(MEND_BENCH_DIR) $(MEND_BENCH_SRC)/tb/run.sh
+
+# The trace-end and close-reset steps on release 1.3's RTL and on copies of the mend with one of its
+# two changes undone
+.PHONY: mend-bench-bad
+
+mend-bench-bad: mend-src rsfix-src
+	tests/mend_bench/run_bad.sh

@@ -70,6 +70,7 @@ step cases-current make cases-check
 # with sign-off's function checks on release 1.4's and each patched testbench's bad inputs beside
 # the flow
 step patched-sources make ssb-src rsfix-src mend-src kit
+step patched-model-tests python3 -m pytest -q build/mend/src/model/test_model.py
 step fifo-reset make fifo-reset-check
 run_background mend-function signoff run signoff/e5acq-mend-base.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-mend
 run_background ssb-bench-rejects make ssb-bench-bad
