@@ -449,3 +449,41 @@ ready pipeline. Hold at ss is above 0.79 ns on all of them. Hold at ff was
 not timed, but the gates only lengthen those paths. The new gates sit
 between scan flops and are observed through ``best_valid``, ``run_open`` and the history flops, and
 the fix adds no flop.
+
+Release 1.4 review
+------------------
+
+The two mends of release 1.4 (the end of ``TRACE`` packets at the last
+collected millisecond, and the sample FIFO's write hold) were reviewed by a
+reviewer who had no part in them, from the requirements, the specification
+and the patch, with the patched RTL and the revised netlist to check their
+claims. The review found no fault. The FIFO cases ran in a simulation of the
+capture stage and the FIFO with a reset synchronizer per domain, which the
+project keeps as ``make fifo-reset-check``; the ``TRACE`` cases ran on the
+whole block in short review runs that are not kept in the repository.
+
+Cases worked and found clean:
+
+* Core reset pulses from 0.3 to 400 ns at random phases against
+  ``adc_clk``, in traffic, before and after the write side's acknowledge
+  rises, and with a release in either stage of the ADC side's synchronizer,
+  also with synchronizer models whose first stage settles either way on a
+  late input. Whenever the read side samples ``write_ack`` at 1, the pointer
+  was zeroed on that edge, and the next write needs three samples of a
+  release that the read side has not yet given.
+* A short core reset 0 to 400 ns after an ``adc_rst_n`` release, both resets
+  overlapping in either order, bursts of two to four mixed resets, and
+  ``adc_rst_n`` pulses from 0.3 to 400 ns (one gap each).
+* The full flag and the gap bit around a hold, with ``adc_clk`` at 30 ns.
+* The rule that samples from the twelfth rising edge of ``adc_clk`` after an
+  ADC reset's release are taken. The first sample taken moves from edge 5
+  (release 1.3) to edge 7, or 8 when the reset synchronizer settles late.
+* ``TRACE`` counts for ``windows`` 1 to 20 with H = 75 and H = 110,
+  ``dwell`` from 1 to 64, the shortest epoch at the highest ``code_rate``
+  (the traced hypothesis's next dump comes at least 143 samples after
+  ``collected`` rises), and restarts and ``ABORT`` with ``START`` swept over
+  the 20 cycles on each side of the last window's end. Every run start
+  clears ``run_window``, so ``collected`` never rises early.
+* Scan and crossings: the two new flops stand in chain 0 behind
+  ``write_ack`` on its clock leaf, and they take the last synchronizer
+  stage through an inverter, so no first stage gains a load.

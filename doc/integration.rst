@@ -341,7 +341,7 @@ almost all in the logic into and out of the SRAMs, which need a memory test
 of their own. The bound takes the rule flops as unknown even where a longer
 test could load them through the command port.
 
-Errata of releases 1.0 to 1.2
+Errata of releases 1.0 to 1.3
 -----------------------------
 
 Releases 1.0 to 1.2 share a fault of the path-metric engine at a run start.
@@ -385,3 +385,23 @@ the ``EVENT`` and a new run equal to one started from idle. Polling
 ``STATUS`` is not enough, because word 1 reads idle as soon as the
 ``ABORT`` is taken, while the engine still works its window. A restart after
 a sample gap cannot be avoided from the host.
+
+Releases 1.0 to 1.3 share two more faults, which release 1.4 mends.
+
+* With ``debug`` bit 1 set, ``TRACE`` packets go on after the dump of the
+  last collected millisecond for as long as the engine works the last
+  window, and the shorter the epoch, the more of them. With 128-chip epochs,
+  one window and selection at dwell 0, the testbench saw the dumps 103 to
+  107 traced after the last collected one (102). They all come before the
+  run's ``EVENT`` code 0, so a host can drop every ``TRACE`` whose dump
+  number lies past the last collected millisecond.
+* A short core reset that begins within about three ADC periods of the
+  release of an earlier reset (of either domain) can let the sample FIFO's
+  read side take the write side's answer to the earlier reset as the answer
+  to the new one. The core then reads stale, out-of-order words for about
+  14 us, counts a false gap and restarts a run with ``EVENT`` code 1. It
+  was seen with second pulses of 3.5 to 56 ns. A host avoids it by holding
+  ``core_rst_n`` low for at least 100 ns every time, since any release still
+  on its way to the write side then reaches it during the reset. The sample
+  FIFO's random reset test (``make fifo-reset-check``) finds the fault on
+  release 1.3's RTL and none when every core reset lasts 100 ns or more.

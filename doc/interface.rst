@@ -59,9 +59,14 @@ port behind it accepts nothing: ``smp_valid`` is ignored during ADC reset,
     Every core register and every configuration register returns to its reset
     value, the result FIFO is emptied and any run is lost. The ADC side sees the
     core reset as a synchronized level: while it lasts, the sample FIFO's write
-    pointer is held at zero and incoming samples are discarded without a gap bit. After the release
-    the engine is idle, and the first command word can be accepted in the first
-    cycle in which ``cmd_ready`` is 1.
+    pointer is held at zero and incoming samples are discarded without a gap
+    bit. A pulse of any width acts in full, also one that begins soon after
+    another reset of either domain has been released. After the release the
+    engine is idle, and the first command word can be accepted in the first
+    cycle in which ``cmd_ready`` is 1. Samples from the seventh rising edge of
+    ``adc_clk`` after the release on are taken, and earlier ones may be
+    discarded without a gap bit. After two resets close together the edges
+    count from the later release.
 
 ``adc_rst_n`` alone
     The sample capture registers and the FIFO write side return to reset, and
