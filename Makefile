@@ -136,8 +136,8 @@ release-digest-bad:
 	tests/release_digest/run.sh
 
 # Views of a database that is not signed off, for inspection only, into a folder named for it
-UNSIGNED_VARIANT ?= ssb
-UNSIGNED_SIGNOFF ?= e5acq-ssb
+UNSIGNED_VARIANT ?= rsfix-base
+UNSIGNED_SIGNOFF ?= e5acq-rsfix-base
 
 handoff-unsigned:
 	$(MAKE) --no-print-directory handoff handoff-check HANDOFF_VARIANT=$(UNSIGNED_VARIANT) \

@@ -6,8 +6,9 @@ power grid on met4 and met5, and signal pins on met2 and met3 at three edges.
 Chip integration takes the newest database that passed sign-off with the
 release bars, and ``make handoff`` builds the views from it. The Makefile
 names that database in one place (``HANDOFF_VARIANT`` and ``HANDOFF_SIGNOFF``).
-It is release 1.2's base-layer database, signed off in run 26 (Release 1.2
-below), and was release 1.1's spare-cell database before. This page lists what the chip around the block has to
+It is release 1.4's base-layer revision (Releases 1.3 and 1.4 below), and
+was release 1.2's base-layer database and release 1.1's spare-cell database
+before. This page lists what the chip around the block has to
 provide and what it gets back.
 
 Outline and pins
@@ -124,11 +125,13 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` in about two
 minutes, from the results folder of the flow variant that the Makefile names
 and against that database's sign-off report. Release 1.0 handed off the
-kit-update ECO database and release 1.1 the spare-cell database. Views of a
-database that is not signed off can be built for inspection with ``make
-handoff-unsigned UNSIGNED_VARIANT=ssb UNSIGNED_SIGNOFF=e5acq-ssb``, which
-writes them into ``build/handoff-unsigned-ssb/`` and checks them against
-that database's own sign-off report. They are not for the chip.
+kit-update ECO database, release 1.1 the spare-cell database and release
+1.2 its base-layer database. Views of a database that is not signed off can
+be built for inspection with ``make handoff-unsigned UNSIGNED_VARIANT=rsfix-base
+UNSIGNED_SIGNOFF=e5acq-rsfix-base``, which writes them into
+``build/handoff-unsigned-rsfix-base/`` and checks them against that
+database's own sign-off report, once a sign-off run has written it. They are
+not for the chip.
 
 =========================== ==============================================================
 File                        Contents
@@ -340,6 +343,33 @@ same rule finds 2.3% of the block's sites lost in release 1.1 already,
 almost all in the logic into and out of the SRAMs, which need a memory test
 of their own. The bound takes the rule flops as unknown even where a longer
 test could load them through the command port.
+
+Releases 1.3 and 1.4
+--------------------
+
+Release 1.3 drops the work of the old run in the path-metric engine at every
+run start, and release 1.4 ends ``TRACE`` packets at the last collected
+millisecond and lets the sample FIFO take up samples after a core reset only
+once the write side has seen the release three times (see Errata below). For
+the chip's software, ``TRACE`` packets now stop at the last collected
+millisecond, and samples after a core reset are taken from the seventh
+rising edge of ``adc_clk`` after its release (two edges later than before).
+The interface specification (Reset, Collection) gives the rules.
+
+Both are base-layer revisions: release 1.3's of release 1.2's base-layer
+database (``make rsfix-base``), which was not released on its own, and
+release 1.4's of that one (``make mend-base``), which is handed off. Together
+they add 40 cells in free sites beside the logic they serve and move, resize
+or remove no released cell. The pins, their order, the outline, the SRAMs,
+the keep-out, the clock tree's cells, met5 and the supply grid are as in
+release 1.2, so the block drops into a chip that took release 1.2 without a
+change to the floorplan, and the LEF differs only where met1 to met4
+obstructions follow the new wires. The two new flops of release 1.4 are scan
+flops in chain 0 behind ``write_ack``, which now holds 3,317 flops, so the
+chip's scan patterns must be generated again. All 2,415 spare cells stay
+tied. ``make mend-base-fault-bound`` finds no stuck-at site lost against
+release 1.3's revision, and ``make rsfix-base-fault-bound`` none of release
+1.3's 126 new sites against release 1.2.
 
 Errata of releases 1.0 to 1.3
 -----------------------------

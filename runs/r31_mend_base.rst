@@ -79,10 +79,11 @@ Slew and load misses              0                    0
 
 The repair added buffers on two new nets after the first routing round
 (two pins over 0.45 ns of slew at ss), and the third round found none.
-``make mend-base-check`` passes: floorplan (scan chains of 3,315 to 3,319
+``make mend-base-check`` passes: floorplan (scan chains of 3,315 to 3,318
 flops), 0 banned cells, 30 cells added and nothing else changed against
-release 1.3's revision, 31 of 140,278 frozen cells changed against the
-frozen database counting the release 1.3 cells (0.02%), no spare in use,
+release 1.3's revision, 721 of 140,000 frozen cells changed against the
+frozen database (0.52%, the kit-update ECO's 609 and releases 1.2 to 1.4
+included), no spare in use,
 scan shift through the eight chains, and the four-state reset check on the
 patched RTL and on the revised netlist. ``make mend-base-equiv`` proves the
 revised netlist equivalent to the patched RTL. ``make
