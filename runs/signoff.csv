@@ -31,6 +31,22 @@ e5acq-eco,setup_slack_ns,0.105847
 e5acq-eco,synth_cells,85285
 e5acq-eco,timed_endpoints,116024
 e5acq-eco,wire_length_um,6.06753e+06
+e5acq-mend-base,bench_cycles,313845
+e5acq-mend-base,bench_pm_window_cycles,7497
+e5acq-mend-base,bench_smp_dropped,0
+e5acq-mend-base,cell_area_um2,1.57704e+06
+e5acq-mend-base,core_area_um2,6.15276e+06
+e5acq-mend-base,die_area_um2,6.2898e+06
+e5acq-mend-base,excepted_endpoints,6996
+e5acq-mend-base,exceptions,16
+e5acq-mend-base,hold_slack_ns,0.124299
+e5acq-mend-base,max_delays_ns,9.3
+e5acq-mend-base,period_ns,9.3
+e5acq-mend-base,power_mw,228.441
+e5acq-mend-base,setup_slack_ns,0.11437
+e5acq-mend-base,synth_cells,85445
+e5acq-mend-base,timed_endpoints,116064
+e5acq-mend-base,wire_length_um,6.10408e+06
 e5acq-spare,bench_cycles,313845
 e5acq-spare,bench_pm_window_cycles,7497
 e5acq-spare,bench_smp_dropped,0
