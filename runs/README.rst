@@ -34,10 +34,12 @@ Run  Commit          Stage        WNS (ns) TNS (ns)  Hold     Overflow  DRC   Ar
 24   9d59b19         metal ECO    +0.001   0         +0.124   n/a       0     6.29       ``r24_ssb_fifth_layout.rst``
 25   e26e128         base ECO     +0.113   0         +0.124   n/a       0     6.29       ``r25_ssb_base.rst``
 26   77040da         release      +0.113   0         +0.124   n/a       0     6.29       ``r26_release.rst``
-27   (this round)    bench        n/a      n/a       n/a      n/a       n/a   n/a        ``r27_run_start_trace.rst``
+27   e1e0309         bench        n/a      n/a       n/a      n/a       n/a   n/a        ``r27_run_start_trace.rst``
 28   1f1b84c         release run  n/a      n/a       n/a      n/a       n/a   n/a        ``r28_release_run.rst``
 29   e0b68d9         count        n/a      n/a       n/a      n/a       n/a   n/a        ``r29_rsfix_count.rst``
 30   21c5929         base ECO     +0.112   0         +0.124   n/a       0     6.29       ``r30_rsfix_base.rst``
+31   cae4c48         base ECO     +0.114   0         +0.124   n/a       0     6.29       ``r31_mend_base.rst``
+32   cae4c48         release      +0.114   0         +0.124   n/a       0     6.29       ``r32_release_1_4.rst``
 ==== =============== ============ ======== ========= ======== ========= ===== ========== ==========================
 
 Run 1's slack is synthesis's own estimate against a target tightened by
@@ -76,4 +78,7 @@ base-layer database's sign-off with the release bars.
 Run 27 traces the run-start fault with release 1.3's testbench. Run 28 changes the release run to digests of the earlier releases. Run 29
 is the count of the run-start fix in metal, and run 30 the fix as a
 base-layer revision; its row gives sign-off's slack check from an
-``--only`` run on the development build.
+``--only`` run on the development build. Run 31 is release 1.4 as a base-layer
+revision of release 1.3's; its row gives the figures of sign-off's recording
+run (``--only`` with ``--record``) on the development build. Run 32 is its
+sign-off with the release bars in the project's folder.
