@@ -282,10 +282,11 @@ equal to the patched RTL.
 ==================== ======================================= ===================================
 Database             Made as                                 Status
 ==================== ======================================= ===================================
-``e5acq-ssb-base``   new cells in the base layers of the      for the next mask set, signed off
-(``make ssb-base``)  spare-cell database                      with the release bars, handed off
+``e5acq-ssb-base``   new cells in the base layers of the      signed off with the release bars,
+(``make ssb-base``)  spare-cell database                      handed off until release 1.4
 ``e5acq-ssb``        spare cells rewired in met1 to met4      for wafers built on release 1.1's
-(``make ssb``)                                               base layers, not signed off (slew)
+(``make ssb``)                                               base layers, not signed off (slew),
+                                                             no longer built
 ==================== ======================================= ===================================
 
 The base-layer database adds 72 cells (21 logic cells and 51 buffers) in
