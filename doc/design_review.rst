@@ -5,7 +5,7 @@ The plan was reviewed twice before the RTL was written, each time by reviewers
 who had no part in the plan and worked only from the requirements and the
 plan. They worked concrete cases through it and reported only faults they
 could show. The table keeps each failing case, the fix that went into the
-specification (``doc/interface.rst``) or the reason for none, and the test or
+interface specification or the reason for none, and the test or
 run that covers it. Bench runs are named by their ``+test`` value, model tests
 are in ``model/test_model.py``, and run records are in ``runs/``.
 

@@ -64,7 +64,7 @@ through the sample FIFO's two-stage synchronizers, so the chip need not
 balance them. Each reset is synchronized to its own domain inside the
 block and may be asserted without a running clock. While a domain is in
 reset its ports accept nothing: ``cmd_ready`` and ``res_valid`` are 0
-during a core reset, and ``smp_valid`` is ignored during an ADC reset. ``doc/interface.rst`` gives
+during a core reset, and ``smp_valid`` is ignored during an ADC reset. The interface specification (Reset) gives
 what each reset alone does.
 
 Port budgets

@@ -11,9 +11,9 @@ phases of the pilot secondary code and the two data signs, which finds the
 E5b agree on the epoch. The level is ``e5acq``, one flat block on sky130hd
 with 13 SRAMs, and the core clock is 107.5 MHz (9.30 ns).
 
-The ports, packets, registers and the exact arithmetic are in
-``doc/interface.rst``, and the module tree with the signals between units in
-``doc/units.rst``. This page gives the sizes and margins behind them, the
+The ports, packets, registers and the exact arithmetic are in the
+interface specification, and the module tree with the signals between units
+in Units and their interfaces. This page gives the sizes and margins behind them, the
 clocking, the floorplan and the power plan.
 
 Data flow
@@ -131,7 +131,7 @@ north, sized so that the placed standard cells take 55% of the core less the
 SRAMs and the keep-out. The history SRAMs stand in the north row and the
 middle pair, the metric SRAMs in the south row and at the east end of the
 middle pair, and the detector SRAM in the north-west corner, each with its
-port 0 facing a strip of logic. ``doc/floorplan.rst`` gives the derivation of
+port 0 facing a strip of logic. The layout page gives the derivation of
 the outline, the macro rows, the region budget, pins, power grid and scan.
 
 Power and IR drop
@@ -190,7 +190,7 @@ The outline is fixed with it. The frozen netlist placed with the final
 flow settings holds 1,355,280 um2 of standard cells before the clock tree,
 and 55% of the core less the SRAMs and the keep-out then asks for 2,464,145
 um2 of free area, a core of 6,152,784 um2 and a die of 2,859 x 2,200 um, or
-6,289,800 um2 against the 7 mm2 budget (``doc/floorplan.rst`` has the
+6,289,800 um2 against the 7 mm2 budget (the layout page has the
 derivation). A trial placement on this outline measured 55.2%.
 
 For the kit update the frozen design kept 127 banned instances (0.09% of its

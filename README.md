@@ -37,8 +37,9 @@ It mends two faults that releases 1.0 to 1.3 share, both seen at the ports:
 while the engine worked the last window, and a short core reset soon after
 another reset's release let the sample FIFO read stale words and count a
 false gap. It also holds release 1.3's fix of the path-metric engine's
-run-start fault. The errata for releases 1.0 to 1.3 are in
-`doc/integration.rst`, with a host-side workaround for each fault.
+run-start fault. The errata for releases 1.0 to 1.3 are in the
+integration notes (Errata of releases 1.0 to 1.3), with a host-side
+workaround for each fault.
 
 The databases build on one another, each from a copy of the one before:
 
