@@ -147,7 +147,8 @@ patched RTL and its stuck-at bound, and holds the rebuilt frozen, ECO,
 spare-cell and release 1.2 databases to their release digests. The patched
 testbenches' bad inputs and the bound's bad inputs run beside the flow.
 Each of the project's own checks also runs once on a bad input that it must
-reject. It ends with a line `ci: N passed, M failed` and takes @@CITIME@@.
+reject. It ends with a line `ci: N passed, M failed` and took 35 minutes on
+a clean clone of commit b78f713 with an empty HOME (51 passed, 0 failed).
 
 Other targets: `make bench` (the frozen testbench's twelve runs), `make
 cases` (regenerate `tests/cases`), `make synth`, `make place-def`, `make
