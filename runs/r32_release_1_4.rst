@@ -63,10 +63,27 @@ of 36 items (setup and hold within 0.005 ns of sign-off, models within
 0.009 ns of flat timing, LEF pins and outline as routed, GDS the same bytes),
 and ``make handoff-check-bad`` rejects its five faulty views.
 
+Release run
+-----------
+
+``make signoff`` then ran as a whole from a clean checkout of commit 7e190c7
+in a folder beside the project's, where the lock check applies, with
+``build/`` empty and an empty HOME. It rebuilt every database, found the four
+earlier releases equal to their digests, signed off release 1.4 with the same
+figures as above, ran the own checks and built and checked the hand-off
+views, in 60 minutes::
+
+    e5acq-ssb-base   DIGEST MATCH e5acq-ssb-base: DEF, GDS without dates and netlist as released
+    e5acq-rsfix-base rebuilt, neither compared nor signed off
+    e5acq-mend-base  SIGNOFF PASS e5acq-mend-base: 31 passed; not applicable: rebuilt, levels, faults
+    hand-off views from e5acq-mend-base (flow variant mend-base)
+
+Its sign-off passed the ``record`` check against the rows written above (18
+of 18 items) and the ``lock`` check.
+
 Not run
 -------
 
-``make signoff`` was not run as a whole from a clean checkout: its steps ran
-one by one in the project's folder as above. Release 1.3's revision
+``make signoff-all`` was not run. Release 1.3's revision
 (``e5acq-rsfix-base``) was not signed off on its own, since every cell of it
 is in release 1.4's database.

@@ -26,11 +26,20 @@ hold south of the middle pair.*
 
 ## Status
 
-Release 1.4 is the base-layer database `e5acq-mend-base`, built from the
-sources of commit cae4c48 and signed off with the release bars in run
-32:
+Release 1.4 is the base-layer database `e5acq-mend-base`, signed off with
+the release bars in run 32. `make signoff` from a clean checkout of commit
+7e190c7, in a folder where the lock check applies, rebuilt every database in
+60 minutes and ended with
 
-    SIGNOFF PASS e5acq-mend-base: 31 passed; not applicable: rebuilt, levels, faults
+    e5acq            DIGEST MATCH e5acq: DEF, GDS without dates and netlist as released
+    e5acq-eco        DIGEST MATCH e5acq-eco: DEF, GDS without dates and netlist as released
+    e5acq-spare      DIGEST MATCH e5acq-spare: DEF, GDS without dates and netlist as released
+    e5acq-ssb-base   DIGEST MATCH e5acq-ssb-base: DEF, GDS without dates and netlist as released
+    e5acq-rsfix-base rebuilt, neither compared nor signed off
+    e5acq-mend-base  SIGNOFF PASS e5acq-mend-base: 31 passed; not applicable: rebuilt, levels, faults
+
+with the project's own checks and the hand-off check (36 of 36) passing.
+Later commits change only documents and records.
 
 It mends two faults that releases 1.0 to 1.3 share, both seen at the ports:
 `TRACE` packets went on after the dump of the last collected millisecond
@@ -95,7 +104,8 @@ tree and ran last in CI at commit 2cf515a, as did release 1.3's count
 
 Slack, drop and power are sign-off's extracted figures. Release 1.4's come
 from run 32 (commit cae4c48, development build in the project's folder,
-where the lock check applies), release 1.2's from run 26, and the frozen,
+where the lock check applies, and the same figures from the clean checkout
+of 7e190c7), release 1.2's from run 26, and the frozen,
 kit-update and spare-cell figures from run 19, which run 22 repeated within
 2%. Paths through the SRAMs are estimates, because their timing views are
 typical only. The loop and kit-loss figures come from the router's timer
@@ -171,10 +181,10 @@ sign-off read, the GDS without the dates that every build stamps into it.
 It then signs off the newest release (`e5acq-mend-base`) with the release
 bars, runs the project's own checks, and builds and checks its hand-off
 views. It ends with one verdict line for each database (`DIGEST MATCH` or
-the sign-off's last line) and fails if any step failed. `make signoff-all`
-signs off all six databases one after another instead. Neither has been run
-as a whole from a clean checkout in this release; run 32 ran its steps one
-by one. `DIGEST_NAMES` and `SIGNOFF_NAMES` choose other sets, and
+the sign-off's last line) and fails if any step failed. It took 60 minutes
+from a clean checkout (run 32). `make signoff-all` signs off all six
+databases one after another instead, and has not been run as a whole.
+`DIGEST_NAMES` and `SIGNOFF_NAMES` choose other sets, and
 `RELEASE_FLAGS=--record` a development run that renews `runs/signoff.csv`.
 `build/` holds all results and is never committed.
 
@@ -214,8 +224,7 @@ Other known weaknesses, none of which fails a check:
   against the 40 s guidance. The run-start steps of release 1.3 need a run up
   to a window for each point (about 140,000 cycles), and release 1.2's steps
   alone are 3.7 million cycles, against about 2.9 million in 40 s.
-- `make signoff` and `make signoff-all` have not been run as a whole from a
-  clean checkout.
+- `make signoff-all` has not been run as a whole.
 - A START taken in the cycle right after an ABORT is refused with `ERROR`
   code 5, because the run still reads active in that cycle. The interface
   specification does not give that latency.
