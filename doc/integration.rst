@@ -106,9 +106,9 @@ What the link partners must guarantee
   a cycle with ``res_valid`` and ``res_ready`` both high.
 * With ``DWELL`` reports on (``debug`` bit 0), the scan of a dwell waits
   while a command reply waits for room in the result FIFO. The result link
-  partner must then not let a waiting reply hold the scan for longer than one
-  epoch less the scan's own time, which is about 9 x H core cycles (interface
-  specification, Timing of a run). A scan held longer ends late and selects
+  partner must then not let the replies that wait during one scan hold it for
+  longer than one epoch less the scan's own time in all, which is about
+  9 x H core cycles (interface specification, Timing of a run). A scan held longer ends late and selects
   nothing, the dwell that closes meanwhile may go unscanned, and the run
   stays in search and selects at a later dwell (interface specification,
   Result FIFO and ordering). Without ``DWELL`` reports a waiting reply does

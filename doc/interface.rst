@@ -76,9 +76,10 @@ port behind it accepts nothing: ``smp_valid`` is ignored during ADC reset,
     reports empty until both pointers read zero again, and the front end's valid
     flag, the carrier NCOs and the slot sequencing of the correlator bank are
     cleared. An ADC reset during a run counts as a sample gap (below), so the run
-    is restarted. An ADC reset that is already asserted when ``START`` is
-    accepted is no gap of that run, which begins with the first sample read
-    after the release. Configuration, counters and every packet already made are
+    is restarted. An ADC reset that is asserted before ``START`` is taken,
+    or before the next rising edge of ``core_clk`` after the one that takes
+    it, is no gap of that run, which begins with the first sample read after
+    the release. A pulse of any width acts in full. Configuration, counters and every packet already made are
     kept (see Result FIFO and ordering).
 
 After ``adc_rst_n`` rises, the two sides answer each other's reset level
@@ -282,8 +283,9 @@ the next run start stops it, gives its ``DWELL`` packets (possibly after the
 
 Without ``DWELL`` reports, a waiting command reply does not delay the scan.
 With them, the scan waits while a reply waits, and every dwell of the search
-is scanned in time as long as no reply holds a scan for longer than one epoch
-less the scan's own time (see Timing of a run). Word 6 is then the number of
+is scanned in time as long as the replies that wait during a scan hold it for
+no longer than one epoch less the scan's own time in all (see Timing of a
+run). Word 6 is then the number of
 dwells closed in the run so far, the selecting dwell included, and it stays
 the same through collection.
 
@@ -496,8 +498,8 @@ window (``windows``) the run ends with ``EVENT`` code 0 and the engine is idle.
 A run start (``START``, or a restart after a sample gap) clears the reported
 set and drops the window that the engine is working on. This was added in
 release 1.3, and the integration notes give the behaviour of earlier releases
-(Errata). The run start is the third core cycle after the one in which
-``START`` is taken at ``cmd_data``, unless a waiting command reply holds the
+(Errata). The run start is the cycle that begins with the second rising edge of
+``core_clk`` after the one that takes ``START`` at ``cmd_data``, unless a waiting command reply holds the
 ``START`` in the decoder (see Command packets), and for a restart it is the
 cycle in which the core sees the gap (see Samples and the sample FIFO).
 ``ABORT`` alone ends the run but lets the engine finish its window, whose
@@ -558,7 +560,7 @@ Timing of a run
 The scan of a dwell takes about 6 core cycles a hypothesis, or 9 with
 ``DWELL`` reports on and the link taking every word, which is about 660 or 990
 cycles for H = 110. It must end in time (see Result packets), which the skipped
-epoch guarantees unless a waiting command reply holds it. The engine needs
+epoch guarantees unless the command replies that wait during the scan hold it. The engine needs
 fewer than 10,000 core cycles for a window of eight candidates. It takes up a
 window four cycles after every hypothesis, not only the candidates, has
 delivered the dump of the window's last millisecond, which can be up to about

@@ -66,8 +66,8 @@ Detector
     110 x 9 = 990 cycles. It must end within the epoch after the dwell, because
     collection skips one epoch, and that epoch lasts at least 253 samples
     (128 chips at the highest ``code_rate``, about 1,330 cycles). With the
-    smallest epoch and H = 110 this leaves about 340 cycles in which a waiting
-    command reply may hold a scan with reports on.
+    smallest epoch and H = 110 this leaves about 340 cycles in all for which
+    the command replies that wait during a scan may hold it with reports on.
 
 History
     A window is 100 ms of two words (E5a, E5b) per candidate. Two windows of
