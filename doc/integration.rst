@@ -6,9 +6,9 @@ power grid on met4 and met5, and signal pins on met2 and met3 at three edges.
 Chip integration takes the newest database that passed sign-off with the
 release bars, and ``make handoff`` builds the views from it. The Makefile
 names that database in one place (``HANDOFF_VARIANT`` and ``HANDOFF_SIGNOFF``).
-It is release 1.4's base-layer revision (Releases 1.3 and 1.4 below), and
-was release 1.2's base-layer database and release 1.1's spare-cell database
-before. This page lists what the chip around the block has to
+It is release 1.5's base-layer revision (Releases 1.3 to 1.5 below), and
+was release 1.4's base-layer revision, release 1.2's base-layer database and
+release 1.1's spare-cell database before. This page lists what the chip around the block has to
 provide and what it gets back.
 
 Outline and pins
@@ -345,8 +345,8 @@ almost all in the logic into and out of the SRAMs, which need a memory test
 of their own. The bound takes the rule flops as unknown even where a longer
 test could load them through the command port.
 
-Releases 1.3 and 1.4
---------------------
+Releases 1.3 to 1.5
+-------------------
 
 Release 1.3 drops the work of the old run in the path-metric engine at every
 run start, and release 1.4 ends ``TRACE`` packets at the last collected
@@ -355,24 +355,29 @@ once the write side has seen the release three times (see Errata below). For
 the chip's software, ``TRACE`` packets now stop at the last collected
 millisecond, and samples after a core reset are taken from the seventh
 rising edge of ``adc_clk`` after its release (two edges later than before).
-The interface specification (Reset, Collection) gives the rules.
+The interface specification (Reset, Collection) gives the rules. Release 1.5
+lets the command decoder see the run as an ``ABORT`` or ``START`` just parsed
+leaves it, so a ``START`` right after an ``ABORT`` begins a run (Errata below).
 
-Both are base-layer revisions: release 1.3's of release 1.2's base-layer
-database (``make rsfix-base``), which was not released on its own, and
-release 1.4's of that one (``make mend-base``), which is handed off. Together
-they add 40 cells in free sites beside the logic they serve and move, resize
-or remove no released cell. The pins, their order, the outline, the SRAMs,
+All three are base-layer revisions: release 1.3's of release 1.2's base-layer
+database (``make rsfix-base``), which was not released on its own, release
+1.4's of that one (``make mend-base``), and release 1.5's of release 1.4's
+(``make abort-base``), which is handed off. Together they add 97 cells in
+free sites beside the logic they serve and move, resize or remove no released
+cell. The pins, their order, the outline, the SRAMs,
 the keep-out, the clock tree's cells, met5 and the supply grid are as in
 release 1.2, so the block drops into a chip that took release 1.2 without a
 change to the floorplan, and the LEF differs only where met1 to met4
 obstructions follow the new wires. The two new flops of release 1.4 are scan
 flops in chain 0 behind ``write_ack``, which now holds 3,317 flops, so the
 chip's scan patterns must be generated again. All 2,415 spare cells stay
-tied. ``make mend-base-fault-bound`` finds no stuck-at site lost against
-release 1.3's revision, and ``make rsfix-base-fault-bound`` none of release
-1.3's 126 new sites against release 1.2.
+tied. Release 1.5 adds no flop, so its chains are those of release 1.4.
+``make abort-base-fault-bound`` and ``make mend-base-fault-bound`` find no
+stuck-at site lost against the revision before, and
+``make rsfix-base-fault-bound`` none of release 1.3's 126 new sites against
+release 1.2.
 
-Errata of releases 1.0 to 1.3
+Errata of releases 1.0 to 1.4
 -----------------------------
 
 Releases 1.0 to 1.2 share a fault of the path-metric engine at a run start.
@@ -414,7 +419,7 @@ result and trace sources have been idle for three cycles, and the testbench
 step that waits for it saw every ``RESULT`` of the aborted window ahead of
 the ``EVENT`` and a new run equal to one started from idle. Polling
 ``STATUS`` is not enough, because word 1 reads idle as soon as the
-``ABORT`` is taken, while the engine still works its window. A restart after
+``ABORT`` has acted, while the engine still works its window. A restart after
 a sample gap cannot be avoided from the host.
 
 Releases 1.0 to 1.3 share two more faults, which release 1.4 mends.
@@ -436,3 +441,21 @@ Releases 1.0 to 1.3 share two more faults, which release 1.4 mends.
   on its way to the write side then reaches it during the reset. The sample
   FIFO's random reset test (``make fifo-reset-check``) finds the fault on
   release 1.3's RTL and none when every core reset lasts 100 ns or more.
+
+Releases 1.0 to 1.4 share a fault of the command decoder, which release 1.5
+mends. A command parsed in the cycle right after an ``ABORT`` or ``START``
+finds the run as it was before that command.
+
+* A ``START`` taken at ``cmd_data`` in the core cycle right after an
+  ``ABORT`` is refused with ``ERROR`` code 5 (0xA2000503) after the
+  ``EVENT`` code 2, ``cmd_errors`` counts one, and no run starts.
+* A ``STATUS`` taken right after an ``ABORT`` reads the aborted run's state
+  in word 1 rather than idle.
+* A ``STATUS`` taken right after a ``START`` reads the last run's words 6
+  and 7 rather than 0.
+
+A host avoids the first two by waiting for the ``EVENT`` code 2 of an
+``ABORT`` before it sends the next ``START`` or ``STATUS``, as above. Spacing
+the words on the link is not enough, because words that wait in the decoder
+behind a reply are parsed in successive cycles. For the third, the host takes
+words 6 and 7 as 0 in a ``STATUS`` that it sends right after a ``START``.

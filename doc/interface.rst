@@ -175,7 +175,10 @@ ahead of every other packet, until it fits into the result FIFO, and
 ``cmd_ready`` falls wait in the decoder and are parsed once the reply has been
 written into the result FIFO, so a ``STATUS`` among them copies its words 2 to
 7 only then. Commands are therefore never lost, and their replies leave in
-command order.
+command order. Each command finds the run as the commands before it leave it,
+also in the cycle right after them: a ``START`` right after an ``ABORT``
+begins a run, a ``STATUS`` right after an ``ABORT`` reads idle, and one right
+after a ``START`` reads words 6 and 7 as cleared.
 
 Configuration registers
 -----------------------

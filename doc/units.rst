@@ -130,7 +130,10 @@ after a gap), ``run_active`` (search or collection), ``collecting`` (set by
 ``run_windows[4:0]`` (working copy). A gap is ``smp_gap`` on a sample strobe or
 a rising ``adc_in_reset`` during a run. ``cmd_dec`` gives ``start_request`` and
 ``abort_request`` pulses and the working registers, which it loads on
-``run_start`` only when it comes from ``START``.
+``run_start`` only when it comes from ``START``. Each request acts in the
+cycle after its command's parse, so in that cycle ``cmd_dec`` takes the run as
+busy while ``start_request`` is high and as idle while ``abort_request`` is
+high, for the next command's outcome and for ``STATUS`` words 1, 6 and 7.
 
 Packet sources (into ``res_tx``)
 --------------------------------
