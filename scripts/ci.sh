@@ -66,15 +66,16 @@ placed=build/flow/results/sky130hd/e5acq/base/3_place.def
 step model-tests python3 -m pytest -q model/test_model.py
 step cases-current make cases-check
 
-# The patched sources of releases 1.2 to 1.4 and the updated kit copy that their sign-off reads,
-# with sign-off's function checks on release 1.4's and each patched testbench's bad inputs beside
+# The patched sources of releases 1.2 to 1.5 and the updated kit copy that their sign-off reads,
+# with sign-off's function checks on release 1.5's and each patched testbench's bad inputs beside
 # the flow
-step patched-sources make ssb-src rsfix-src mend-src kit
-step patched-model-tests python3 -m pytest -q build/mend/src/model/test_model.py
+step patched-sources make ssb-src rsfix-src mend-src abort-src kit
+step patched-model-tests python3 -m pytest -q build/abort/src/model/test_model.py
 step fifo-reset make fifo-reset-check
-run_background mend-function signoff run signoff/e5acq-mend-base.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-mend
+run_background abort-function signoff run signoff/e5acq-abort-base.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-abort
 run_background ssb-bench-rejects make ssb-bench-bad
 run_background mend-bench-rejects make mend-bench-bad
+run_background abort-bench-rejects make abort-bench-bad
 run_background fault-bound-rejects make ssb-fault-bound-bad
 step function signoff run signoff/e5acq.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 step synthesis make synth
@@ -133,10 +134,19 @@ step mend-base-checks make mend-base-check
 step mend-base-equivalence make mend-base-equiv
 step mend-base-fault-bound make mend-base-fault-bound
 
-# The release digests' check on bad inputs, and the rebuilt frozen, ECO, spare-cell and release
-# 1.2 base-layer databases against their digests
+# Release 1.5: the decoder's view of a run behind ABORT and START as a base-layer revision of
+# release 1.4's, with its checks, proof and bound
+step decoder-boundary-rejects make decoder-boundary-test
+step abort-base make abort-base
+step abort-base-checks make abort-base-check
+step abort-base-equivalence make abort-base-equiv
+step abort-base-fault-bound make abort-base-fault-bound
+
+# The release digests' check on bad inputs, and the rebuilt frozen, ECO, spare-cell, release 1.2
+# base-layer and release 1.4 databases against their digests
 step release-digest-rejects make release-digest-bad
-step release-digests make ssb-synth release-digest-check "DIGEST_NAMES=e5acq e5acq-eco e5acq-spare e5acq-ssb-base"
+step release-digests make ssb-synth mend-synth release-digest-check \
+  "DIGEST_NAMES=e5acq e5acq-eco e5acq-spare e5acq-ssb-base e5acq-mend-base"
 
 collect_background
 

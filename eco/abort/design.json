@@ -1,0 +1,95 @@
+{
+  "top": "e5acq",
+  "files": [
+    "build/abort/src/rtl/reset_sync.v",
+    "build/abort/src/rtl/sync_2ff.v",
+    "build/abort/src/rtl/clk_gate.v",
+    "build/abort/src/rtl/sram_512x32.v",
+    "build/abort/src/rtl/sram_256x32.v",
+    "build/abort/src/rtl/smp_capture.v",
+    "build/abort/src/rtl/smp_fifo.v",
+    "build/abort/src/rtl/mixer.v",
+    "build/abort/src/rtl/code_nco.v",
+    "build/abort/src/rtl/code_gen.v",
+    "build/abort/src/rtl/corr_lane.v",
+    "build/abort/src/rtl/corr_bank.v",
+    "build/abort/src/rtl/detector.v",
+    "build/abort/src/rtl/history.v",
+    "build/abort/src/rtl/pm_acs.v",
+    "build/abort/src/rtl/pm_engine.v",
+    "build/abort/src/rtl/xcheck.v",
+    "build/abort/src/rtl/res_tx.v",
+    "build/abort/src/rtl/cmd_dec.v",
+    "build/abort/src/rtl/seq_ctrl.v",
+    "build/abort/src/rtl/e5acq.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 9.3,
+      "target_ns": 9.3
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 48.9,
+      "target_ns": 48.9
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "adc_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "e5acq_tb",
+    "files": [
+      "build/abort/src/tb/e5acq_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=adc_reset",
+      "+test=overflow",
+      "+test=commands",
+      "+test=backpressure",
+      "+test=held_reply",
+      "+test=metrics",
+      "+test=fullscale",
+      "+test=max_epoch",
+      "+test=stale",
+      "+test=candidates",
+      "+test=abort_start"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/abort/src/model/e5acq_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/e5acq_flow.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
