@@ -40,6 +40,7 @@ Run  Commit          Stage        WNS (ns) TNS (ns)  Hold     Overflow  DRC   Ar
 30   21c5929         base ECO     +0.112   0         +0.124   n/a       0     6.29       ``r30_rsfix_base.rst``
 31   cae4c48         base ECO     +0.114   0         +0.124   n/a       0     6.29       ``r31_mend_base.rst``
 32   cae4c48         release      +0.114   0         +0.124   n/a       0     6.29       ``r32_release_1_4.rst``
+33   a12fc44         base ECO     +0.116   0         +0.124   n/a       0     6.29       ``r33_abort_base.rst``
 ==== =============== ============ ======== ========= ======== ========= ===== ========== ==========================
 
 Run 1's slack is synthesis's own estimate against a target tightened by
@@ -81,4 +82,6 @@ base-layer revision; its row gives sign-off's slack check from an
 ``--only`` run on the development build. Run 31 is release 1.4 as a base-layer
 revision of release 1.3's; its row gives the figures of sign-off's recording
 run (``--only`` with ``--record``) on the development build. Run 32 is its
-sign-off with the release bars in the project's folder.
+sign-off with the release bars in the project's folder. Run 33 is release
+1.5 as a base-layer revision of release 1.4's; its row gives sign-off's
+slack check from an ``--only`` run on the development build.

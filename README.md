@@ -13,16 +13,15 @@ the symbol boundary. A candidate is reported when both sidebands agree, or,
 since release 1.2, on one sideband alone when the other is jammed. The block
 holds about 85,000 synthesized cells and 13 SRAMs on 2,859 x 2,200 um.
 
-![Release 1.4 base-layer revision](doc/images/e5acq_mend_base.png)
+![Release 1.5 base-layer revision](doc/images/e5acq_abort_base.png)
 
-*Routed release 1.4 base-layer revision, the database that is handed off
+*Routed release 1.5 base-layer revision, the database that is handed off
 (`make picture`, wires left out): the detector SRAM in the north-west
 corner, history SRAMs in the north row and the middle pair, metric SRAMs in
 the south row and at the middle pair's east end, the 300 x 300 um keep-out
-at the south-east corner, and the 30 cells that release 1.4 adds as cyan
-squares: the `TRACE` end between the sequencer's window counter and the
-detector in the strip below the north SRAM row, and the sample FIFO's write
-hold south of the middle pair.*
+at the south-east corner, and the 57 cells that release 1.5 adds as cyan
+squares, beside the command decoder's `STATUS` registers and run logic in
+the channel below the north SRAM row.*
 
 ## Status
 
@@ -59,15 +58,16 @@ The databases build on one another, each from a copy of the one before:
 | `e5acq-spare` | `make spare` | 115 groups of spare cells, release 1.1 | release bars, digest |
 | `e5acq-ssb-base` | `make ssb-base` (`eco/ssb_base.tcl`) | the sideband rule in the base layers, release 1.2 | release bars, digest |
 | `e5acq-rsfix-base` | `make rsfix-base` (`eco/rsfix_base.tcl`) | the run-start fix as a base-layer revision, release 1.3, not released on its own | not signed off as a whole |
-| `e5acq-mend-base` | `make mend-base` (`eco/mend_base.tcl`) | the `TRACE` end and the FIFO's write hold as a base-layer revision, release 1.4 | release bars, run 32; handed off |
+| `e5acq-mend-base` | `make mend-base` (`eco/mend_base.tcl`) | the `TRACE` end and the FIFO's write hold as a base-layer revision, release 1.4 | release bars, run 32, digest |
+| `e5acq-abort-base` | `make abort-base` (`eco/abort_base.tcl`) | the decoder's view of a run behind `ABORT` and `START` as a base-layer revision, release 1.5 | release bars, run 34; handed off |
 
 Each release's RTL, model and testbench changes are patches in `eco/ssb/`,
-`eco/rsfix/` and `eco/mend/`, applied in that order to a copy of the frozen
-sources, so that every earlier database still rebuilds. Release 1.4's
-revision (run 31) adds 30 cells in free sites of release 1.3's, two of them
-scan flops in chain 0, and moves, resizes or removes no released cell. Its
-own checks, its proof against the patched RTL and its stuck-at bound (0
-sites lost) pass. Release 1.2's metal-only change on the spare cells
+`eco/rsfix/`, `eco/mend/` and `eco/abort/`, applied in that order to a copy
+of the frozen sources, so that every earlier database still rebuilds.
+Release 1.5's revision (run 33) adds 57 cells in free sites of release
+1.4's and no flop, and moves, resizes or removes no released cell. Its own
+checks, its proof against the patched RTL and its stuck-at bound (0 sites
+lost) pass. Release 1.2's metal-only change on the spare cells
 (`e5acq-ssb`, `make ssb`, `eco/ssb_change.tcl`) was never signed off
 (slew, listed in `signoff/pending`), and no later database starts from it,
 so it is no longer built by `make signoff` or CI. Its scripts stay in the
@@ -122,7 +122,7 @@ rules as sign-off.
 | `tb/`, `tests/` | self-checking testbench, generated cases, the project's own checks |
 | `constraints/` | SDC for functional and shift mode, and for the layout flow |
 | `flow/` | floorplan, macro, pin, power-grid, scan, clock-tree, routed-repair, spare-cell and hand-off scripts for OpenROAD-flow-scripts |
-| `eco/` | the kit-update ECO script, the patches of releases 1.2 to 1.4 to the RTL, model and testbench (`eco/ssb/`, `eco/rsfix/`, `eco/mend/`), their base-layer stages (`ssb_base.tcl`, `rsfix_base.tcl`, `mend_base.tcl`), release 1.2's metal-only stage (`ssb_change.tcl`) and their make includes |
+| `eco/` | the kit-update ECO script, the patches of releases 1.2 to 1.5 to the RTL, model and testbench (`eco/ssb/`, `eco/rsfix/`, `eco/mend/`, `eco/abort/`), their base-layer stages (`ssb_base.tcl`, `rsfix_base.tcl`, `mend_base.tcl`, `abort_base.tcl`), release 1.2's metal-only stage (`ssb_change.tcl`) and their make includes |
 | `scripts/` | the kit copy, the instance-change and banned-cell counts, the floorplan, spare-cell and hand-off checks, the stuck-at bound, the repeater count and other helpers |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs; `tools/README.rst` lists them |
 | `signoff/` | sign-off configurations of every database, locked limits, digests of the earlier releases, open items |
@@ -145,16 +145,16 @@ The test command, which CI runs on a clean checkout, is
 It runs the model's unit tests (frozen and patched), checks that the
 committed cases match their generator, runs the sample FIFO's random reset
 test, runs the testbench, coverage and the mutant draw through the sign-off
-command on the frozen design and on release 1.4's, synthesizes, places, runs
+command on the frozen design and on release 1.5's, synthesizes, places, runs
 the early sign-off and the floorplan check on the placed design, routes to
 GDS, checks the routed design, proves the final netlist equal to the RTL,
 and runs the scan shift simulation and the four-state reset checks. It then
 builds the kit copy, runs the ECO, checks and proves the ECO database, and
 counts its banned cells and changed instances. Then it adds the spare cells
-with their own checks and builds the base-layer databases of releases 1.2,
-1.3 and 1.4 one on another, each with its own checks, its proof against its
+with their own checks and builds the base-layer databases of releases 1.2
+to 1.5 one on another, each with its own checks, its proof against its
 patched RTL and its stuck-at bound, and holds the rebuilt frozen, ECO,
-spare-cell and release 1.2 databases to their release digests. The patched
+spare-cell, release 1.2 and release 1.4 databases to their release digests. The patched
 testbenches' bad inputs and the bound's bad inputs run beside the flow.
 Each of the project's own checks also runs once on a bad input that it must
 reject. It ends with a line `ci: N passed, M failed` and took 35 minutes on
@@ -163,11 +163,13 @@ a clean clone of commit b78f713 with an empty HOME (51 passed, 0 failed).
 Other targets: `make bench` (the frozen testbench's twelve runs), `make
 cases` (regenerate `tests/cases`), `make synth`, `make place-def`, `make
 gds`, `make eco`, `make spare` and `make spare-check`, `make ssb-src`,
-`make rsfix-src` and `make mend-src` (each release's patched sources), `make
-mend-bench` (release 1.4's testbench), `make mend-bench-bad` (its new steps
-on release 1.3's RTL and with each mend undone), `make fifo-reset-check`,
-`make ssb-base`, `make rsfix-base` and `make mend-base` with their `-check`,
-`-equiv` and `-fault-bound` targets, `make handoff` (GDS, netlists, LEF,
+`make rsfix-src`, `make mend-src` and `make abort-src` (each release's
+patched sources), `make abort-bench` (release 1.5's testbench), `make
+mend-bench-bad` and `make abort-bench-bad` (each release's new steps on the
+release before and with each mend undone), `make fifo-reset-check`, `make
+decoder-boundary-test`, `make ssb-base`, `make rsfix-base`, `make mend-base`
+and `make abort-base` with their `-check`, `-equiv` and `-fault-bound`
+targets, `make handoff` (GDS, netlists, LEF,
 and Liberty, SPEF and SDC for each corner, from the database that the
 Makefile names), `make handoff-check` (the views against sign-off's report
 of the same database), `make handoff-unsigned` (views of a database that is
@@ -175,14 +177,15 @@ not signed off, for inspection), `make kit-margin`, `make clock-report` and
 `make picture`.
 
 `make signoff` rebuilds every database and compares each earlier release
-(`e5acq`, `e5acq-eco`, `e5acq-spare`, `e5acq-ssb-base`) with the digest in
+(`e5acq`, `e5acq-eco`, `e5acq-spare`, `e5acq-ssb-base`, `e5acq-mend-base`)
+with the digest in
 `signoff/digests` of the DEF, GDS and synthesized netlist that its release
 sign-off read, the GDS without the dates that every build stamps into it.
-It then signs off the newest release (`e5acq-mend-base`) with the release
+It then signs off the newest release (`e5acq-abort-base`) with the release
 bars, runs the project's own checks, and builds and checks its hand-off
 views. It ends with one verdict line for each database (`DIGEST MATCH` or
 the sign-off's last line) and fails if any step failed. It took 60 minutes
-from a clean checkout (run 32). `make signoff-all` signs off all six
+from a clean checkout (run 32). `make signoff-all` signs off all seven
 databases one after another instead, and has not been run as a whole.
 `DIGEST_NAMES` and `SIGNOFF_NAMES` choose other sets, and
 `RELEASE_FLAGS=--record` a development run that renews `runs/signoff.csv`.
@@ -225,9 +228,6 @@ Other known weaknesses, none of which fails a check:
   to a window for each point (about 140,000 cycles), and release 1.2's steps
   alone are 3.7 million cycles, against about 2.9 million in 40 s.
 - `make signoff-all` has not been run as a whole.
-- A START taken in the cycle right after an ABORT is refused with `ERROR`
-  code 5, because the run still reads active in that cycle. The interface
-  specification does not give that latency.
 - The spare-cell stage of release 1.1 rerouted 258 nets besides its tie
   nets (`runs/r18_spare.rst`), the base-layer stage of release 1.2 327 (run
   25), and release 1.4's 177 (run 31).
