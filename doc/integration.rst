@@ -358,6 +358,9 @@ rising edge of ``adc_clk`` after its release (two edges later than before).
 The interface specification (Reset, Collection) gives the rules. Release 1.5
 lets the command decoder see the run as an ``ABORT`` or ``START`` just parsed
 leaves it, so a ``START`` right after an ``ABORT`` begins a run (Errata below).
+A window that the engine takes up, or a scan that ends, in the very cycle in
+which an ``ABORT`` stops the run is no longer counted in ``STATUS`` word 1
+or 6, so that both keep their values once a ``STATUS`` has read the run idle.
 
 All three are base-layer revisions: release 1.3's of release 1.2's base-layer
 database (``make rsfix-base``), which was not released on its own, release
@@ -377,8 +380,8 @@ stuck-at site lost against the revision before, and
 ``make rsfix-base-fault-bound`` none of release 1.3's 126 new sites against
 release 1.2.
 
-Errata of releases 1.0 to 1.4
------------------------------
+Errata
+------
 
 Releases 1.0 to 1.2 share a fault of the path-metric engine at a run start.
 A ``START`` that follows an ``ABORT`` while the engine still works the
@@ -459,3 +462,16 @@ A host avoids the first two by waiting for the ``EVENT`` code 2 of an
 the words on the link is not enough, because words that wait in the decoder
 behind a reply are parsed in successive cycles. For the third, the host takes
 words 6 and 7 as 0 in a ``STATUS`` that it sends right after a ``START``.
+
+Releases 1.0 to 1.5 share one more fault, which a review simulation of
+release 1.5 found and which is not mended. The detector's power pipeline is
+not cleared at a run start, so a dump word that it took in the four cycles
+or so before the run start still reaches the new run's dwell queue. When that
+word closes a dwell, the new run scans the old dwell's sums, sends that
+dwell's ``DWELL`` packets, and can select the old run's candidates and begin
+collection without a sample of its own. The review saw it with ``ABORT`` and
+``START`` back to back (4 of 46 offsets around a dwell's closing dump), with
+``START`` one cycle after ``ABORT`` on release 1.4, and with a restart after
+an ADC reset. A host avoids it after an ``ABORT`` by waiting for the
+``EVENT`` code 2 before ``START``. A restart after a gap cannot be avoided
+from the host.

@@ -259,7 +259,9 @@ Word Content
 ==== =========================================================================================================
 
 Word 1 [12:8] and [19:16] are cleared at every run start and keep the current
-or last run's values while the engine is idle.
+or last run's values while the engine is idle. A window that the engine takes
+up in or after the cycle in which ``ABORT`` stops the run is still worked and
+its candidates are reported, but it is not counted.
 Word 6 is cleared at ``START``, but not at a restart after a gap. Word 7 is
 cleared at every run start, a restart after a gap included, as in every
 release (this sentence was corrected in release 1.3).
@@ -280,9 +282,9 @@ ordering). A late scan still gives all its ``DWELL`` packets but is not
 counted, and a dwell left unscanned is not counted either. A scan that ends in
 time is counted from the second cycle after it ends, so a ``STATUS`` sent after
 the dwell's last ``DWELL`` packet has left the block always includes it. If a
-scan is still running when ``ABORT`` stops the run, it runs on until it ends or
-the next run start stops it, gives its ``DWELL`` packets (possibly after the
-``EVENT``), and is not counted.
+scan has not ended before the cycle in which ``ABORT`` stops the run, it runs on
+until it ends or the next run start stops it, gives its ``DWELL`` packets
+(possibly after the ``EVENT``), and is not counted.
 
 Without ``DWELL`` reports, a waiting command reply does not delay the scan.
 With them, the scan waits while a reply waits, and every dwell of the search
@@ -501,10 +503,12 @@ window (``windows``) the run ends with ``EVENT`` code 0 and the engine is idle.
 A run start (``START``, or a restart after a sample gap) clears the reported
 set and drops the window that the engine is working on. This was added in
 release 1.3, and the integration notes give the behaviour of earlier releases
-(Errata). The run start is the cycle that begins with the second rising edge of
-``core_clk`` after the one that takes ``START`` at ``cmd_data``, unless a waiting command reply holds the
-``START`` in the decoder (see Command packets), and for a restart it is the
-cycle in which the core sees the gap (see Samples and the sample FIFO).
+(Errata). The run start is the cycle that begins with the second rising edge
+of ``core_clk`` after the one that takes ``START`` at ``cmd_data``, unless a
+waiting command reply holds the ``START`` in the decoder (see Command
+packets), and for a restart it is the cycle in which the core sees the gap
+(see Samples and the sample FIFO). ``ABORT`` stops the run in the cycle in
+which a ``START`` taken in its place would start one.
 ``ABORT`` alone ends the run but lets the engine finish its window, whose
 candidates are judged and reported as usual, so a ``START`` that follows
 while that window is still running drops the rest of it. In detail:

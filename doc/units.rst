@@ -133,7 +133,8 @@ a rising ``adc_in_reset`` during a run. ``cmd_dec`` gives ``start_request`` and
 ``run_start`` only when it comes from ``START``. Each request acts in the
 cycle after its command's parse, so in that cycle ``cmd_dec`` takes the run as
 busy while ``start_request`` is high and as idle while ``abort_request`` is
-high, for the next command's outcome and for ``STATUS`` words 1, 6 and 7.
+high, for the next command's outcome and for ``STATUS`` words 1, 6 and 7, and
+``seq_ctrl`` counts no window and no dwell while ``abort_request`` is high.
 
 Packet sources (into ``res_tx``)
 --------------------------------

@@ -1,14 +1,19 @@
-# Release 1.5 as a base-layer revision: the nets on which the decoder reads the run state in
-# release 1.4's routed netlist, and the own checks of the revision. The checks are the floorplan,
-# banned cells, the instance change against release 1.4's revision (cells added only) and against
-# the frozen database, the spares left whole, scan shift through the chains, and the four-state
-# reset check on the patched RTL and on the revised netlist. All run when one fails.
-DECODER_BOUNDARY = build/abort/decoder_boundary.txt
+# Release 1.5 as a base-layer revision: the nets on which the decoder reads the sequencer state,
+# and on which the sequencer reads select_done and window_ready, in release 1.4's routed netlist,
+# and the own checks of the revision. The checks are the floorplan, banned cells, the instance
+# change against release 1.4's revision (cells added only) and against the frozen database, the
+# spares left whole, scan shift through the chains, and the four-state reset check on the patched
+# RTL and on the revised netlist. All run when one fails.
+ABORT_BOUNDARIES = build/abort/decoder_boundary.txt build/abort/sequencer_boundary.txt
+READ_BOUNDARY = python3 scripts/read_boundary.py $(MEND_BASE_RESULTS)/6_final.v $(addprefix --liberty ,$(FAULT_LIBERTY))
 
-$(DECODER_BOUNDARY): $(MEND_BASE_RESULTS)/.done scripts/decoder_boundary.py scripts/fault_sites.py
+build/abort/decoder_boundary.txt: $(MEND_BASE_RESULTS)/.done scripts/read_boundary.py scripts/fault_sites.py
 	mkdir -p $(dir $@)
-	python3 scripts/decoder_boundary.py $(MEND_BASE_RESULTS)/6_final.v $(addprefix --liberty ,$(FAULT_LIBERTY)) \
-	  --output $@
+	$(READ_BOUNDARY) --source 'u_seq_ctrl.state[0]' --source 'u_seq_ctrl.state[1]' --unit u_cmd_dec --output $@
+
+build/abort/sequencer_boundary.txt: $(MEND_BASE_RESULTS)/.done scripts/read_boundary.py scripts/fault_sites.py
+	mkdir -p $(dir $@)
+	$(READ_BOUNDARY) --source u_detector.select_done --source u_history.window_ready --unit u_seq_ctrl --output $@
 
 ABORT_BASE_DEF = $(ABORT_BASE_RESULTS)/6_final.def
 ABORT_BASE_ODB = $(ABORT_BASE_RESULTS)/6_final.odb
@@ -37,7 +42,7 @@ abort-base-fault-bound: abort-base
 	$(FAULT_SITES) $(ABORT_BASE_RESULTS)/6_final.v $(MEND_BASE_RESULTS)/6_final.v --list $(FAULT_WORK)/abort-base_lost.txt
 
 # The boundary list on hand-written netlists, good and bad
-.PHONY: decoder-boundary-test
+.PHONY: read-boundary-test
 
-decoder-boundary-test:
-	tests/decoder_boundary/run.sh
+read-boundary-test:
+	tests/read_boundary/run.sh

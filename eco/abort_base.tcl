@@ -131,80 +131,17 @@ proc source_of {net} {
   return [list $net [expr {$inversions % 2}]]
 }
 
-proc same_signal {net other} {
-  expr {[source_of $net] eq [source_of $other]}
-}
-
-# Loads of a net through its buffers and inverters: {iterm net inversions} for each
-proc loads_of {net {inversions 0}} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[repeats $inst]} {
-      set output [driver_net $inst]
-      lappend loads {*}[loads_of $output [expr {($inversions + [inverts $inst]) % 2}]]
-    } else {
-      lappend loads [list $iterm $net $inversions]
-    }
-  }
-  return $loads
-}
-
-proc driver_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  utl::error FLW 303 "[$inst getName] drives no net."
-}
-
-# Registers in the fan-in of a net, up to the given logic depth
-proc fanin_registers {net depth} {
-  set found {}
-  set seen [dict create [$net getName] 1]
-  set front [list $net]
-  for {set level 0} {$level < $depth && [llength $front]} {incr level} {
-    set next {}
-    foreach net $front {
-      set iterm [driver $net]
-      if {$iterm eq ""} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isSequential]} {
-        lappend found [regsub {\$.*} [string map {\\ {}} [$inst getName]] {}]
-        continue
-      }
-      foreach input [input_nets $inst] {
-        if {![dict exists $seen [$input getName]]} {
-          dict set seen [$input getName] 1
-          lappend next $input
-        }
-      }
-    }
-    set front $next
-  }
-  return $found
-}
-
-proc reads {registers pattern} {
-  expr {[llength [lsearch -all -glob $registers $pattern]] > 0}
-}
-
 proc pin_name {iterm} {
   return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
 }
+
 # Registers and pins that the change reads and moves
 set instances {}
 foreach inst [$block getInsts] {
   dict set instances [string map {\\ {}} [$inst getName]] $inst
 }
 
-proc decoder_pin {name} {
+proc listed_pin {name} {
   if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin] || ![dict exists $::instances $inst_name]} {
     utl::error FLW 370 "Pin $name is not in the database."
   }
@@ -218,17 +155,22 @@ proc decoder_pin {name} {
 set abort_request [register u_cmd_dec.abort_request]
 set start_request [register u_cmd_dec.start_request]
 
-# Nets on which the decoder's own logic reads the sequencer state, with their idle value
+# Nets on which the decoder's own logic reads the sequencer state, and the sequencer's own logic
+# reads select_done and window_ready, with their value while those registers are 0
 set boundary {}
-set handle [open $::env(DECODER_BOUNDARY)]
-foreach line [split [read $handle] \n] {
-  if {[llength $line] >= 3} {
-    lappend boundary $line
+foreach file $::env(READ_BOUNDARIES) {
+  set handle [open $file]
+  set count 0
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] >= 3} {
+      lappend boundary $line
+      incr count
+    }
   }
-}
-close $handle
-if {![llength $boundary]} {
-  utl::error FLW 372 "$::env(DECODER_BOUNDARY) lists no net."
+  close $handle
+  if {!$count} {
+    utl::error FLW 372 "$file lists no net."
+  }
 }
 
 set status_flops {}
@@ -245,6 +187,9 @@ foreach bit {0 1} {
 }
 foreach flop $status_flops {
   lappend watched "[$flop getName]/D"
+}
+for {set bit 0} {$bit < 5} {incr bit} {
+  lappend watched "[[register "u_seq_ctrl.run_window\[$bit\]"] getName]/D"
 }
 endpoint_summary before $watched
 
@@ -302,13 +247,6 @@ proc nearest_pin {pins point} {
     }
   }
   return $best
-}
-
-proc strength {inst} {
-  if {![regexp {_(\d+)$} [[$inst getMaster] getName] -> found]} {
-    return 0
-  }
-  return $found
 }
 
 # Count
@@ -403,32 +341,23 @@ proc move {iterm net} {
   dict set ::touched [$net getName] 1
 }
 
-# A released net taken at a point: the net itself where it has a pin within 40 um, else a new
-# buffer beside its nearest pin. The buffer's own net can then be repaired without touching the
-# released one.
 set taps 0
-proc tap {net point name} {
-  set pin [nearest_pin [signal_pins $net] $point]
-  if {[distance [centre $pin] $point] <= 40 * $::units} {
-    return $net
-  }
-  set buffer [add_cell buf_2 ${name}_tap [centre $pin]]
-  hook $buffer A $net
-  set output [new_net abort_${name}_tapped]
-  hook $buffer X $output
-  incr ::taps
-  return $output
-}
-
-# Run state seen by the decoder
-# Every net on which logic of the decoder alone reads the sequencer state takes the idle value
-# while abort_request is high, through an or2 (idle value 1) or an and2b (idle value 0) beside its
-# loads. That is the state masked by ~abort_request for both run_busy and STATUS word 1.
+# Reads behind an ABORT
+# Every listed net takes its value for registers at 0 while abort_request is high, through an or2
+# (value 1) or an and2b (value 0) beside its loads. For the decoder that is the state masked by
+# ~abort_request for both run_busy and STATUS word 1, and for the sequencer select_done and
+# window_ready masked for the dwell and window counts. All gates share one tap of abort_request, so
+# that the released net gains a single load and repair buffers the new one.
 set abort_point [centre [$abort_request findITerm Q]]
+set abort_tap [add_cell buf_2 abort_request_tap $abort_point]
+hook $abort_tap A [pin_net $abort_request Q]
+set abort_seen [new_net abort_request_tapped]
+hook $abort_tap X $abort_seen
+incr taps
 set index 0
 foreach line $boundary {
   set pins [lassign $line net_name idle]
-  set iterms [lmap pin $pins {decoder_pin $pin}]
+  set iterms [lmap pin $pins {listed_pin $pin}]
   set net [[lindex $iterms 0] getNet]
   foreach iterm $iterms {
     if {[$iterm getNet] ne $net || [string map {\\ {}} [$net getName]] ne $net_name} {
@@ -437,19 +366,19 @@ foreach line $boundary {
   }
   set point [middle [lmap iterm $iterms {centre $iterm}]]
   if {$idle} {
-    set gate [add_cell or2_1 state_seen_$index $point]
-    hook $gate A [tap [pin_net $abort_request Q] $point abort_request_$index]
+    set gate [add_cell or2_1 read_masked_$index $point]
+    hook $gate A $abort_seen
     hook $gate B $net
   } else {
-    set gate [add_cell and2b_1 state_seen_$index $point]
-    hook $gate A_N [tap [pin_net $abort_request Q] $point abort_request_$index]
+    set gate [add_cell and2b_1 read_masked_$index $point]
+    hook $gate A_N $abort_seen
     hook $gate B $net
   }
-  set seen [new_net "u_cmd_dec.state_seen\\\[$index\\\]"]
+  set seen [new_net "abort_read_masked\\\[$index\\\]"]
   hook $gate X $seen
   foreach iterm $iterms {
     move $iterm $seen
-    puts $summary "state load: [pin_name $iterm] from $net_name, idle $idle"
+    puts $summary "masked load: [pin_name $iterm] from $net_name, value $idle"
   }
   incr index
 }

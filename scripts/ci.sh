@@ -136,7 +136,7 @@ step mend-base-fault-bound make mend-base-fault-bound
 
 # Release 1.5: the decoder's view of a run behind ABORT and START as a base-layer revision of
 # release 1.4's, with its checks, proof and bound
-step decoder-boundary-rejects make decoder-boundary-test
+step read-boundary-rejects make read-boundary-test
 step abort-base make abort-base
 step abort-base-checks make abort-base-check
 step abort-base-equivalence make abort-base-equiv

@@ -44,3 +44,26 @@ diff -ruN clean/rtl/cmd_dec.v edit/rtl/cmd_dec.v
      end
  
      assign pkt_words = {reply_status, reply_value, reply_header};
+diff -ruN clean/rtl/seq_ctrl.v edit/rtl/seq_ctrl.v
+--- clean/rtl/seq_ctrl.v	2026-12-25 08:58:58.466204374 +0000
++++ edit/rtl/seq_ctrl.v	2026-12-25 10:08:58.860129413 +0000
+@@ -117,7 +117,7 @@
+         end else begin
+             if (begin_collect)
+                 run_candidates <= cand_count;
+-            if (collecting & window_ready)
++            if (collecting & window_ready & ~abort_run)
+                 run_window <= ready_index + 5'd1;
+         end
+     end
+@@ -162,7 +162,9 @@
+     wire sample_clk;
+     wire gap_clk;
+     wire dwell_clk;
+-    wire count_dwell = run_active & select_done;
++    // A STATUS right behind an ABORT reads the run as stopped, so neither a
++    // window nor a dwell is counted in the cycle in which the ABORT acts
++    wire count_dwell = run_active & select_done & ~abort_run;
+ 
+     clk_gate u_sample_gate (
+         .clk         (clk),

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Nets on which the command decoder's own logic reads the run state in a routed netlist.
+"""Nets on which one unit's own logic reads given registers in a routed netlist.
 
-Release 1.5 masks the run state for the decoder alone. This lists every net that carries a function
-of the sequencer's state bits and loads logic that serves decoder registers only, with those loads
-and the net's value when the state is idle, so that the revision can put one gate on each.
+Release 1.5 masks some registers for one unit alone while abort_request is high: the sequencer
+state for the command decoder, and select_done and window_ready for the sequencer. This lists every
+net that carries a function of those registers and loads logic that serves the unit's registers
+only, with those loads and the net's value when every listed register is 0, so that the revision
+can put one gate on each.
 """
 
 import argparse
@@ -15,13 +17,18 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from fault_sites import Failure, evaluate, read_library, read_netlist  # noqa: E402
 
-STATE = ["u_seq_ctrl.state[0]", "u_seq_ctrl.state[1]"]
-DECODER = re.compile(r"u_cmd_dec\.")
+UNIT = re.compile(r"(u_\w+)\.")
+
+
+def fail(message):
+    raise SystemExit(f"read_boundary: FAIL: {message}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
+    parser.add_argument("--source", action="append", required=True, help="register read, e.g. u_seq_ctrl.state[0]")
+    parser.add_argument("--unit", required=True, help="instance prefix of the reading unit, e.g. u_cmd_dec")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -30,7 +37,7 @@ def main():
         library = read_library(args.liberty)
         netlist = read_netlist(args.netlist, library)
     except Failure as error:
-        raise SystemExit(f"decoder_boundary: FAIL: {error}")
+        fail(error)
 
     drivers = {}
     sinks = collections.defaultdict(list)
@@ -47,20 +54,29 @@ def main():
         cell = library[netlist.instances[name][0]]
         return cell.kind == "comb" and cell.outputs != ["GCLK"]
 
-    state_nets = []
-    for register in STATE:
+    def unit_of(name):
+        match = UNIT.match(name)
+        return match.group(1) if match else None
+
+    # Each register must be read through Q alone, so that its value is the register's own
+    source_nets = []
+    for register in args.source:
         matches = [name for name in netlist.instances if name.startswith(register + "$")]
         if len(matches) != 1:
-            raise SystemExit(f"decoder_boundary: FAIL: {len(matches)} registers named {register}")
-        state_nets.append(netlist.instances[matches[0]][1]["Q"])
+            fail(f"{len(matches)} registers named {register}")
+        master, connections = netlist.instances[matches[0]]
+        outputs = [pin for pin in library[master].outputs if pin in connections]
+        if outputs != ["Q"]:
+            fail(f"{register} is read through {outputs}, not Q alone")
+        source_nets.append(connections["Q"])
 
     def output_nets(name):
         master, connections = netlist.instances[name]
         return [connections[pin] for pin in library[master].outputs if pin in connections]
 
-    # Logic in the fan-out of the state bits, and the endpoints that each of its cells reaches
+    # Logic in the fan-out of the registers, and the endpoints that each of its cells reaches
     reached = set()
-    front = list(state_nets)
+    front = list(source_nets)
     while front:
         net = front.pop()
         for name, _ in sinks[net]:
@@ -75,7 +91,10 @@ def main():
         if name in ends:
             return ends[name]
         if not is_logic(name):
-            ends[name] = {"decoder" if DECODER.match(name) else "other"}
+            unit = unit_of(name)
+            if unit is None:
+                fail(f"{name} reads the registers and belongs to no unit")
+            ends[name] = {unit}
             return ends[name]
         ends[name] = set()
         found = set()
@@ -88,11 +107,10 @@ def main():
         return found
 
     sys.setrecursionlimit(200000)
-    own = {name for name in reached if endpoints(name) == {"decoder"}}
-    decoder_registers = {name for name in netlist.instances
-                         if DECODER.match(name) and not is_logic(name)}
+    own = {name for name in reached if endpoints(name) == {args.unit}}
+    unit_registers = {name for name in netlist.instances if unit_of(name) == args.unit and not is_logic(name)}
 
-    # Leaves of a net's logic cone, and its value when both state bits are 0
+    # Leaves of a net's logic cone, and its value when every listed register is 0
     def leaves(net, seen):
         if net in seen:
             return set()
@@ -115,10 +133,9 @@ def main():
         values[net] = evaluate(library[master].functions[pin], inputs)
         return values[net]
 
-    # Scan pins are left out, since the state bits reach a decoder register's scan input only
-    # through the chain
+    # Scan pins are left out, since the registers reach a scan input only through the chain
     boundary = collections.defaultdict(list)
-    for name in sorted(own | (decoder_registers & set(ends))):
+    for name in sorted(own | unit_registers):
         master, connections = netlist.instances[name]
         for pin in library[master].inputs:
             net = connections.get(pin)
@@ -127,24 +144,31 @@ def main():
             driver = drivers.get(net)
             if driver is not None and driver[0] in own:
                 continue
-            if net in state_nets or (driver is not None and driver[0] in reached):
+            if net in source_nets or (driver is not None and driver[0] in reached):
                 boundary[net].append(f"{name}/{pin}")
 
+    # A net that also reads other signals must still be constant with the registers at 0, tried for
+    # every value of those signals
     lines = []
     for net, pins in sorted(boundary.items()):
-        cone = leaves(net, set())
-        if not cone <= set(state_nets):
-            other = sorted(cone - set(state_nets))[:3]
-            raise SystemExit(f"decoder_boundary: FAIL: {net} reads the run state together with {other}")
-        idle = value(net, {state_nets[0]: 0, state_nets[1]: 0})
-        lines.append(f"{net} {idle} {' '.join(pins)}")
+        others = sorted(leaves(net, set()) - set(source_nets))
+        if len(others) > 16:
+            fail(f"{net} reads the registers together with {len(others)} other signals")
+        values = set()
+        for assignment in range(1 << len(others)):
+            known = {source: 0 for source in source_nets}
+            known.update({other: (assignment >> bit) & 1 for bit, other in enumerate(others)})
+            values.add(value(net, known))
+        if len(values) != 1:
+            fail(f"{net} reads the registers together with {others[:3]} and is not constant with them at 0")
+        lines.append(f"{net} {values.pop()} {' '.join(pins)}")
     if not lines:
-        raise SystemExit("decoder_boundary: FAIL: the decoder reads no run state")
+        fail(f"{args.unit} reads none of the registers")
 
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"decoder_boundary: {len(lines)} nets, {sum(len(pins) for pins in boundary.values())} decoder pins, "
-          f"{len(own)} decoder-only cells behind them")
+    print(f"read_boundary: {len(lines)} nets, {sum(len(pins) for pins in boundary.values())} pins of {args.unit}, "
+          f"{len(own)} cells of {args.unit} alone behind them")
     for line in lines:
         print(f"  {line}")
 

@@ -167,7 +167,7 @@ gds`, `make eco`, `make spare` and `make spare-check`, `make ssb-src`,
 patched sources), `make abort-bench` (release 1.5's testbench), `make
 mend-bench-bad` and `make abort-bench-bad` (each release's new steps on the
 release before and with each mend undone), `make fifo-reset-check`, `make
-decoder-boundary-test`, `make ssb-base`, `make rsfix-base`, `make mend-base`
+read-boundary-test`, `make ssb-base`, `make rsfix-base`, `make mend-base`
 and `make abort-base` with their `-check`, `-equiv` and `-fault-bound`
 targets, `make handoff` (GDS, netlists, LEF,
 and Liberty, SPEF and SDC for each corner, from the database that the
