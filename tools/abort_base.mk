@@ -1,6 +1,6 @@
 # Release 1.5 in the base layers: a flow variant that starts from release 1.4's base-layer revision
-# and adds the decoder's masks of the run state and of STATUS words 6 and 7 as new cells, with the
-# updated kit
+# and adds the masks of the decoder's and the sequencer's reads behind an ABORT and of STATUS words
+# 6 and 7 as new cells, with the updated kit
 
 ABORT_BASE_RESULTS = $(FLOW_WORK)/results/sky130hd/e5acq/abort-base
 ABORT_BASE_LOGS = $(FLOW_WORK)/logs/sky130hd/e5acq/abort-base
@@ -14,13 +14,13 @@ ABORT_BASE_MAKE = $(FLOW_MAKE) FLOW_VARIANT=abort-base \
   RCX_RULES_FAST=$(CURDIR)/$(KIT_DIR)/rules.openrcx.sky130A.min.calibre \
   ECO_BANNED_CELLS="$(ECO_BANNED)" \
   SCAN_CHAIN_ORDER=$(MEND_BASE_REPORTS)/mend_base_scan_chains.txt \
-  DECODER_BOUNDARY=$(CURDIR)/$(DECODER_BOUNDARY)
+  READ_BOUNDARIES="$(addprefix $(CURDIR)/,$(ABORT_BOUNDARIES))"
 
 .PHONY: abort-base
 
 abort-base: mend-base $(ABORT_BASE_RESULTS)/.done
 
-$(ABORT_BASE_RESULTS)/.done: $(MEND_BASE_RESULTS)/.done $(KIT_DIR)/.stamp $(ABORT_BASE_SCRIPT) $(DECODER_BOUNDARY)
+$(ABORT_BASE_RESULTS)/.done: $(MEND_BASE_RESULTS)/.done $(KIT_DIR)/.stamp $(ABORT_BASE_SCRIPT) $(ABORT_BOUNDARIES)
 	rm -rf $(ABORT_BASE_RESULTS) $(ABORT_BASE_LOGS) $(ABORT_BASE_REPORTS) $(FLOW_WORK)/objects/sky130hd/e5acq/abort-base
 	mkdir -p $(ABORT_BASE_RESULTS) $(ABORT_BASE_LOGS) $(ABORT_BASE_REPORTS)
 	cp $(MEND_BASE_RESULTS)/6_final.odb $(ABORT_BASE_RESULTS)/5_mend_base.odb
