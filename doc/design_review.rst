@@ -487,3 +487,88 @@ Cases worked and found clean:
 * Scan and crossings: the two new flops stand in chain 0 behind
   ``write_ack`` on its clock leaf, and they take the last synchronizer
   stage through an inverter, so no first stage gains a load.
+
+Release 1.5 review
+------------------
+
+The first version of release 1.5's mend (the decoder alone) and its layout
+revision were reviewed by a reviewer who had no part in them, from the
+requirements, the specification and the patch, with the patched RTL, the
+revised netlist and short simulations of the whole block, which are not kept
+in the repository. The reviewer confirmed the three decoder cases and found
+the cases below. Offsets count core cycles between a stream event and the
+``ABORT``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 33 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The detector's power pipeline is not cleared at a run start, so a dump
+       word taken in the four cycles or so before it reaches the new run's
+       dwell queue. When that word closes a dwell, the new run scans the old
+       dwell, sends its ``DWELL`` packets and can select the old candidates
+       without a sample of its own. Seen with ``ABORT`` and ``START`` back to
+       back (4 of 46 offsets), ``START`` one cycle after ``ABORT`` on release
+       1.4, and a restart after an ADC reset, in every release.
+     - serious
+     - Not mended in release 1.5, whose change is limited to the reads behind
+       an ``ABORT`` or ``START``. The integration notes list it (Errata) with
+       the host's workaround after an ``ABORT``.
+     - none
+   * - R2
+     - With the decoder's mend alone, a ``STATUS`` right after an ``ABORT``
+       reads idle, but a window taken up in the cycle in which the ``ABORT``
+       acts is counted a cycle later, so word 1 [12:8] changes while idle
+       (00030000, then 00030100).
+     - minor
+     - ``seq_ctrl`` counts no window while ``abort_run`` is high.
+     - bench ``abort_start``; ``make abort-bench-bad``
+   * - R3
+     - Likewise a scan that ends in that cycle is counted in word 6 after the
+       ``STATUS`` has read idle.
+     - minor
+     - ``count_dwell`` takes ``~abort_run``.
+     - bench ``abort_start``; ``make abort-bench-bad``
+   * - R4
+     - A window that the engine takes up a few cycles after the ``ABORT`` has
+       acted is worked and reported but never counted in word 1, in every
+       release.
+     - minor
+     - The specification now says so (Result packets, the ``STATUS`` words).
+     - none
+   * - R5
+     - ``ABORT``, ``START``, ``ABORT`` back to back give one ``EVENT`` code 2,
+       and the second is dropped and counted, as is ``EVENT`` code 2 when a
+       gap restart falls in the ``ABORT``'s acting cycle.
+     - note
+     - This is the specification's rule for an ``EVENT`` that finds one still
+       waiting.
+     - none
+   * - R6
+     - The revision's boundary list missed a decoder register wired straight
+       to a state bit, a register read through Q_N and a clock gate of no
+       unit, without failing. None of these occurs in release 1.4's netlist,
+       and the proof against the patched RTL would have failed on a miss.
+     - minor
+     - ``scripts/read_boundary.py`` takes such registers, and fails on the
+       other two.
+     - ``make read-boundary-test``
+   * - R7
+     - A ``STATUS`` parsed in the cycle of a restart after a gap reads the old
+       run's word 7, windows and candidates, while one right after ``START``
+       reads them cleared.
+     - note
+     - A restart is no command, and the core sees the gap in that very cycle.
+     - none
+
+The reviewer also checked that ``start_request`` and ``abort_request`` are
+never high together, that ``start_request`` always finds the run idle, that
+the working registers still load at the edge that opens the run-start cycle,
+and that ``RESULT`` packets of an aborted window still leave ahead of its
+``EVENT``, with a monitor over 5.8 million simulated cycles.

@@ -40,7 +40,7 @@ Run  Commit          Stage        WNS (ns) TNS (ns)  Hold     Overflow  DRC   Ar
 30   21c5929         base ECO     +0.112   0         +0.124   n/a       0     6.29       ``r30_rsfix_base.rst``
 31   cae4c48         base ECO     +0.114   0         +0.124   n/a       0     6.29       ``r31_mend_base.rst``
 32   cae4c48         release      +0.114   0         +0.124   n/a       0     6.29       ``r32_release_1_4.rst``
-33   a12fc44         base ECO     +0.116   0         +0.124   n/a       0     6.29       ``r33_abort_base.rst``
+33   4a700b9         base ECO     +0.116   0         +0.124   n/a       0     6.29       ``r33_abort_base.rst``
 ==== =============== ============ ======== ========= ======== ========= ===== ========== ==========================
 
 Run 1's slack is synthesis's own estimate against a target tightened by
