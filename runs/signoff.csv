@@ -18,7 +18,7 @@ e5acq,wire_length_um,6.06438e+06
 e5acq-abort-base,bench_cycles,313845
 e5acq-abort-base,bench_pm_window_cycles,7497
 e5acq-abort-base,bench_smp_dropped,0
-e5acq-abort-base,cell_area_um2,1.57746e+06
+e5acq-abort-base,cell_area_um2,1.5775e+06
 e5acq-abort-base,core_area_um2,6.15276e+06
 e5acq-abort-base,die_area_um2,6.2898e+06
 e5acq-abort-base,excepted_endpoints,6996
@@ -26,11 +26,11 @@ e5acq-abort-base,exceptions,16
 e5acq-abort-base,hold_slack_ns,0.124299
 e5acq-abort-base,max_delays_ns,9.3
 e5acq-abort-base,period_ns,9.3
-e5acq-abort-base,power_mw,228.442
-e5acq-abort-base,setup_slack_ns,0.115675
-e5acq-abort-base,synth_cells,85909
+e5acq-abort-base,power_mw,228.443
+e5acq-abort-base,setup_slack_ns,0.115734
+e5acq-abort-base,synth_cells,85548
 e5acq-abort-base,timed_endpoints,116064
-e5acq-abort-base,wire_length_um,6.10564e+06
+e5acq-abort-base,wire_length_um,6.10631e+06
 e5acq-eco,bench_cycles,313845
 e5acq-eco,bench_pm_window_cycles,7497
 e5acq-eco,bench_smp_dropped,0
