@@ -1,6 +1,6 @@
 diff -ruN clean/tb/e5acq_tb.sv edit/tb/e5acq_tb.sv
---- clean/tb/e5acq_tb.sv	2026-12-25 09:02:31.691601618 +0000
-+++ edit/tb/e5acq_tb.sv	2026-12-25 09:45:23.869026129 +0000
+--- clean/tb/e5acq_tb.sv	2026-12-25 10:12:41.554573813 +0000
++++ edit/tb/e5acq_tb.sv	2026-12-25 10:42:44.494620314 +0000
 @@ -2106,8 +2106,7 @@
        end
        start_in_cycle(at - START_ACTS, label);
@@ -11,7 +11,7 @@ diff -ruN clean/tb/e5acq_tb.sv edit/tb/e5acq_tb.sv
        if (kind == START_TWICE) begin
          cmd_send(C_ABORT);
          tick();
-@@ -2781,6 +2780,224 @@
+@@ -2781,6 +2780,328 @@
      check(status_word[3] == 0, $sformatf("no gap (%0d)", status_word[3]));
    endtask
  
@@ -94,6 +94,98 @@ diff -ruN clean/tb/e5acq_tb.sv edit/tb/e5acq_tb.sv
 +    end
 +    check(int'(status_word[1][12:8]) == int'(config_value(8'h06)) && find_event(-1, pair_run_first) < 0,
 +          $sformatf("%s: last window taken up and no EVENT yet (word 1 %h)", label, status_word[1]));
++  endtask
++
++  // An ABORT acts three cycles after it is accepted, in the cycle after its parse
++  localparam int ABORT_ACTS = 3;
++
++  // ABORT and STATUS back to back, the ABORT acting in cycle at. The STATUS must read idle, and
++  // its windows, candidates and word 6 must be those that a STATUS reads once the EVENT has come
++  // and the scan of dwell 0 has ended, since the engine stays idle from the ABORT on.
++  task automatic abort_status_at(input longint at, input int mark, input string label, output logic [31:0] later [1:7]);
++    int p;
++    longint deadline;
++    logic [31:0] first [1:7];
++    if (cycle > at - ABORT_ACTS)
++      fail($sformatf("bench timing: %s: ABORT placed for cycle %0d at cycle %0d", label, at - ABORT_ACTS, cycle));
++    else
++      tick(int'(at - ABORT_ACTS - cycle));
++    cmd_pair(C_ABORT, C_STATUS, 0, label);
++    if (cycle - 2 != at - ABORT_ACTS)
++      fail($sformatf("bench timing: %s: ABORT accepted at cycle %0d, placed for %0d", label, cycle - 2, at - ABORT_ACTS));
++    stream_on = 1'b0;
++    take_status();
++    first = status_word;
++    wait_event(2, mark, 20000, p);
++    deadline = cycle + 5000;
++    while (dwell_reports(0, mark) < hypotheses && cycle < deadline)
++      tick(POLL_CYCLES);
++    tick(100);
++    get_status();
++    later = status_word;
++    check(first[1][1:0] == 2'd0, $sformatf("%s: STATUS reads idle (word 1 %h)", label, first[1]));
++    check(first[1][12:8] == later[1][12:8] && first[1][19:16] == later[1][19:16] && first[6] == later[6],
++          $sformatf("%s: windows, candidates and word 6 as after the EVENT (word 1 %h, word 6 %0d, after the EVENT %h, %0d)",
++                    label, first[1], first[6], later[1], later[6]));
++  endtask
++
++  // Offsets of the two sweeps below, a wider range with +sweep=full
++  int handover_first = 2;
++  int handover_last = 5;
++  int scan_first = 20;
++  int scan_last = 28;
++
++  // ABORT and STATUS back to back around the cycle in which the engine takes up the run's only
++  // window, one run each. Offset k puts the ABORT's action k cycles after the window ends, and the
++  // engine takes the window up at offset 3. The first offset must leave the window uncounted and
++  // the last one must count it, so that the sweep is known to pass over the hand-over.
++  task automatic abort_at_window_handover();
++    int mark;
++    longint window_end;
++    logic [31:0] later [1:7];
++    logic [4:0] counted [$];
++    string label;
++    int last_epoch;
++    last_epoch = (exp_num[0][2] / hypotheses) * int'(config_value(8'h05)) + 101;
++    for (int offset = handover_first; offset <= handover_last; offset++) begin
++      label = $sformatf("ABORT and STATUS back to back around the window hand-over, offset %0d", offset);
++      start_run(0, mark);
++
++      // The exact wait looks at every cycle, so it begins one epoch before the window ends
++      wait_sample(int'(epoch_start(last_epoch - 1)));
++      first_window_end(label, window_end);
++      abort_status_at(window_end + longint'(offset), mark, label, later);
++      counted.push_back(later[1][12:8]);
++    end
++    check(counted[0] == 5'd0 && counted[$] == 5'd1,
++          $sformatf("window hand-over sweep: offset %0d reads %0d windows, offset %0d reads %0d", handover_first,
++                    counted[0], handover_last, counted[$]));
++  endtask
++
++  // ABORT and STATUS back to back around the end of the scan of dwell 0, which selects, one run
++  // each. Offset k puts the ABORT's action k cycles after the report of hypothesis H - 4 arrives,
++  // and with the link taking every word the scan ends at offset 24. The first offset must leave
++  // the dwell uncounted and the last one must count it.
++  task automatic abort_at_scan_end();
++    int mark;
++    int p;
++    logic [31:0] later [1:7];
++    logic [31:0] counted [$];
++    string label;
++    for (int offset = scan_first; offset <= scan_last; offset++) begin
++      label = $sformatf("ABORT and STATUS back to back around the end of the dwell scan, offset %0d", offset);
++      start_run(0, mark);
++      while (dwell_reports(0, mark) < hypotheses - 3 && !stream_done())
++        tick();
++      p = rx_count - 1;
++      while (p > mark && rx_type[p] != T_DWELL)
++        p = p - 1;
++      abort_status_at(rx_cycle[p] + longint'(offset), mark, label, later);
++      counted.push_back(later[6]);
++    end
++    check(counted[0] == 0 && counted[$] == 1,
++          $sformatf("dwell scan sweep: offset %0d counts %0d dwells, offset %0d counts %0d", scan_first, counted[0],
++                    scan_last, counted[$]));
 +  endtask
 +
 +  // Commands that meet in consecutive cycles. The restart case has 128-chip epochs, dwell 1 and one
@@ -231,12 +323,24 @@ diff -ruN clean/tb/e5acq_tb.sv edit/tb/e5acq_tb.sv
 +    wait_event(2, mark, 2000, p);
 +    get_status();
 +    check(status_word[1][1:0] == 2'd0, $sformatf("idle after the last ABORT (word 1 %h)", status_word[1]));
++
++    // ABORT and STATUS back to back as the engine takes up a window and as a scan ends
++    if (sweep_full) begin
++      handover_first = -2;
++      handover_last = 8;
++      scan_first = 4;
++      scan_last = 44;
++    end
++    watchdog_cycles = cycle + longint'(handover_last - handover_first + 2) * longint'(sample_count[0]) * 6 +
++                      longint'(scan_last - scan_first + 1) * 20000 + 200000;
++    abort_at_window_handover();
++    abort_at_scan_end();
 +  endtask
 +
    initial begin
      for (int i = 1; i <= 7; i++)
        status_word[i] = '0;
-@@ -2800,6 +3017,7 @@
+@@ -2800,6 +3121,7 @@
        "metrics": test_metrics();
        "candidates": test_candidates();
        "fullscale", "max_epoch", "stale": test_case(test_name);
@@ -245,8 +349,8 @@ diff -ruN clean/tb/e5acq_tb.sv edit/tb/e5acq_tb.sv
          $display("FAIL unknown test %s", test_name);
          finish_fail();
 diff -ruN clean/tb/run.sh edit/tb/run.sh
---- clean/tb/run.sh	2026-12-25 09:02:31.691554260 +0000
-+++ edit/tb/run.sh	2026-12-25 09:02:49.856036015 +0000
+--- clean/tb/run.sh	2026-12-25 10:12:41.554533507 +0000
++++ edit/tb/run.sh	2026-12-25 10:12:41.562352499 +0000
 @@ -10,7 +10,7 @@
  
  # The sign-off's runs, in the order of design.json

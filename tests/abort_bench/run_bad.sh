@@ -11,7 +11,7 @@ rm -rf $work
 mkdir -p $work
 
 # Two copies at a time, each built at -O0 with two threads, so that four threads at most are busy.
-# The runs go on past their first failing check, so that release 1.4 shows all three faults.
+# The runs go on past their first failing check, so that release 1.4 shows all its faults.
 rtl_copy() {
     local name=$1 file=$2 edit=$3
     while [ $(jobs -rp | wc -l) -ge 2 ]; do
@@ -48,12 +48,22 @@ die "$n of 1 edits\n" unless $n == 1'
 rtl_copy words_through_start cmd_dec.v '
 $n = s/ & \{(16|32)\{~start_request\}\}//g;
 die "$n of 2 edits\n" unless $n == 2'
+
+# The mend with a window, and with a dwell, counted in the cycle in which the ABORT acts
+rtl_copy window_through_abort seq_ctrl.v '
+$n = s/(collecting & window_ready) & ~abort_run/$1/;
+die "$n of 1 edits\n" unless $n == 1'
+rtl_copy dwell_through_abort seq_ctrl.v '
+$n = s/(run_active & select_done) & ~abort_run/$1/;
+die "$n of 1 edits\n" unless $n == 1'
 wait
 
 # A copy that must fail has its own lines in the log and none of the others, and the mend passes
 busy_line='FAIL.*ABORT and START back to back in search: no reply, seen a2000503'
 state_line='FAIL.*ABORT and STATUS back to back in the last window: STATUS reads idle'
 words_line='FAIL.*START and STATUS back to back: STATUS reads a search with words 6 and 7 cleared'
+window_line='FAIL.*around the window hand-over, offset [0-9-]*: windows, candidates and word 6 as after the EVENT'
+dwell_line='FAIL.*around the end of the dwell scan, offset [0-9-]*: windows, candidates and word 6 as after the EVENT'
 expect() {
     local name=$1
     shift
@@ -76,7 +86,7 @@ expect() {
         failed=1
         return
     fi
-    for line in "$busy_line" "$state_line" "$words_line"; do
+    for line in "$busy_line" "$state_line" "$words_line" "$window_line" "$dwell_line"; do
         wanted=0
         for given in "$@"; do
             [ "$given" = "$line" ] && wanted=1
@@ -98,9 +108,11 @@ expect() {
     printf '%s' "$shown"
 }
 
-expect released_rtl "$busy_line" "$state_line" "$words_line"
+expect released_rtl "$busy_line" "$state_line" "$words_line" "$window_line" "$dwell_line"
 expect mended
 expect busy_through_abort "$busy_line"
 expect state_through_abort "$state_line"
 expect words_through_start "$words_line"
+expect window_through_abort "$window_line"
+expect dwell_through_abort "$dwell_line"
 [ $failed -eq 0 ]
