@@ -23,7 +23,7 @@ ABORT_BENCH_DIR ?= $(ABORT_DIR)/bench
 abort-bench: abort-src
 	BENCH_DIR=$(ABORT_BENCH_DIR) $(ABORT_BENCH_SRC)/tb/run.sh
 
-# The abort_start step on release 1.4's RTL and on copies of the mend with one of its three changes
+# The abort_start step on release 1.4's RTL and on copies of the mend with one of its changes
 # undone
 .PHONY: abort-bench-bad
 
