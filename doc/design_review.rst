@@ -528,13 +528,13 @@ the cases below. Offsets count core cycles between a stream event and the
        (00030000, then 00030100).
      - minor
      - ``seq_ctrl`` counts no window while ``abort_run`` is high.
-     - bench ``abort_start``; ``make abort-bench-bad``
+     - bench ``commands`` (its ``abort_start`` step); ``make abort-bench-bad``
    * - R3
      - Likewise a scan that ends in that cycle is counted in word 6 after the
        ``STATUS`` has read idle.
      - minor
      - ``count_dwell`` takes ``~abort_run``.
-     - bench ``abort_start``; ``make abort-bench-bad``
+     - bench ``commands`` (its ``abort_start`` step); ``make abort-bench-bad``
    * - R4
      - A window that the engine takes up a few cycles after the ``ABORT`` has
        acted is worked and reported but never counted in word 1, in every

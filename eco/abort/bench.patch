@@ -1,6 +1,6 @@
 diff -ruN clean/tb/e5acq_tb.sv edit/tb/e5acq_tb.sv
---- clean/tb/e5acq_tb.sv	2026-12-25 10:12:41.554573813 +0000
-+++ edit/tb/e5acq_tb.sv	2026-12-25 10:42:44.494620314 +0000
+--- clean/tb/e5acq_tb.sv	2026-12-25 11:52:32.383035859 +0000
++++ edit/tb/e5acq_tb.sv	2026-12-25 12:21:57.830892526 +0000
 @@ -2106,8 +2106,7 @@
        end
        start_in_cycle(at - START_ACTS, label);
@@ -200,7 +200,7 @@ diff -ruN clean/tb/e5acq_tb.sv edit/tb/e5acq_tb.sv
 +    logic [31:0] earlier [1:7];
 +    string label;
 +    load_case("restart");
-+    watchdog_cycles = longint'(2 * sample_count[0] + sample_count[1]) * 6 + 200000;
++    watchdog_cycles = cycle + longint'(2 * sample_count[0] + sample_count[1]) * 6 + 200000;
 +    power_up();
 +    check_hypotheses();
 +    configure();
@@ -348,15 +348,14 @@ diff -ruN clean/tb/e5acq_tb.sv edit/tb/e5acq_tb.sv
        default: begin
          $display("FAIL unknown test %s", test_name);
          finish_fail();
-diff -ruN clean/tb/run.sh edit/tb/run.sh
---- clean/tb/run.sh	2026-12-25 10:12:41.554533507 +0000
-+++ edit/tb/run.sh	2026-12-25 10:12:41.562352499 +0000
-@@ -10,7 +10,7 @@
+@@ -2807,6 +3129,10 @@
+     endcase
+     if (point_kind.size() > 0)
+       run_points(chain_name);
++
++    // Sign-off takes at most twelve runs, so the commands run also holds abort_start
++    if (test_name == "commands")
++      test_abort_start();
+     finish_test();
+   end
  
- # The sign-off's runs, in the order of design.json
- tests=(workload core_reset adc_reset overflow commands backpressure held_reply metrics fullscale max_epoch stale
--       candidates)
-+       candidates abort_start)
- if [ $# -gt 0 ]; then
-   tests=("$@")
- fi

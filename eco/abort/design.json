@@ -70,8 +70,7 @@
       "+test=fullscale",
       "+test=max_epoch",
       "+test=stale",
-      "+test=candidates",
-      "+test=abort_start"
+      "+test=candidates"
     ]
   },
   "spec": "doc/interface.rst",

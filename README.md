@@ -193,15 +193,18 @@ databases one after another instead, and has not been run as a whole.
 
 ## Closed and open items
 
-Closed by release 1.4: `TRACE` packets end at the dump of the last collected
-millisecond, and a core reset of any width, also soon after another reset,
-empties both sides of the sample FIFO (interface specification, Reset).
-Each mend has a testbench step that fails on release 1.3's RTL and passes
-after the mend (`make mend-bench-bad`), and the sample FIFO has a random
-reset test of its own (`make fifo-reset-check`). Release 1.3's run-start fix
-is in the same database. The specification and integration notes were
-corrected where a reader of the ports had to guess, and the false limit on a
-held reply was replaced by the real one.
+Closed by release 1.5: a command parsed in the cycle right after an `ABORT`
+or `START` finds the run as that command leaves it. A `START` right after an
+`ABORT` begins a run instead of taking `ERROR` code 5, a `STATUS` right after
+an `ABORT` reads idle and keeps its window and dwell counts from then on, and
+one right after a `START` reads words 6 and 7 as cleared (interface
+specification, Command packets). The testbench step `abort_start`, part of the
+`commands` run, fails on release 1.4's RTL and on the mend with any one
+change undone, and passes after the mend (`make abort-bench-bad`). Releases 1.3's and 1.4's mends are
+in the same database. The specification now applies the held-reply limit to
+all the replies that wait during one scan together, counts the run start and
+the ADC reset at `START` from the edge that takes `START`, and gives the ADC
+reset's pulse width.
 
 Open in `signoff/pending`:
 
@@ -216,6 +219,17 @@ Open in `signoff/pending`:
 
 Other known weaknesses, none of which fails a check:
 
+- The detector's power pipeline is not cleared at a run start, so a run
+  started within about four cycles of the dump that closes a dwell can scan
+  the old dwell, report its `DWELL` packets and select the old run's
+  candidates without a sample of its own. A review simulation of release 1.5
+  found it in every release, after `ABORT` and `START` and after a restart on
+  an ADC reset. It is not mended, and no testbench step covers it. The
+  integration notes (Errata) give the host's workaround after an `ABORT`.
+- A window that the engine takes up once an `ABORT` has stopped the run is
+  worked and reported but not counted in `STATUS` word 1, as the
+  specification now says.
+
 - Release 1.3's base-layer revision was not signed off as a whole. Release
   1.4's sign-off (run 32) covers its cells, since they are all in release
   1.4's database.
@@ -223,14 +237,15 @@ Other known weaknesses, none of which fails a check:
   than in releases 1.0 to 1.3 (from the seventh edge after the release, where
   the sixth was the latest discarded in the testbench's sweeps), because the
   write side waits for three samples of the release.
-- The testbench's twelve runs take 91 to 103 s on release 1.4's sources,
-  against the 40 s guidance. The run-start steps of release 1.3 need a run up
+- The testbench's twelve runs take 105 to 117 s on release 1.5's sources,
+  against the 40 s guidance. Sign-off takes at most twelve runs, so the
+  `commands` run also holds release 1.5's `abort_start` step. The run-start steps of release 1.3 need a run up
   to a window for each point (about 140,000 cycles), and release 1.2's steps
   alone are 3.7 million cycles, against about 2.9 million in 40 s.
 - `make signoff-all` has not been run as a whole.
 - The spare-cell stage of release 1.1 rerouted 258 nets besides its tie
   nets (`runs/r18_spare.rst`), the base-layer stage of release 1.2 327 (run
-  25), and release 1.4's 177 (run 31).
+  25), release 1.4's 177 (run 31) and release 1.5's 58 (run 33).
 - Three mutants of the full draw survive (`code_nco.code_chips` and
   `pm_engine.run_open` never reset, bit 4 of a `pm_acs` sign compare stuck
   at 1), and one of the control draw (`history.hist_rvalid` never reset);
