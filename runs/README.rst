@@ -41,6 +41,7 @@ Run  Commit          Stage        WNS (ns) TNS (ns)  Hold     Overflow  DRC   Ar
 31   cae4c48         base ECO     +0.114   0         +0.124   n/a       0     6.29       ``r31_mend_base.rst``
 32   cae4c48         release      +0.114   0         +0.124   n/a       0     6.29       ``r32_release_1_4.rst``
 33   4a700b9         base ECO     +0.116   0         +0.124   n/a       0     6.29       ``r33_abort_base.rst``
+34   780a68d         release      +0.116   0         +0.124   n/a       0     6.29       ``r34_release_1_5.rst``
 ==== =============== ============ ======== ========= ======== ========= ===== ========== ==========================
 
 Run 1's slack is synthesis's own estimate against a target tightened by
@@ -84,4 +85,6 @@ revision of release 1.3's; its row gives the figures of sign-off's recording
 run (``--only`` with ``--record``) on the development build. Run 32 is its
 sign-off with the release bars in the project's folder. Run 33 is release
 1.5 as a base-layer revision of release 1.4's; its row gives sign-off's
-slack check from an ``--only`` run on the development build.
+slack check from an ``--only`` run on the development build. Run 34 is its
+sign-off with the release bars in the project's folder, after a clean
+checkout's ``make signoff`` that failed only on the testbench's run count.

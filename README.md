@@ -25,29 +25,37 @@ the channel below the north SRAM row.*
 
 ## Status
 
-Release 1.4 is the base-layer database `e5acq-mend-base`, signed off with
-the release bars in run 32. `make signoff` from a clean checkout of commit
-7e190c7, in a folder where the lock check applies, rebuilt every database in
-60 minutes and ended with
+Release 1.5 is the base-layer database `e5acq-abort-base`, signed off with
+the release bars in run 34 on the development build in the project's
+folder, where the lock check applies, from the sources of commit 780a68d:
+
+    SIGNOFF PASS e5acq-abort-base: 31 passed; not applicable: rebuilt, levels, faults
+
+`make signoff` from a clean checkout of commit fb4d9d7, in such a folder,
+rebuilt every database in 79 minutes and ended with
 
     e5acq            DIGEST MATCH e5acq: DEF, GDS without dates and netlist as released
     e5acq-eco        DIGEST MATCH e5acq-eco: DEF, GDS without dates and netlist as released
     e5acq-spare      DIGEST MATCH e5acq-spare: DEF, GDS without dates and netlist as released
     e5acq-ssb-base   DIGEST MATCH e5acq-ssb-base: DEF, GDS without dates and netlist as released
     e5acq-rsfix-base rebuilt, neither compared nor signed off
-    e5acq-mend-base  SIGNOFF PASS e5acq-mend-base: 31 passed; not applicable: rebuilt, levels, faults
+    e5acq-mend-base  DIGEST MATCH e5acq-mend-base: DEF, GDS without dates and netlist as released
+    e5acq-abort-base SIGNOFF FAIL e5acq-abort-base (not signed off): 30 passed; failed: design; not applicable: rebuilt, levels, faults
 
 with the project's own checks and the hand-off check (36 of 36) passing.
-Later commits change only documents and records.
+Its one failure was a thirteenth testbench run, where sign-off takes twelve.
+Commit 780a68d moved that step into the `commands` run and changed nothing
+else, and the development build's DEF and netlist are those of the clean
+checkout. Later commits change only documents, records and a comment.
 
-It mends two faults that releases 1.0 to 1.3 share, both seen at the ports:
-`TRACE` packets went on after the dump of the last collected millisecond
-while the engine worked the last window, and a short core reset soon after
-another reset's release let the sample FIFO read stale words and count a
-false gap. It also holds release 1.3's fix of the path-metric engine's
-run-start fault. The errata for releases 1.0 to 1.3 are in the
-integration notes (Errata of releases 1.0 to 1.3), with a host-side
-workaround for each fault.
+It mends a fault that releases 1.0 to 1.4 share, seen at the ports: a
+`START` taken in the cycle right after an `ABORT` was refused with `ERROR`
+code 5, and a `STATUS` right after an `ABORT` or `START` read the run as it
+was before that command. It also holds release 1.3's run-start fix and
+release 1.4's `TRACE` end and sample FIFO hold. The integration notes
+(Errata) give the faults of earlier releases with a host-side workaround for
+each, and one fault of every release, the detector's pipeline at a run
+start, that is not mended.
 
 The databases build on one another, each from a copy of the one before:
 
@@ -74,38 +82,38 @@ so it is no longer built by `make signoff` or CI. Its scripts stay in the
 tree and ran last in CI at commit 2cf515a, as did release 1.3's count
 (`make rsfix-count`, `eco/rsfix_count.tcl`, run 29).
 
-| Target | Limit | Frozen design | Kit-update ECO (release 1.0) | Spare cells (release 1.1) | Release 1.2, base layers | Release 1.4, base layers (handed off) | Run |
+| Target | Limit | Frozen design | Kit-update ECO (release 1.0) | Spare cells (release 1.1) | Release 1.2, base layers | Release 1.5, base layers (handed off) | Run |
 |---|---|---|---|---|---|---|---|
-| Core clock setup at ss, 5% OCV | 9.30 ns, slack >= 0 | +0.278 ns | +0.106 ns (updated kit) | +0.114 ns (updated kit) | +0.113 ns (updated kit) | +0.114 ns (updated kit) | runs 19, 26, 32 |
+| Core clock setup at ss, 5% OCV | 9.30 ns, slack >= 0 | +0.278 ns | +0.106 ns (updated kit) | +0.114 ns (updated kit) | +0.113 ns (updated kit) | +0.116 ns (updated kit) | runs 19, 26, 34 |
 | Add-compare-select loop at ss | 9.30 ns, slack >= 0 | +0.349 ns (router's timer, run 14) | +0.279 ns (router's timer, updated kit, run 15) | | | | runs 14, 15 |
 | Setup lost to the kit update, same layout | measured | worst slack 0.050 ns lower, up to 0.147 ns on one path, 0.079 ns on the loop (router's timer) | 0.172 ns on sign-off's worst path, with the replaced cells | | | | run 14 |
-| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.124 ns | +0.124 ns | +0.124 ns | +0.124 ns | +0.124 ns | runs 19, 26, 32 |
-| ADC clock 48.9 ns, sample input 22 ns | slack >= 0 | met | met | met | met | met | runs 19, 26, 32 |
-| Command input 4.2 ns, result output 3.7 ns | slack >= 0, port skew 0.5 ns | met, port skew 0.181 ns | met, port skew 0.187 ns | met, port skew 0.185 ns | met, port skew 0.185 ns | met, port skew 0.183 ns | runs 19, 26, 32 |
-| Shift mode, 25 MHz | slack >= 0 | +1.613 ns setup, +0.124 ns hold | +1.506 ns setup, +0.124 ns hold | +1.496 ns setup, +0.124 ns hold | +1.496 ns setup, +0.124 ns hold | +1.496 ns setup, +0.124 ns hold | runs 19, 26, 32 |
-| Static IR drop per rail | 3% | 0.40% (7.23 mV) | 0.40% (7.25 mV) | 0.40% (7.25 mV) | 0.40% (7.25 mV) | 0.40% (7.25 mV) | runs 19, 26, 32 |
-| Power, workload at tt | reported | 226.5 mW | 228.4 mW | 228.4 mW | 228.4 mW | 228.4 mW | runs 19, 26, 32 |
-| Scan chains balanced | within 10% | 8 chains of 3,315 to 3,316 flops | the same | the same, no spare flop in a chain | 3,315 to 3,318, the 4 new flops in chains 5 and 7 | 3,315 to 3,318, the 2 new flops in chain 0 | runs 19, 26, 31 |
-| Die area (outline fixed at RTL freeze) | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | runs 19, 26, 32 |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.124 ns | +0.124 ns | +0.124 ns | +0.124 ns | +0.124 ns | runs 19, 26, 34 |
+| ADC clock 48.9 ns, sample input 22 ns | slack >= 0 | met | met | met | met | met | runs 19, 26, 34 |
+| Command input 4.2 ns, result output 3.7 ns | slack >= 0, port skew 0.5 ns | met, port skew 0.181 ns | met, port skew 0.187 ns | met, port skew 0.185 ns | met, port skew 0.185 ns | met, port skew 0.184 ns | runs 19, 26, 34 |
+| Shift mode, 25 MHz | slack >= 0 | +1.613 ns setup, +0.124 ns hold | +1.506 ns setup, +0.124 ns hold | +1.496 ns setup, +0.124 ns hold | +1.496 ns setup, +0.124 ns hold | +1.495 ns setup, +0.124 ns hold | runs 19, 26, 34 |
+| Static IR drop per rail | 3% | 0.40% (7.23 mV) | 0.40% (7.25 mV) | 0.40% (7.25 mV) | 0.40% (7.25 mV) | 0.40% (7.25 mV) | runs 19, 26, 34 |
+| Power, workload at tt | reported | 226.5 mW | 228.4 mW | 228.4 mW | 228.4 mW | 228.4 mW | runs 19, 26, 34 |
+| Scan chains balanced | within 10% | 8 chains of 3,315 to 3,316 flops | the same | the same, no spare flop in a chain | 3,315 to 3,318, the 4 new flops in chains 5 and 7 | 3,315 to 3,318, as in release 1.4 | runs 19, 26, 33 |
+| Die area (outline fixed at RTL freeze) | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | 6,289,800 um2 | runs 19, 26, 34 |
 | Starting utilization | 55% | 55.4% placed, before the clock tree | | | | | run 14 (placed DEF) |
-| Cells | about 85,000 | 85,285 synthesized (N_LANES = 15) | | | 85,672 synthesized from the patched RTL (equivalence reference) | 85,458 synthesized from the patched RTL (equivalence reference) | runs 19, 26, 31 |
-| Banned cells of the kit update | 0 after the ECO | 270 (114 logic cells and 156 clkbuf_16, 0.19%) | 0 | 0 | 0 | 0 | runs 19, 26, 31 |
-| Standard-cell instances changed | at most 10% | | 609 of 140,000 (0.43%) | 0 against the ECO, 609 (0.43%) against the frozen design, spares apart | 72 added against the spare cells; 681 (0.49%) against the frozen design | 30 added against release 1.3's revision, 40 against release 1.2's; 721 (0.52%) against the frozen design | runs 19, 26, 31 |
-| Spare cells | 1% to 2% of the standard cells, control registers within a stated distance | | | 2,415 in 115 groups (1.72%), every control register within 100 um (worst 99.1 um) | 2,415 still tied | 2,415 still tied | runs 19, 26, 31 |
-| SRAMs, pins, pin order, outline | unchanged by the ECO | | unchanged | unchanged, and no released cell moved | unchanged, no released cell moved, clock tree kept, via4 and met5 untouched | unchanged against release 1.2, no released cell moved, clock tree kept apart from the 2 new sinks, via4 and met5 untouched | runs 19, 26, 32 |
-| Path-metric window, 8 candidates | 10,000 cycles | 7,497 (bench workload) | | | 7,497 (patched bench) | 7,497 (patched bench) | runs 19, 26, 32 |
-| Samples lost in the sustained workload | 0 | 0 (bench workload) | | | 0 (patched bench) | 0 (patched bench) | runs 19, 26, 32 |
-| DRC, LVS, antenna | clean | clean | clean | clean | clean | clean | runs 19, 26, 32 |
-| Slew, capacitance, fanout | within limits | within | within | within | within; worst slew 0.373 ns at ss, on an SRAM address pin | within; worst slew 0.373 ns at ss, on an SRAM address pin | runs 19, 26, 32 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | | | 100% lines, 100% branches (patched RTL) | 100% lines, 100% branches (patched RTL) | runs 19, 26, 32 |
-| Mutants | 85% of 30, control 14 of 20 | 27 of 30 (90%), control 19 of 20 (95%) | the same | the same | 27 of 30 (90%), control 19 of 20 (95%), patched draw | 27 of 30 (90%), control 19 of 20 (95%), patched draw | runs 19, 26, 32 |
-| Stuck-at sites outside scan | bounded (no ATPG) | | | | 9 of 921,016 (0.001%) | 0 lost against release 1.3's revision, which lost 0 against release 1.2's | runs 26, 30, 31 |
-| Hand-off views against sign-off | stated tolerances | | | 36 of 36 items | 36 of 36 items: setup and hold within 0.005 ns of sign-off (tolerance 0.010), models within 0.009 ns of flat timing, LEF pins and outline as routed | 36 of 36 items: setup and hold within 0.005 ns of sign-off (tolerance 0.010), models within 0.009 ns of flat timing, LEF pins and outline as routed | runs 19, 26, 32 |
+| Cells | about 85,000 | 85,285 synthesized (N_LANES = 15) | | | 85,672 synthesized from the patched RTL (equivalence reference) | 85,548 synthesized from the patched RTL (equivalence reference) | runs 19, 26, 34 |
+| Banned cells of the kit update | 0 after the ECO | 270 (114 logic cells and 156 clkbuf_16, 0.19%) | 0 | 0 | 0 | 0 | runs 19, 26, 33 |
+| Standard-cell instances changed | at most 10% | | 609 of 140,000 (0.43%) | 0 against the ECO, 609 (0.43%) against the frozen design, spares apart | 72 added against the spare cells; 681 (0.49%) against the frozen design | 61 added against release 1.4's revision; 782 (0.56%) against the frozen design | runs 19, 26, 33 |
+| Spare cells | 1% to 2% of the standard cells, control registers within a stated distance | | | 2,415 in 115 groups (1.72%), every control register within 100 um (worst 99.1 um) | 2,415 still tied | 2,415 still tied | runs 19, 26, 33 |
+| SRAMs, pins, pin order, outline | unchanged by the ECO | | unchanged | unchanged, and no released cell moved | unchanged, no released cell moved, clock tree kept, via4 and met5 untouched | unchanged against release 1.4, no released cell moved, clock tree kept, via4 and met5 untouched | runs 19, 26, 34 |
+| Path-metric window, 8 candidates | 10,000 cycles | 7,497 (bench workload) | | | 7,497 (patched bench) | 7,497 (patched bench) | runs 19, 26, 34 |
+| Samples lost in the sustained workload | 0 | 0 (bench workload) | | | 0 (patched bench) | 0 (patched bench) | runs 19, 26, 34 |
+| DRC, LVS, antenna | clean | clean | clean | clean | clean | clean | runs 19, 26, 34 |
+| Slew, capacitance, fanout | within limits | within | within | within | within; worst slew 0.373 ns at ss, on an SRAM address pin | within; worst slew 0.373 ns at ss, on an SRAM address pin | runs 19, 26, 34 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | | | 100% lines, 100% branches (patched RTL) | 100% lines, 100% branches (patched RTL) | runs 19, 26, 34 |
+| Mutants | 85% of 30, control 14 of 20 | 27 of 30 (90%), control 19 of 20 (95%) | the same | the same | 27 of 30 (90%), control 19 of 20 (95%), patched draw | 27 of 30 (90%), control 19 of 20 (95%), patched draw | runs 19, 26, 34 |
+| Stuck-at sites outside scan | bounded (no ATPG) | | | | 9 of 921,016 (0.001%) | 0 lost against release 1.4's revision | runs 26, 33 |
+| Hand-off views against sign-off | stated tolerances | | | 36 of 36 items | 36 of 36 items: setup and hold within 0.005 ns of sign-off (tolerance 0.010), models within 0.009 ns of flat timing, LEF pins and outline as routed | 36 of 36 items: setup and hold within 0.005 ns of sign-off (tolerance 0.010), models within 0.009 ns of flat timing, LEF pins and outline as routed | runs 19, 26, 34 |
 
-Slack, drop and power are sign-off's extracted figures. Release 1.4's come
-from run 32 (commit cae4c48, development build in the project's folder,
-where the lock check applies, and the same figures from the clean checkout
-of 7e190c7), release 1.2's from run 26, and the frozen,
+Slack, drop and power are sign-off's extracted figures. Release 1.5's come
+from run 34 (the clean checkout of fb4d9d7 and the development build of
+780a68d, with the same figures), release 1.4's (in its run record) from
+run 32, release 1.2's from run 26, and the frozen,
 kit-update and spare-cell figures from run 19, which run 22 repeated within
 2%. Paths through the SRAMs are estimates, because their timing views are
 typical only. The loop and kit-loss figures come from the router's timer
@@ -184,8 +192,8 @@ sign-off read, the GDS without the dates that every build stamps into it.
 It then signs off the newest release (`e5acq-abort-base`) with the release
 bars, runs the project's own checks, and builds and checks its hand-off
 views. It ends with one verdict line for each database (`DIGEST MATCH` or
-the sign-off's last line) and fails if any step failed. It took 60 minutes
-from a clean checkout (run 32). `make signoff-all` signs off all seven
+the sign-off's last line) and fails if any step failed. It took 79 minutes
+from a clean checkout on a loaded machine (run 34). `make signoff-all` signs off all seven
 databases one after another instead, and has not been run as a whole.
 `DIGEST_NAMES` and `SIGNOFF_NAMES` choose other sets, and
 `RELEASE_FLAGS=--record` a development run that renews `runs/signoff.csv`.
