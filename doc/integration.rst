@@ -125,8 +125,9 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` in about two
 minutes, from the results folder of the flow variant that the Makefile names
 and against that database's sign-off report. Release 1.0 handed off the
-kit-update ECO database, release 1.1 the spare-cell database and release
-1.2 its base-layer database. Views of a database that is not signed off can
+kit-update ECO database, release 1.1 the spare-cell database, release 1.2
+its base-layer database and release 1.4 its base-layer revision. Release
+1.5 hands off its own base-layer revision. Views of a database that is not signed off can
 be built for inspection with ``make handoff-unsigned UNSIGNED_VARIANT=rsfix-base
 UNSIGNED_SIGNOFF=e5acq-rsfix-base``, which writes them into
 ``build/handoff-unsigned-rsfix-base/`` and checks them against that

@@ -71,6 +71,15 @@ rebuild, release 1.4's against the digest written from run 32's report::
     DIGEST MATCH e5acq-ssb-base: DEF, GDS without dates and netlist as released
     DIGEST MATCH e5acq-mend-base: DEF, GDS without dates and netlist as released
 
+After the second run, ``make handoff handoff-check`` in the project's folder
+built release 1.5's views and checked them against its report: 36 of 36
+items, setup and hold within 0.005 ns of sign-off at every corner and mode::
+
+    PASS  setup:func:ss_100C_1v60  hand-off 0.115 ns, sign-off 0.116 ns, difference -0.001 (tolerance 0.010)
+    PASS  hold:func:ff_n40C_1v95   hand-off 0.124 ns, sign-off 0.124 ns, difference +0.000 (tolerance 0.010)
+    PASS  model:fast               101 ports, largest difference 0.002 ns (tolerance 0.025)
+    handoff-check: 36 passed, 0 failed
+
 Not run: ``make signoff-all``, and a second clean-checkout run with the
 twelve-run bench. The clean checkout's own checks, digests and hand-off check
 stand for the unchanged layout, and the development build's sign-off for the

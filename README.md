@@ -162,8 +162,10 @@ counts its banned cells and changed instances. Then it adds the spare cells
 with their own checks and builds the base-layer databases of releases 1.2
 to 1.5 one on another, each with its own checks, its proof against its
 patched RTL and its stuck-at bound, and holds the rebuilt frozen, ECO,
-spare-cell, release 1.2 and release 1.4 databases to their release digests. The patched
-testbenches' bad inputs and the bound's bad inputs run beside the flow.
+spare-cell, release 1.2 and release 1.4 databases to their release
+digests. The patched testbenches' bad inputs and the bound's bad inputs run
+beside the flow. Sign-off's function checks on release 1.4's sources ran
+in CI for the last time at commit b78f713; release 1.5's take their place.
 Each of the project's own checks also runs once on a bad input that it must
 reject. It ends with a line `ci: N passed, M failed` and took 35 minutes on
 a clean clone of commit b78f713 with an empty HOME (51 passed, 0 failed).
