@@ -366,7 +366,7 @@ or 6, so that both keep their values once a ``STATUS`` has read the run idle.
 All three are base-layer revisions: release 1.3's of release 1.2's base-layer
 database (``make rsfix-base``), which was not released on its own, release
 1.4's of that one (``make mend-base``), and release 1.5's of release 1.4's
-(``make abort-base``), which is handed off. Together they add 97 cells in
+(``make abort-base``), which is handed off. Together they add 101 cells in
 free sites beside the logic they serve and move, resize or remove no released
 cell. The pins, their order, the outline, the SRAMs,
 the keep-out, the clock tree's cells, met5 and the supply grid are as in

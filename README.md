@@ -19,9 +19,9 @@ holds about 85,000 synthesized cells and 13 SRAMs on 2,859 x 2,200 um.
 (`make picture`, wires left out): the detector SRAM in the north-west
 corner, history SRAMs in the north row and the middle pair, metric SRAMs in
 the south row and at the middle pair's east end, the 300 x 300 um keep-out
-at the south-east corner, and the 57 cells that release 1.5 adds as cyan
-squares, beside the command decoder's `STATUS` registers and run logic in
-the channel below the north SRAM row.*
+at the south-east corner, and the 61 cells that release 1.5 adds as cyan
+squares, beside the command decoder's `STATUS` registers and run logic and
+the sequencer's counters, in the channel below the north SRAM row.*
 
 ## Status
 
@@ -72,7 +72,7 @@ The databases build on one another, each from a copy of the one before:
 Each release's RTL, model and testbench changes are patches in `eco/ssb/`,
 `eco/rsfix/`, `eco/mend/` and `eco/abort/`, applied in that order to a copy
 of the frozen sources, so that every earlier database still rebuilds.
-Release 1.5's revision (run 33) adds 57 cells in free sites of release
+Release 1.5's revision (run 33) adds 61 cells in free sites of release
 1.4's and no flop, and moves, resizes or removes no released cell. Its own
 checks, its proof against the patched RTL and its stuck-at bound (0 sites
 lost) pass. Release 1.2's metal-only change on the spare cells
