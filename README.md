@@ -167,8 +167,8 @@ digests. The patched testbenches' bad inputs and the bound's bad inputs run
 beside the flow. Sign-off's function checks on release 1.4's sources ran
 in CI for the last time at commit b78f713; release 1.5's take their place.
 Each of the project's own checks also runs once on a bad input that it must
-reject. It ends with a line `ci: N passed, M failed` and took 35 minutes on
-a clean clone of commit b78f713 with an empty HOME (51 passed, 0 failed).
+reject. It ends with a line `ci: N passed, M failed` and took 43 minutes on
+a clean clone of commit b71f48a with an empty HOME (57 passed, 0 failed).
 
 Other targets: `make bench` (the frozen testbench's twelve runs), `make
 cases` (regenerate `tests/cases`), `make synth`, `make place-def`, `make
