@@ -239,7 +239,10 @@ Other known weaknesses, none of which fails a check:
 - A window that the engine takes up once an `ABORT` has stopped the run is
   worked and reported but not counted in `STATUS` word 1, as the
   specification now says.
-
+- No clean-checkout `make signoff` followed commit 780a68d, which moved the
+  `abort_start` step into the `commands` run. The clean checkout of fb4d9d7
+  gives the rebuild, digests, own checks and hand-off check of the unchanged
+  layout, and the development build of 780a68d gives the passing sign-off.
 - Release 1.3's base-layer revision was not signed off as a whole. Release
   1.4's sign-off (run 32) covers its cells, since they are all in release
   1.4's database.
