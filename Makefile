@@ -26,6 +26,7 @@ include eco/ssb_base.mk
 include eco/rsfix.mk
 include eco/mend.mk
 include eco/abort.mk
+include eco/pipe.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/spare.mk
@@ -38,6 +39,7 @@ include tools/abort.mk
 include tools/mend_base.mk
 include eco/abort_base.mk
 include tools/abort_base.mk
+include tools/pipe.mk
 include tests/checks.mk
 include eco/fault_sites.mk
 include eco/mend_base.mk
@@ -59,13 +61,13 @@ ECO_ODB = build/flow/results/sky130hd/e5acq/eco/6_final.odb
 # was not released on its own: release 1.4 is built on it. Release 1.2's metal-only database
 # (e5acq-ssb) is no longer built, since no later database starts from it.
 SIGNOFF_DATABASES = e5acq e5acq-eco e5acq-spare e5acq-ssb-base e5acq-rsfix-base e5acq-mend-base \
-  e5acq-abort-base
+  e5acq-abort-base e5acq-pipe
 SIGNOFF_RELEASED ?= e5acq e5acq-eco e5acq-spare e5acq-ssb-base e5acq-rsfix-base e5acq-mend-base \
-  e5acq-abort-base
+  e5acq-abort-base e5acq-pipe
 
 # What make signoff compares and what it signs off: the newest release is signed off
-DIGEST_NAMES ?= e5acq e5acq-eco e5acq-spare e5acq-ssb-base e5acq-mend-base
-SIGNOFF_NAMES ?= e5acq-abort-base
+DIGEST_NAMES ?= e5acq e5acq-eco e5acq-spare e5acq-ssb-base e5acq-mend-base e5acq-abort-base
+SIGNOFF_NAMES ?= e5acq-pipe
 
 # --record renews runs/signoff.csv, and cannot go with --release: RELEASE_FLAGS=--record in a
 # development run
@@ -73,19 +75,19 @@ RELEASE_FLAGS ?= --release
 UNRELEASED_FLAGS ?=
 
 # Hand-off: chip integration takes the newest database that passed sign-off with the release bars,
-# release 1.5's base-layer revision. Release 1.4's was its own base-layer revision (mend-base,
-# e5acq-mend-base), release 1.2's its base-layer database (ssb-base, e5acq-ssb-base), and release
-# 1.1's the spare-cell database (spare, e5acq-spare).
-HANDOFF_VARIANT = abort-base
-HANDOFF_SIGNOFF = e5acq-abort-base
+# release 1.6's metal-only change. Releases 1.4 and 1.5 handed off their base-layer revisions
+# (mend-base and abort-base), release 1.2 its base-layer database (ssb-base, e5acq-ssb-base), and
+# release 1.1 the spare-cell database (spare, e5acq-spare).
+HANDOFF_VARIANT = pipe
+HANDOFF_SIGNOFF = e5acq-pipe
 
 # The steps below call make through STEP_MAKE. make runs a recipe line that names $(MAKE) even
 # under -n, and these lines also start sign-off runs and checks, so make -n signoff used to start a
 # whole sign-off of the frozen database.
 STEP_MAKE = $(MAKE) --no-print-directory
 
-signoff: gds eco spare ssb-base rsfix-base mend-base abort-base ssb-src ssb-synth rsfix-synth mend-synth \
-  abort-synth
+signoff: gds eco spare ssb-base rsfix-base mend-base abort-base pipe ssb-src ssb-synth rsfix-synth \
+  mend-synth abort-synth pipe-synth
 	status=0; \
 	mkdir -p build/signoff-logs; \
 	$(STEP_MAKE) release-digest-check || status=1; \
@@ -152,7 +154,7 @@ handoff-unsigned:
 	  HANDOFF_SIGNOFF=$(UNSIGNED_SIGNOFF) HANDOFF=$(CURDIR)/build/handoff-unsigned-$(UNSIGNED_VARIANT) \
 	  HANDOFF_WORK=$(CURDIR)/build/handoff-unsigned-$(UNSIGNED_VARIANT)-work
 
-signoff-checks: gds eco spare ssb-base rsfix-base mend-base abort-base
+signoff-checks: gds eco spare ssb-base rsfix-base mend-base abort-base pipe
 	status=0; \
 	$(STEP_MAKE) route-check || status=1; \
 	$(STEP_MAKE) eco-check || status=1; \
@@ -178,6 +180,9 @@ signoff-checks: gds eco spare ssb-base rsfix-base mend-base abort-base
 	$(STEP_MAKE) abort-base-check || status=1; \
 	$(STEP_MAKE) abort-base-equiv || status=1; \
 	$(STEP_MAKE) abort-base-fault-bound || status=1; \
+	$(STEP_MAKE) pipe-check || status=1; \
+	$(STEP_MAKE) pipe-equiv || status=1; \
+	$(STEP_MAKE) pipe-fault-bound || status=1; \
 	$(STEP_MAKE) release-digest-bad || status=1; \
 	$(STEP_MAKE) check || status=1; \
 	exit $$status
@@ -195,6 +200,7 @@ check: build/synth/cells.txt
 	signoff validate signoff/e5acq-rsfix-base.toml
 	signoff validate signoff/e5acq-mend-base.toml
 	signoff validate signoff/e5acq-abort-base.toml
+	signoff validate signoff/e5acq-pipe.toml
 	python3 scripts/cell_report.py --flat build/synth/e5acq.v --check > /dev/null
 
 # What CI runs on every landing
@@ -204,16 +210,18 @@ ci:
 # Small layout pictures for the README and the release records, wires left out: the routed
 # kit-update ECO database with its supply grid, the spare-cell database with each spare group
 # marked by a square, release 1.2's base-layer database with the added cells marked, and release
-# 1.3's, 1.4's and 1.5's base-layer revisions with the cells that each adds marked. The picture of release
+# 1.3's to 1.5's base-layer revisions with the cells that each adds marked, and release 1.6's
+# metal-only change with the spares that it takes marked. The picture of release
 # 1.2's metal-only database (e5acq_ssb.png) comes from an earlier commit, since that database is no
 # longer built.
 PICTURE = QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=5 HIDE_SIGNALS=1 SRAM_VIEW_DIR=$(FLOW_WORK)/views \
   FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit flow/picture.tcl
 
-picture: eco spare ssb-base rsfix-base mend-base abort-base
+picture: eco spare ssb-base rsfix-base mend-base abort-base pipe
 	DEF_FILE=$(ECO_DEF) IMAGE_FILE=doc/images/e5acq_eco.png $(PICTURE)
 	DEF_FILE=$(SPARE_DEF) IMAGE_FILE=doc/images/e5acq_spare.png HIDE_SUPPLY=1 MARK_SPARES=met2 $(PICTURE)
 	DEF_FILE=$(SSB_BASE_DEF) IMAGE_FILE=doc/images/e5acq_ssb_base.png HIDE_SUPPLY=1 MARK_SPARES=met2 MARK_NEW=met5 NEW_PREFIX=ssb_ $(PICTURE)
 	DEF_FILE=$(RSFIX_BASE_DEF) IMAGE_FILE=doc/images/e5acq_rsfix_base.png HIDE_SUPPLY=1 MARK_NEW=met5 NEW_PREFIX=rsfix_ $(PICTURE)
 	DEF_FILE=$(MEND_BASE_DEF) IMAGE_FILE=doc/images/e5acq_mend_base.png HIDE_SUPPLY=1 MARK_NEW=met5 NEW_PREFIX=mend_ $(PICTURE)
 	DEF_FILE=$(ABORT_BASE_DEF) IMAGE_FILE=doc/images/e5acq_abort_base.png HIDE_SUPPLY=1 MARK_NEW=met5 NEW_PREFIX=abort_ $(PICTURE)
+	DEF_FILE=$(PIPE_DEF) IMAGE_FILE=doc/images/e5acq_pipe.png HIDE_SUPPLY=1 MARK_USED=met5 $(PICTURE)

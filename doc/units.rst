@@ -103,6 +103,12 @@ power to the dwell sum and passes the complete dump on:
   ``cand_sums[255:0]`` and ``collect_first[15:0]`` (the dump number of
   millisecond 0).
 
+At ``run_start`` the detector empties its two dump slots, the five-stage
+power pipeline, the read-modify-write queue and the candidate scan, and it
+takes no dump word in that cycle. A dwell of the old run that has not been
+scanned by then is not scanned at all, and a ``DWELL`` report already made
+stays with the detector until it leaves.
+
 ``history`` writes the two words of a candidate's dump into that candidate's
 SRAM at address ``{window[0], sideband, millisecond[6:0]}`` and raises
 ``window_ready`` with ``window_index[4:0]`` three cycles after ``epoch_done``

@@ -66,16 +66,17 @@ placed=build/flow/results/sky130hd/e5acq/base/3_place.def
 step model-tests python3 -m pytest -q model/test_model.py
 step cases-current make cases-check
 
-# The patched sources of releases 1.2 to 1.5 and the updated kit copy that their sign-off reads,
-# with sign-off's function checks on release 1.5's and each patched testbench's bad inputs beside
+# The patched sources of releases 1.2 to 1.6 and the updated kit copy that their sign-off reads,
+# with sign-off's function checks on release 1.6's and each patched testbench's bad inputs beside
 # the flow
-step patched-sources make ssb-src rsfix-src mend-src abort-src kit
-step patched-model-tests python3 -m pytest -q build/abort/src/model/test_model.py
+step patched-sources make ssb-src rsfix-src mend-src abort-src pipe-src kit
+step patched-model-tests python3 -m pytest -q build/pipe/src/model/test_model.py
 step fifo-reset make fifo-reset-check
-run_background abort-function signoff run signoff/e5acq-abort-base.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-abort
+run_background pipe-function signoff run signoff/e5acq-pipe.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-pipe
 run_background ssb-bench-rejects make ssb-bench-bad
 run_background mend-bench-rejects make mend-bench-bad
 run_background abort-bench-rejects make abort-bench-bad
+run_background pipe-bench-rejects make pipe-bench-bad
 run_background fault-bound-rejects make ssb-fault-bound-bad
 step function signoff run signoff/e5acq.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 step synthesis make synth
@@ -142,11 +143,18 @@ step abort-base-checks make abort-base-check
 step abort-base-equivalence make abort-base-equiv
 step abort-base-fault-bound make abort-base-fault-bound
 
+# Release 1.6: the detector's power pipeline cleared at a run start by spare cells in metal on
+# release 1.5's database, with its checks, proof and bound
+step pipe make pipe
+step pipe-checks make pipe-check
+step pipe-equivalence make pipe-equiv
+step pipe-fault-bound make pipe-fault-bound
+
 # The release digests' check on bad inputs, and the rebuilt frozen, ECO, spare-cell, release 1.2
-# base-layer and release 1.4 databases against their digests
+# base-layer and release 1.4 and 1.5 databases against their digests
 step release-digest-rejects make release-digest-bad
-step release-digests make ssb-synth mend-synth release-digest-check \
-  "DIGEST_NAMES=e5acq e5acq-eco e5acq-spare e5acq-ssb-base e5acq-mend-base"
+step release-digests make ssb-synth mend-synth abort-synth release-digest-check \
+  "DIGEST_NAMES=e5acq e5acq-eco e5acq-spare e5acq-ssb-base e5acq-mend-base e5acq-abort-base"
 
 collect_background
 
