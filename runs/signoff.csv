@@ -63,6 +63,22 @@ e5acq-mend-base,setup_slack_ns,0.11437
 e5acq-mend-base,synth_cells,85445
 e5acq-mend-base,timed_endpoints,116064
 e5acq-mend-base,wire_length_um,6.10408e+06
+e5acq-pipe,bench_cycles,313845
+e5acq-pipe,bench_pm_window_cycles,7497
+e5acq-pipe,bench_smp_dropped,0
+e5acq-pipe,cell_area_um2,1.5775e+06
+e5acq-pipe,core_area_um2,6.15276e+06
+e5acq-pipe,die_area_um2,6.2898e+06
+e5acq-pipe,excepted_endpoints,6996
+e5acq-pipe,exceptions,16
+e5acq-pipe,hold_slack_ns,0.124299
+e5acq-pipe,max_delays_ns,9.3
+e5acq-pipe,period_ns,9.3
+e5acq-pipe,power_mw,228.443
+e5acq-pipe,setup_slack_ns,0.115733
+e5acq-pipe,synth_cells,85689
+e5acq-pipe,timed_endpoints,116064
+e5acq-pipe,wire_length_um,6.10722e+06
 e5acq-spare,bench_cycles,313845
 e5acq-spare,bench_pm_window_cycles,7497
 e5acq-spare,bench_smp_dropped,0
