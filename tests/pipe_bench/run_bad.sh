@@ -1,6 +1,7 @@
 #!/bin/bash
 # The start_at_close step must fail on release 1.5's RTL, at run starts by ABORT and START and by
-# an ADC reset, and pass on the mend
+# an ADC reset, and on the mend with stages 3 and 4 of the pipeline left uncleared, and pass on the
+# mend
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -10,15 +11,25 @@ failed=0
 rm -rf $work
 mkdir -p $work
 
-# Both copies side by side, each built at -O0 with two threads. The runs go on past their first
+# Two copies at a time, each built at -O0 with two threads. The runs go on past their first
 # failing check, so that every failing point shows.
-for name in released_rtl mended; do
+for name in released_rtl partial_clear mended; do
+    while [ $(jobs -rp | wc -l) -ge 2 ]; do
+        wait -n
+    done
     mkdir -p $work/$name/src
     cp -r $src/tb $src/model $work/$name/src/
     if [ $name = released_rtl ]; then
         cp -r build/abort/src/rtl $work/$name/src/
     else
         cp -r $src/rtl $work/$name/src/
+    fi
+    if [ $name = partial_clear ] && ! perl -0pi -e '
+            $n = s/\{5\{~run_start\}\}/{2'"'"'b11, {3{~run_start}}}/;
+            die "$n of 1 edits\n" unless $n == 1' $work/$name/src/rtl/detector.v; then
+        echo "partial_clear: the edit did not apply to detector.v"
+        failed=1
+        continue
     fi
     BENCH_DIR=$work/$name BENCH_OPT=-O0 BENCH_JOBS=2 BENCH_ARGS=+fail_lines=200 $work/$name/src/tb/run.sh start_at_close \
         > $work/$name/run.log 2>&1 &
@@ -42,6 +53,15 @@ if grep -q 'BENCH FAIL' $log 2>/dev/null; then
     echo "released_rtl: failing points: $(grep -c '^FAIL.*the new run searches with no candidates' $log)"
 else
     echo "released_rtl: start_at_close did not fail, see $log"
+    failed=1
+fi
+
+# Two stages left uncleared must still fail the step
+log=$work/partial_clear/start_at_close.log
+if grep -q 'BENCH FAIL' $log 2>/dev/null && grep -q '^FAIL.*the new run searches with no candidates' $log; then
+    echo "partial_clear: failing points: $(grep -c '^FAIL.*the new run searches with no candidates' $log)"
+else
+    echo "partial_clear: start_at_close did not fail, see $log"
     failed=1
 fi
 
