@@ -518,9 +518,9 @@ the cases below. Offsets count core cycles between a stream event and the
        1.4, and a restart after an ADC reset, in every release.
      - serious
      - Not mended in release 1.5, whose change is limited to the reads behind
-       an ``ABORT`` or ``START``. The integration notes list it (Errata) with
-       the host's workaround after an ``ABORT``.
-     - none
+       an ``ABORT`` or ``START``. Release 1.6 clears ``power_valid`` at
+       ``run_start`` (run 35).
+     - ``start_at_close`` (release 1.6)
    * - R2
      - With the decoder's mend alone, a ``STATUS`` right after an ``ABORT``
        reads idle, but a window taken up in the cycle in which the ``ABORT``
@@ -572,3 +572,75 @@ never high together, that ``start_request`` always finds the run idle, that
 the working registers still load at the edge that opens the run-start cycle,
 and that ``RESULT`` packets of an aborted window still leave ahead of its
 ``EVENT``, with a monitor over 5.8 million simulated cycles.
+
+Release 1.6 review
+------------------
+
+Release 1.6's mend and its testbench step were reviewed apart from their
+writing, from the requirements, the specification and the two patches, with
+the step run on release 1.5's RTL and on the mended RTL, a copy of the
+mended RTL with a monitor on the detector's internal signals, and a copy
+that clears only stages 0 to 2. These review runs are not kept in the
+repository. The review confirmed that nothing of the old run reaches the new
+one through the detector after a run start, and that no other unit shares
+the cause. The step fails on release 1.5's RTL at the 13 points of run 35
+and on the partial clear (now a copy in ``make pipe-bench-bad``), and passes
+on the mend. In the 40 cycles after each of the mend's run starts the
+monitor saw no push into the queue, no write of a counted word, no
+``dwell_written`` and no ``power_valid`` bit. Findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 33 18
+
+   * - #
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The closing dump reaches the detector N_LANES + 33 or 34 cycles after
+       its sample's ``adc_clk`` edge, and the step assumes 33, so each offset
+       lands on one of two cycles, by the ADC clock's phase. Every kind of
+       run start still meets at least one cycle where release 1.5 leaks.
+     - minor
+     - None. The step is a black-box test and cannot see the arrival, and
+       its eleven offsets reach past both ends of the window either way.
+     - ``make pipe-bench-bad``
+   * - R2
+     - The ADC-reset points take the restart to fall two cycles after
+       ``adc_rst_n``, as the specification gives, without checking the cycle.
+     - minor
+     - None. The sweep reaches past both ends of the window.
+     - none
+   * - R3
+     - The ``STATUS`` at 1,000 cycles after the run start follows a leaked
+       scan at H = 75. At H = 110 with ``DWELL`` reports such a scan would end
+       about 1,100 cycles after it.
+     - minor
+     - None for this block, whose H is 75. The ``DWELL`` checks would still
+       catch a leak at H = 110.
+     - none
+   * - R4
+     - In the run-start cycle a write of the old run still reaches the power
+       SRAM when one is due.
+     - note
+     - The first epoch of every dwell writes all H addresses afresh, so the
+       old value is never read.
+     - bench ``adc_reset`` (its ``start_at_close`` step)
+
+Other states were read and found clear: the pipeline's slot, index, tag and
+flags (read only with ``power_valid[4]``), ``closing_index``,
+``closing_epoch`` and ``epoch_number`` (written by a new dwell's closing
+before any scan reads them), the scan state and its half, the queue and
+read-modify-write valid bits, ``list_valid`` and ``cand_count`` (read only
+after a new ``select_done``), ``select_done``, ``full_valid``,
+``epoch_done`` and ``trace_hit`` in the run-start cycle, and the held
+``DWELL`` report, which the specification keeps. The valid pipelines of the
+mixer, correlator bank and lanes, history, engine and cross-check are
+emptied or masked at ``run_start``. The history's write and read pipelines
+and the engine's term and row pipelines are not emptied, but the new run
+rewrites every history address before it reads one and reloads the engine's
+units before its first window. The review did not run the full sweep
+(``+sweep=full``), the other testbench steps, dwells longer than 1, H = 110,
+run starts that stop a scan already under way, or the netlists.

@@ -6,9 +6,10 @@ power grid on met4 and met5, and signal pins on met2 and met3 at three edges.
 Chip integration takes the newest database that passed sign-off with the
 release bars, and ``make handoff`` builds the views from it. The Makefile
 names that database in one place (``HANDOFF_VARIANT`` and ``HANDOFF_SIGNOFF``).
-It is release 1.5's base-layer revision (Releases 1.3 to 1.5 below), and
-was release 1.4's base-layer revision, release 1.2's base-layer database and
-release 1.1's spare-cell database before. This page lists what the chip around the block has to
+It is release 1.6's metal-only change of release 1.5's base-layer revision
+(Releases 1.3 to 1.6 below), and was release 1.5's and release 1.4's
+base-layer revisions, release 1.2's base-layer database and release 1.1's
+spare-cell database before. This page lists what the chip around the block has to
 provide and what it gets back.
 
 Outline and pins
@@ -126,8 +127,8 @@ Hand-off views
 minutes, from the results folder of the flow variant that the Makefile names
 and against that database's sign-off report. Release 1.0 handed off the
 kit-update ECO database, release 1.1 the spare-cell database, release 1.2
-its base-layer database and release 1.4 its base-layer revision. Release
-1.5 hands off its own base-layer revision. Views of a database that is not signed off can
+its base-layer database, and releases 1.4 and 1.5 their base-layer
+revisions. Release 1.6 hands off its metal-only change. Views of a database that is not signed off can
 be built for inspection with ``make handoff-unsigned UNSIGNED_VARIANT=rsfix-base
 UNSIGNED_SIGNOFF=e5acq-rsfix-base``, which writes them into
 ``build/handoff-unsigned-rsfix-base/`` and checks them against that
@@ -346,7 +347,7 @@ almost all in the logic into and out of the SRAMs, which need a memory test
 of their own. The bound takes the rule flops as unknown even where a longer
 test could load them through the command port.
 
-Releases 1.3 to 1.5
+Releases 1.3 to 1.6
 -------------------
 
 Release 1.3 drops the work of the old run in the path-metric engine at every
@@ -362,11 +363,13 @@ leaves it, so a ``START`` right after an ``ABORT`` begins a run (Errata below).
 A window that the engine takes up, or a scan that ends, in the very cycle in
 which an ``ABORT`` stops the run is no longer counted in ``STATUS`` word 1
 or 6, so that both keep their values once a ``STATUS`` has read the run idle.
+Release 1.6 empties the detector's power pipeline at every run start, so a
+new run no longer scans or reports a dwell of the old run (Errata below).
 
-All three are base-layer revisions: release 1.3's of release 1.2's base-layer
-database (``make rsfix-base``), which was not released on its own, release
-1.4's of that one (``make mend-base``), and release 1.5's of release 1.4's
-(``make abort-base``), which is handed off. Together they add 101 cells in
+Releases 1.3 to 1.5 are base-layer revisions: release 1.3's of release 1.2's
+base-layer database (``make rsfix-base``), which was not released on its
+own, release 1.4's of that one (``make mend-base``), and release 1.5's of
+release 1.4's (``make abort-base``). Together they add 101 cells in
 free sites beside the logic they serve and move, resize or remove no released
 cell. The pins, their order, the outline, the SRAMs,
 the keep-out, the clock tree's cells, met5 and the supply grid are as in
@@ -380,6 +383,15 @@ tied. Release 1.5 adds no flop, so its chains are those of release 1.4.
 stuck-at site lost against the revision before, and
 ``make rsfix-base-fault-bound`` none of release 1.3's 126 new sites against
 release 1.2.
+
+Release 1.6 changes only met1 to met4 and their vias (``make pipe``). It
+connects nine spare cells of release 1.5's database, four ``nand2`` and five
+inverters in three groups below the detector SRAM, and leaves every cell,
+the fill, met5 and the supply grid as release 1.5 has them. The LEF differs
+from release 1.5's only where met1 to met4 obstructions follow the new
+wires, the scan chains are those of release 1.5, and 2,291 spare cells stay
+tied. ``make pipe-fault-bound`` finds no stuck-at site lost against
+release 1.5.
 
 Errata
 ------
@@ -464,15 +476,15 @@ the words on the link is not enough, because words that wait in the decoder
 behind a reply are parsed in successive cycles. For the third, the host takes
 words 6 and 7 as 0 in a ``STATUS`` that it sends right after a ``START``.
 
-Releases 1.0 to 1.5 share one more fault, which a review simulation of
-release 1.5 found and which is not mended. The detector's power pipeline is
-not cleared at a run start, so a dump word that it took in the four cycles
-or so before the run start still reaches the new run's dwell queue. When that
-word closes a dwell, the new run scans the old dwell's sums, sends that
-dwell's ``DWELL`` packets, and can select the old run's candidates and begin
-collection without a sample of its own. The review saw it with ``ABORT`` and
-``START`` back to back (4 of 46 offsets around a dwell's closing dump), with
-``START`` one cycle after ``ABORT`` on release 1.4, and with a restart after
-an ADC reset. A host avoids it after an ``ABORT`` by waiting for the
-``EVENT`` code 2 before ``START``. A restart after a gap cannot be avoided
-from the host.
+Releases 1.0 to 1.5 share a fault of the detector, which release 1.6
+mends. The detector's power pipeline is not cleared at a run start, so a dump
+word that it took in the four cycles or so before the run start still
+reaches the new run's dwell queue. When that word closes a dwell, the new
+run scans the old dwell's sums, sends that dwell's ``DWELL`` packets (with
+the old dwell index), and can select the old run's candidates and begin
+collection without a sample of its own. The testbench step
+``start_at_close`` finds it on release 1.5's RTL at 13 of 44 run starts
+around a dwell's closing dump, by ``ABORT`` and ``START`` 1 to 3 cycles apart
+and by a restart after an ADC reset. A host avoids it after an ``ABORT`` by
+waiting for the ``EVENT`` code 2 before ``START``. A restart after a gap
+cannot be avoided from the host.

@@ -42,6 +42,8 @@ Run  Commit          Stage        WNS (ns) TNS (ns)  Hold     Overflow  DRC   Ar
 32   cae4c48         release      +0.114   0         +0.124   n/a       0     6.29       ``r32_release_1_4.rst``
 33   4a700b9         base ECO     +0.116   0         +0.124   n/a       0     6.29       ``r33_abort_base.rst``
 34   780a68d         release      +0.116   0         +0.124   n/a       0     6.29       ``r34_release_1_5.rst``
+35   5aac2fe         metal ECO    +0.102   0         +0.132   n/a       0     6.29       ``r35_pipe.rst``
+36   15fb74e         release      +0.116   0         +0.124   n/a       0     6.29       ``r36_release_1_6.rst``
 ==== =============== ============ ======== ========= ======== ========= ===== ========== ==========================
 
 Run 1's slack is synthesis's own estimate against a target tightened by
@@ -88,3 +90,7 @@ sign-off with the release bars in the project's folder. Run 33 is release
 slack check from an ``--only`` run on the development build. Run 34 is its
 sign-off with the release bars in the project's folder, after a clean
 checkout's ``make signoff`` that failed only on the testbench's run count.
+Run 35 is release 1.6 as a metal-only change on release 1.5's spare cells;
+its row gives the change stage's own timing (the router's timer with
+sign-off's extraction rules) and the router's marker count. Run 36 is its
+sign-off with the release bars in the project's folder.
