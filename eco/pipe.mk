@@ -5,7 +5,7 @@ PIPE_DIR = build/pipe
 PIPE_SRC = $(PIPE_DIR)/src
 PIPE_PATCHES = $(sort $(wildcard eco/pipe/*.patch))
 
-.PHONY: pipe-src pipe-bench pipe-bench-bad
+.PHONY: pipe-src pipe-bench pipe-bench-bad pipe-sweep
 
 pipe-src: $(PIPE_SRC)/.stamp
 
@@ -26,6 +26,10 @@ pipe-bench: pipe-src
 # The start_at_close step on release 1.5's RTL, where it must fail, and on the mend
 pipe-bench-bad: pipe-src abort-src
 	tests/pipe_bench/run_bad.sh
+
+# The step's full sweep at 15 and 22 lanes, on release 1.5's RTL, where it must fail, and on the mend
+pipe-sweep: pipe-src abort-src
+	tests/pipe_bench/run_sweep.sh
 
 # Own checks of the release 1.6 database: the spares taken and their ties against release 1.5's
 # database, the floorplan, banned cells, the instance change against release 1.5's and the frozen

@@ -67,8 +67,8 @@ step model-tests python3 -m pytest -q model/test_model.py
 step cases-current make cases-check
 
 # The patched sources of releases 1.2 to 1.6 and the updated kit copy that their sign-off reads,
-# with sign-off's function checks on release 1.6's and each patched testbench's bad inputs beside
-# the flow
+# with sign-off's function checks on release 1.6's, each patched testbench's bad inputs and release
+# 1.6's full sweep at 15 and 22 lanes beside the flow
 step patched-sources make ssb-src rsfix-src mend-src abort-src pipe-src kit
 step patched-model-tests python3 -m pytest -q build/pipe/src/model/test_model.py
 step fifo-reset make fifo-reset-check
@@ -77,6 +77,7 @@ run_background ssb-bench-rejects make ssb-bench-bad
 run_background mend-bench-rejects make mend-bench-bad
 run_background abort-bench-rejects make abort-bench-bad
 run_background pipe-bench-rejects make pipe-bench-bad
+run_background pipe-sweep make pipe-sweep
 run_background fault-bound-rejects make ssb-fault-bound-bad
 step function signoff run signoff/e5acq.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 step synthesis make synth
