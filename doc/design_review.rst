@@ -618,9 +618,11 @@ monitor saw no push into the queue, no write of a counted word, no
        scan at H = 75. At H = 110 with ``DWELL`` reports such a scan would end
        about 1,100 cycles after it.
      - minor
-     - None for this block, whose H is 75. The ``DWELL`` checks would still
-       catch a leak at H = 110.
-     - none
+     - None for this block, whose H is 75. The full sweep at 22 lanes
+       (H = 110) fails on release 1.5's RTL at 14 points, each on the
+       ``STATUS`` check as well as the ``DWELL`` checks, and passes on the
+       mend (run 37).
+     - ``make pipe-sweep``
    * - R4
      - In the run-start cycle a write of the old run still reaches the power
        SRAM when one is due.

@@ -485,6 +485,7 @@ the old dwell index), and can select the old run's candidates and begin
 collection without a sample of its own. The testbench step
 ``start_at_close`` finds it on release 1.5's RTL at 13 of 44 run starts
 around a dwell's closing dump, by ``ABORT`` and ``START`` 1 to 3 cycles apart
-and by a restart after an ADC reset. A host avoids it after an ``ABORT`` by
+and by a restart after an ADC reset, and its full sweep of 60 run starts at
+13 at 15 lanes and at 14 at 22 lanes (``make pipe-sweep``). A host avoids it after an ``ABORT`` by
 waiting for the ``EVENT`` code 2 before ``START``. A restart after a gap
 cannot be avoided from the host.

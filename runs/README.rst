@@ -44,6 +44,7 @@ Run  Commit          Stage        WNS (ns) TNS (ns)  Hold     Overflow  DRC   Ar
 34   780a68d         release      +0.116   0         +0.124   n/a       0     6.29       ``r34_release_1_5.rst``
 35   5aac2fe         metal ECO    +0.102   0         +0.132   n/a       0     6.29       ``r35_pipe.rst``
 36   15fb74e         release      +0.116   0         +0.124   n/a       0     6.29       ``r36_release_1_6.rst``
+37   187bc0b         release      +0.116   0         +0.124   n/a       0     6.29       ``r37_clean_checkout_1_6.rst``
 ==== =============== ============ ======== ========= ======== ========= ===== ========== ==========================
 
 Run 1's slack is synthesis's own estimate against a target tightened by

@@ -31,8 +31,10 @@ where the lock check applies, from the sources of commit 15fb74e:
     SIGNOFF PASS e5acq-pipe: 31 passed; not applicable: rebuilt, levels, faults
 
 The hand-off views built from this database afterwards pass `make
-handoff-check` (36 of 36 items) against this report. No clean-checkout
-`make signoff` has run on release 1.6's sources yet.
+handoff-check` (36 of 36 items) against this report. `make signoff` from a
+clean checkout of commit 187bc0b (run 37) rebuilt every database, matched
+the six earlier releases' digests, and signed off `e5acq-pipe` again with
+the same verdict and figures.
 
 It mends a fault that releases 1.0 to 1.5 share, seen at the ports: a run
 started in the few cycles after the dump that closes a dwell, by `ABORT` and
@@ -149,9 +151,10 @@ to 1.5 one on another and release 1.6's metal-only change on release 1.5's,
 each with its own checks, its proof against its patched RTL and its
 stuck-at bound, and holds the rebuilt frozen, ECO, spare-cell, release 1.2,
 1.4 and 1.5 databases to their release digests. The patched testbenches' bad
-inputs and the bound's bad inputs run beside the flow. Sign-off's function
-checks on release 1.5's sources ran in CI for the last time at commit
-3fa116c; release 1.6's take their place.
+inputs, the bound's bad inputs and release 1.6's full sweep at 15 and 22
+lanes run beside the flow. Sign-off's function checks on release 1.5's
+sources ran in CI for the last time at commit 3fa116c; release 1.6's take
+their place.
 Each of the project's own checks also runs once on a bad input that it must
 reject. It ends with a line `ci: N passed, M failed` and took 43 minutes on
 a clean clone of commit b71f48a with an empty HOME (57 passed, 0 failed).
@@ -163,8 +166,9 @@ gds`, `make eco`, `make spare` and `make spare-check`, `make ssb-src`,
 (each release's patched sources), `make abort-bench` and `make pipe-bench`
 (release 1.5's and 1.6's testbenches), `make mend-bench-bad`, `make
 abort-bench-bad` and `make pipe-bench-bad` (each release's new steps on the
-release before and with each mend undone), `make fifo-reset-check`, `make
-read-boundary-test`, `make ssb-base`, `make rsfix-base`, `make mend-base`,
+release before and with each mend undone), `make pipe-sweep` (release 1.6's
+step in full at 15 and 22 lanes, on release 1.5's RTL and on the mend),
+`make fifo-reset-check`, `make read-boundary-test`, `make ssb-base`, `make rsfix-base`, `make mend-base`,
 `make abort-base` and `make pipe` with their `-check`, `-equiv` and
 `-fault-bound` targets, `make handoff` (GDS, netlists, LEF,
 and Liberty, SPEF and SDC for each corner, from the database that the
@@ -181,8 +185,8 @@ sign-off read, the GDS without the dates that every build stamps into it.
 It then signs off the newest release (`e5acq-pipe`) with the release
 bars, runs the project's own checks, and builds and checks its hand-off
 views. It ends with one verdict line for each database (`DIGEST MATCH` or
-the sign-off's last line) and fails if any step failed. It took 79 minutes
-from a clean checkout on a loaded machine (run 34). `make signoff-all` signs off all eight
+the sign-off's last line) and fails if any step failed. It took 83 minutes
+from a clean checkout (run 37). `make signoff-all` signs off all eight
 databases one after another instead, and has not been run as a whole.
 `DIGEST_NAMES` and `SIGNOFF_NAMES` choose other sets, and
 `RELEASE_FLAGS=--record` a development run that renews `runs/signoff.csv`.
@@ -199,7 +203,10 @@ its own dwell 0 closes, and then reports as a run started from idle
 FIFO). The testbench step `start_at_close`, part of the `adc_reset` run,
 fails on release 1.5's RTL at 13 of its 44 run starts, by `ABORT` and
 `START` and by an ADC reset, and passes after the mend (`make
-pipe-bench-bad`). The mends of releases 1.3 to 1.5 are in the same database.
+pipe-bench-bad`). Its full sweep of 60 run starts fails on release 1.5's
+RTL at 13 points at 15 lanes and 14 at 22 lanes, and passes on the mend at
+both sizes (`make pipe-sweep`, run 37). The mends of releases 1.3 to 1.5
+are in the same database.
 
 Open in `signoff/pending`:
 
