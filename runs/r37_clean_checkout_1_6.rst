@@ -61,3 +61,11 @@ offsets 1 to 4 and ``ABORT`` and ``START`` offsets 1 to 4 (1 cycle apart),
 there, because each point's ADC clock phase follows from the points before
 it (design review, release 1.6, R1). No point at offsets -6 to 0 fails on
 release 1.5's RTL.
+
+CI
+--
+
+``.ci/run`` ran on a fresh clone of commit 95f85bd, with an empty HOME and
+``CI=true``, after the clean-checkout sign-off had ended. It took 51 minutes
+and ended with ``ci: 63 passed, 0 failed``. ``make pipe-sweep`` ran beside
+the flow in 623 s with the same failing points as above.

@@ -156,8 +156,9 @@ lanes run beside the flow. Sign-off's function checks on release 1.5's
 sources ran in CI for the last time at commit 3fa116c; release 1.6's take
 their place.
 Each of the project's own checks also runs once on a bad input that it must
-reject. It ends with a line `ci: N passed, M failed` and took 43 minutes on
-a clean clone of commit b71f48a with an empty HOME (57 passed, 0 failed).
+reject. It ends with a line `ci: N passed, M failed` and took 51 minutes on
+a clean clone of commit 95f85bd with an empty HOME (63 passed, 0 failed,
+run 37).
 
 Other targets: `make bench` (the frozen testbench's twelve runs), `make
 cases` (regenerate `tests/cases`), `make synth`, `make place-def`, `make
